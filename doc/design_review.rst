@@ -1,0 +1,169 @@
+Design review
+=============
+
+The plan was reviewed before design work by working concrete cases through it.
+Each finding below showed a failing case, and the plan was changed to fix it.
+A second reading of the plan against the requirements added the cases numbered
+S1 to S6. The last column names the test or run that covers each finding; a
+run is a plusargs entry of the top-level testbench unless another bench is
+named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A partial write to a word with a 3-bit error is abandoned, but its
+       hazard entry was to leave only at its write command, so it never leaves
+       and the next access to the word stalls the queue.
+     - high
+     - The entry retires when the partial write retires, written or abandoned.
+     - ``test=partial``; the pipeline model (abandoned case)
+   * - R2
+     - Unwritten SDRAM holds random bits, and about 93% of such patterns are
+       not within two errors of a codeword, so a narrow write to a fresh word
+       is refused.
+     - high
+     - Memory clear, started from the ring, writes zero words and zero slots.
+     - ``test=partial``
+   * - R3
+     - AW and AR in one queue deadlock a master that sends W only after R data.
+     - high
+     - Separate AW and AR queues; a write is admitted only with its last W beat
+       in the WDB; B after its last DFI command.
+     - ``test=order``; the protocol model
+   * - R4
+     - A direct-mapped CLB lets two streams 16 KB apart evict each other,
+       giving 48 cycles per 8 words.
+     - medium
+     - 64 lines as 4 ways of 16 sets, least recently used replaced.
+     - ``test=order`` (two streams, fills counted, figure printed)
+   * - R5
+     - Error counters on rclk miss events and tear when read in pieces.
+     - high
+     - ``error_log`` on mclk; the ring reads one held snapshot.
+     - ``test=errors`` (256 single-bit errors counted exactly)
+   * - R6
+     - ``mrst_n`` or ``arst_n`` alone in mid-traffic breaks AXI handshakes or
+       misassigns W beats.
+     - high
+     - SLVERR completion of accepted requests while mclk is in reset;
+       cancellation and buffer release while aclk is in reset.
+     - ``test=reset_m``, ``test=reset_a``, ``test=reset_all``
+   * - R7
+     - ``mrst_n`` in the middle of a word's five write commands leaves a mixed
+       word that may decode as clean.
+     - high
+     - The word in progress is finished before the mclk logic enters reset.
+     - ``test=reset_m``
+   * - R8
+     - A clock mux select taken from the test pins cuts clock pulses, and the
+       clock controller's flip-flops were unscanned.
+     - high
+     - The controller closes its gate, waits two source cycles, then changes
+       the select; its flip-flops are scan flip-flops.
+     - clock controller bench (mode switches swept in 1 ns steps); the
+       scan-shift simulation
+   * - R9
+     - The stock clock tree to ``u_wdb0`` reaches about 3.9 ns with the late
+       derate against 3.5 ns.
+     - high
+     - A stage budget for the tree, small leaf gates and a designed trunk.
+     - the trial clock tree with the insertion and skew script
+   * - R10
+     - The north macro row covered the die's centre, where the north pins and
+       the mclk controller go.
+     - medium
+     - Rows redrawn from the LEF sizes, with a north gap for pins.
+     - the floorplan rules script
+   * - R11
+     - In shift mode the chain ends sit on three trees whose arrivals spread
+       about 2 ns against a 1.2 ns window.
+     - high
+     - aclk's tree built to mclk's insertion; rclk and sclk balanced to it.
+     - sign-off timing in shift mode, clocks check
+   * - S1
+     - A full write that follows a partial write to the same word passes the
+       hazard table before the partial write's read command, and is lost.
+     - high
+     - Every operation enters the hazard table when it leaves the queue head.
+     - ``test=partial``; the pipeline model
+   * - S2
+     - A read is decoded with a slot that a later write put into the CLB, or a
+       fill keeps a stale slot.
+     - high
+     - CLB updated at the slot's write command; reads stay in the hazard table
+       until their slot is read; writes to a filling line wait.
+     - ``test=partial``; the pipeline model
+   * - S3
+     - An mclk reset clears the R FIFO's write pointer before aclk knows, so
+       ``axi_slave`` returns an old entry marked OKAY.
+     - high
+     - The reset is forwarded first, and FIFO pointers clear only once both
+       sides are in reset.
+     - ``test=reset_m``; the AXI unit bench (unequal synchroniser delays)
+   * - S4
+     - Scan data in the clock controller's flip-flops switches the clock away
+       from sclk or fakes a trigger, giving four capture pulses.
+     - high
+     - Mux select and gate enable held in latches closed during shift; scanned
+       controller state cleared after ``test_se`` falls.
+     - clock controller bench (random scanned state)
+   * - S5
+     - From a random power-up state the mclk logic can wait forever for a
+       drain and never enter reset.
+     - high
+     - A saturating counter forces the reset after 128 cycles of ``mrst_n``
+       low; the minimum reset length includes it.
+     - ``test=reset_all``; gate-level runs from random states
+   * - S6
+     - Memory clear leaves old slots in the CLB, so a cleared word reads with a
+       false error.
+     - high
+     - Operations in flight finish, new ones wait, and every CLB line is
+       invalidated at the end of the clear.
+     - ``test=partial``; the pipeline model
+
+Lesser findings
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - case
+     - fix
+     - covered by
+   * - A narrow WRAP burst revisits a 64-bit beat, and the byte-mask SRAM has
+       one write-mask bit.
+     - ``axi_slave`` packs narrow transfers into whole beats, holding the first
+       beat of an unaligned narrow WRAP write until the burst ends.
+     - ``test=workload``; the AXI unit bench
+   * - Sequential full writes with check lines in bank b + 1 expose about 6
+       cycles at every group boundary.
+     - Check lines in bank b + 2.
+     - ``test=workload``
+   * - The throughput window leaves out refresh.
+     - Refresh's cost (about 2%) is stated beside the figure.
+     - interface chapter, Throughput
+   * - A deferred slot update must name the fill it follows; a full write's
+       update must follow an earlier read's slot read.
+     - Writes to a filling line wait; reads stay in the hazard table until
+       their slot is read.
+     - the pipeline model; ``test=partial``
+   * - The die is the core plus its margin.
+     - The outline is derived from the synthesized area.
+     - the floorplan rules script
+   * - The SRAMs' address and mask pins carry a 0.04 ns transition limit that
+       no driver meets.
+     - The SDC sets a maximum transition and the pins are listed with their
+       reason.
+     - sign-off electrical check
+   * - Every macro has data pins on its top and bottom edges.
+     - Each row's busier port faces the middle band.
+     - the floorplan rules script

@@ -1,0 +1,267 @@
+Lurion-IECC specification
+=========================
+
+``iecc`` is the inline ECC data path of a space-grade SoC's SDR SDRAM
+controller. The board carries a 64-bit SDRAM with no check devices, so the
+block stores a check slot for every 256-bit data word in a carved-out region of
+each bank. It takes AXI4 requests on aclk and drives a DFI-style 1:1 port to the
+SDRAM PHY on mclk. It is one flat level in sky130_fd_sc_hd with seven SRAM
+macros of the kit, closed at 83.3 MHz in functional, scan shift and at-speed
+capture modes.
+
+The ports, registers and visible behaviour are in the interface chapter. The
+signals between units are in the unit contracts chapter. This chapter gives the
+plan, and derives its sizes and margins.
+
+Code and storage
+----------------
+
+A 256-bit word is protected by a binary BCH code over GF(2^9) with t = 2. Two
+minimal polynomials of degree 9 give 18 check bits, so the codeword is 274 bits,
+a shortened form of the 511-bit code. An overall parity bit over the 274 bits
+raises the distance from 5 to 6, which detects every 3-bit error. The 19 check
+bits are padded to a 32-bit slot, and eight slots form a 32-byte check line for
+a group of eight consecutive words (256 bytes).
+
+A check line is one eighth of its group, so check rows take one ninth of each
+bank. With 8192 rows, 7281 rows hold data (7281 / 8 rounds up to 911 check
+rows, and 7281 + 911 = 8192). The check line of a group in bank ``b`` is kept
+in bank ``(b + 2) mod 4``, so its row activation overlaps the data bursts of
+bank ``b`` and of the following group in bank ``b + 1``.
+
+Units and pipeline
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - clock
+     - function
+   * - ``axi_slave``
+     - aclk
+     - AXI4 channels, packing of narrow transfers, responses in order
+   * - ``async_fifo`` (5)
+     - aclk, mclk
+     - AW, AR, W, B and R crossings with Gray pointers
+   * - ``request_queue``
+     - mclk
+     - separate read and write queues, bursts split into word operations
+   * - ``write_buffer``
+     - mclk
+     - write data buffer (WDB) and byte masks, 128 words
+   * - ``partial_write``
+     - mclk
+     - read, correct, merge, encode and write; owns the hazard table
+   * - ``encoder``
+     - mclk
+     - 256-bit parallel check-bit trees
+   * - ``syndrome``, ``berlekamp_massey``, ``chien``
+     - mclk
+     - the decoder
+   * - ``check_buffer``
+     - mclk
+     - check-line buffer (CLB), 64 lines, 4 ways of 16 sets, write-through
+   * - ``dfi_sequencer``
+     - mclk
+     - initialisation, refresh, row management, command timing, memory clear
+   * - ``dfi_port``
+     - mclk
+     - DFI registers at the pins
+   * - ``read_buffer``
+     - mclk
+     - read return buffer (RRB), 128 words
+   * - ``error_log``, ``register_bank``
+     - mclk
+     - error counters and snapshot, configuration
+   * - ``ring_node``
+     - rclk
+     - register ring node
+   * - ``clock_controller`` (2)
+     - mclk, aclk
+     - on-chip clock controllers
+   * - ``reset_control``
+     - all
+     - reset synchronisation, drain and forwarding
+
+Throughput
+~~~~~~~~~~
+
+A sequential read needs, per group, 32 data beats and one check-line burst of 4
+beats, so the DFI carries 8 words in 36 mclk cycles (432 ns, 593 MB/s). The AXI
+side moves 8 bytes per aclk cycle (600 MB/s), a close match. The decoder takes
+a word every ``ceil(274 / W)`` cycles, where ``W`` is the number of Chien
+positions searched per cycle. With ``W`` from 69 to 137 the cadence is 4 or
+less, so the decoder (8 words in 32 cycles or less) never throttles the DFI.
+Below 69 the cadence is 5 and the goal of 36 cycles is lost. ``W`` is set at
+synthesis within 69 to 137 to come nearest 38,000 cells.
+
+Read latency
+~~~~~~~~~~~~
+
+From the last data beat at the DFI pins (edge 0) to the corrected word in the
+RRB the latency is at most 11 mclk cycles at ``W`` = 72: input register (1),
+syndrome (2), Berlekamp-Massey (3, 4), Chien segments (5 to 8), correction and
+RRB write (9, 10) and status (11). The raw word travels with its syndrome in
+256-bit pipeline registers, so three words are in flight without a stall.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - size (um)
+     - use
+   * - ``u_wdb0``, ``u_wdb1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - write data, 512 beats of 64 bits
+   * - ``u_mask``
+     - sky130_sram_1kbyte_1rw1r_8x1024_8
+     - 455.3 x 446.46
+     - byte strobes, one byte per beat
+   * - ``u_rrb0``, ``u_rrb1``
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - 683.1 x 416.54
+     - read return, 512 beats of 64 bits
+   * - ``u_clb0``, ``u_clb1``
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - 479.78 x 397.5
+     - check lines, 256 beats of 64 bits
+
+The seven macros cover 1,722,852 um2. Every SRAM is on mclk behind a wrapper.
+The macros give read data about 0.5 ns after the falling edge in their typical
+Liberty, which is the only view, so it is derated by 10% and each read is
+captured in a flip-flop beside the macro at the next rising edge.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - reaches its registers through
+   * - mclk
+     - 12.0 ns
+     - ``u_mclk_occ``
+   * - aclk
+     - 13.333 ns
+     - ``u_aclk_occ``
+   * - rclk
+     - 40 ns
+     - ``u_rclk_mux`` (sclk when ``test_mode``)
+   * - sclk
+     - 40 ns
+     - the three above
+
+Each clock controller is a library clock gate on the functional clock followed
+by a clock mux to sclk. Clock gating inside the domains uses
+sky130_fd_sc_hd__sdlclkp with its test enable on ``test_se``, inserted at
+synthesis. Every flip-flop is a scan flip-flop on one of 16 chains, each chain
+inside one clock domain.
+
+The crossings are the five FIFOs (Gray pointers), the ring-to-mclk
+request/acknowledge handshake with held data, and the reset synchronisers. Each
+is bounded by a maximum delay of one mclk period, 12 ns.
+
+Resets
+------
+
+``arst_n`` and ``rrst_n`` assert asynchronously and release synchronously in
+their domains. ``mrst_n`` is synchronised, and the sequencer finishes the word
+in progress before the mclk logic enters reset, so the SDRAM never holds a
+half-written word. A reset of one domain is forwarded through synchronisers to
+the other side of every crossing it touches, and the FIFO pointers are cleared
+only once both sides are known to be in reset.
+
+Timing budgets
+--------------
+
+The targets hold at the slow corner (ss, 1.60 V, 100 C) with 5% on-chip
+variation, and hold also at the fast corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - outside
+     - uncertainty
+     - left inside
+   * - DFI input to first flip-flop
+     - 7.8 ns (65% of 12.0)
+     - 0.36 ns
+     - 3.84 ns
+   * - DFI flip-flop to output
+     - 7.8 ns
+     - 0.36 ns
+     - 3.84 ns
+   * - AXI input or output
+     - 5.33 ns (40% of 13.333)
+     - 0.40 ns
+     - 7.60 ns
+   * - ring input or output
+     - 18.0 ns (45% of 40)
+     - 1.2 ns
+     - 20.8 ns
+
+Port budgets count from the mean clock arrival at the registers, so the DFI
+flip-flops sit within 50 um of their pins and nothing stands between a pin and
+its flip-flop.
+
+Clock tree
+~~~~~~~~~~
+
+The insertion delay from the clock pin to every register and SRAM clock pin,
+clock controller included, is at most 3.5 ns at the slow corner with the late
+derate, and the skew within mclk and within aclk is at most 0.6 ns, port
+registers included. The farthest mclk sink lies about 3.1 mm from the mclk pin,
+so the tree is built to a budget:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - budget
+   * - pin buffer, clock gate and mux of the controller
+     - 0.8 ns
+   * - trunk of clkbuf_16 on met3 and met4 with a non-default rule, about 3 mm
+     - 1.4 ns
+   * - leaf clock gate (at most about 32 flip-flops) and leaf buffers
+     - 1.0 ns
+   * - margin
+     - 0.3 ns
+
+aclk's tree is built to the same insertion as mclk's, and the rclk tree and
+the sclk paths are balanced to it, so that in shift mode the chain ends of
+different domains arrive within the sign-off window of each other.
+
+Floorplan
+---------
+
+Utilization at the start is 45%, counted as standard cells plus macros over the
+core. With about 0.45 mm2 of cells and 1.72 mm2 of macros the core is near
+4.8 mm2, about 2780 x 1740 um at 1.6:1. The die is the core plus its margin.
+Data flows west to east for writes and east to west for reads.
+
+* North row, its top 60 um below the core edge: ``u_rrb0``, ``u_rrb1``, a gap
+  for the north pins, the mclk pin and its clock controller, then ``u_clb0``
+  and ``u_clb1`` near the DFI corner.
+* South row, 60 um above the core edge: ``u_wdb0``, ``u_wdb1``, ``u_mask``,
+  leaving the south-east corner for the merge, encoder and sequencer.
+* Middle band: AXI slave and FIFOs in the west, request queue and partial write
+  in the centre, encoder in the south-east, syndrome and sequencer in the east,
+  Berlekamp-Massey and Chien between the syndrome and the RRB.
+* AXI pins in the middle of the west edge, DFI pins in the middle of the east
+  edge, ring, test and clock pins in the north gap, aclk on the west edge.
+* Macros at least 60 um apart, with soft blockages over the channels, and each
+  row turned so that its busier data port faces the middle band.
+* Power: met1 rails, met4 straps, and met5 straps at the SoC grid's pitch as
+  the supply pins. Signals route on met1 to met4.
+
+The static IR drop is at most 3% of the supply on each rail, with 4 mW for each
+SRAM while it is accessed.
