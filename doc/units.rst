@@ -79,9 +79,9 @@ check bits). The outcome is:
      -
      - corrected (the parity bit itself)
    * - not both zero
-     - 1
+     - any
      - degree 1, its root at a position below 274
-     - corrected, one bit
+     - corrected: one bit, or one bit and the parity bit when q is 0
    * - not both zero
      - 0
      - degree 2, two distinct roots at positions below 274
@@ -91,7 +91,8 @@ check bits). The outcome is:
      -
      - uncorrectable
 
-Position ``p`` is in error when Lambda(alpha^-p) = 0. The syndrome reported to
+Position ``p`` is in error when Lambda(alpha^-p) = 0. An uncorrectable word
+is passed on exactly as it was received. The syndrome reported to
 the error log is ``{q, S3[8:0], S1[8:0]}`` (19 bits).
 
 Clocks and resets inside the block
