@@ -473,7 +473,9 @@ module dfi_sequencer (
   logic        in_slot_match;
 
   always_comb begin
-    op_ready   = init_done & ~m_drain_req & slot_free & ~clear_owns;
+    // a write already offered when the drain starts is the partial write's own
+    // write, which the drain must finish, so only reads and fills are refused
+    op_ready   = init_done & (~m_drain_req | (op_valid & (op_kind == 2'd2))) & slot_free & ~clear_owns;
     clear_load = (clear_state == CLEAR_RUN) & init_done & ~m_drain_req & slot_free;
     load       = clear_load | (op_valid & op_ready);
     load_entry = entry_valid[head] ? other : head;

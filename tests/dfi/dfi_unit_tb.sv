@@ -272,8 +272,8 @@ module dfi_unit_tb;
       op_valid <= 1'b0;
     end else begin
       if (op_valid && op_ready) begin
-        if (m_drain_req) begin
-          fail("operation accepted during the drain");
+        if (m_drain_req && current.kind != 2'd2) begin
+          fail("read or fill accepted during the drain");
         end
         accept(current);
         presented = 0;
