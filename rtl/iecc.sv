@@ -1,4 +1,7 @@
-module iecc (
+module iecc #(
+  // chien positions searched per cycle, 69 to 137
+  parameter int CHIEN_WIDTH = 72
+) (
   input  logic        mclk,
   input  logic        aclk,
   input  logic        rclk,
@@ -66,8 +69,6 @@ module iecc (
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0] test_so
 );
-
-  localparam int ChienWidth = 72;
 
   // clocks
   logic mclk_core;
@@ -572,7 +573,7 @@ module iecc (
   );
 
   decoder #(
-    .CHIEN_WIDTH(ChienWidth)
+    .CHIEN_WIDTH(CHIEN_WIDTH)
   ) u_decoder (
     .clk             (mclk_core),
     .rst_n           (m_rst_n),

@@ -1,0 +1,96 @@
+BUILD ?= build/iecc
+THREADS ?= 8
+# Chien positions searched per cycle; empty keeps the width written in the top
+CHIEN_WIDTH ?=
+PLATFORM = $(BUILD)/platform
+SIGNOFF_CONFIG ?= signoff/iecc.toml
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -ec
+export TMPDIR = /tmp
+export BUILD PLATFORM THREADS
+
+TOP = iecc
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+MODES = func shift capture
+SDC = $(wildcard flow/constraints/*.sdc)
+OPENROAD = openroad -no_init -exit
+
+.PHONY: all platform synth floorplan global place cts ci ci-flow flow-checks floorplan-rules clock-report early clean
+all: cts
+
+# stamps
+# A stamp holds the hashes of a stage's inputs and is rewritten only when they change,
+# so that a stage reruns on new content and not on a touched file.
+INPUTS_platform = flow/platform.tcl
+INPUTS_synth = $(SOURCES) flow/synth.tcl flow/config.tcl
+PARAMS_synth = $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
+INPUTS_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_placed = flow/place.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_cts = flow/cts.tcl flow/lib.tcl flow/config.tcl $(SDC)
+
+$(BUILD)/%.stamp: FORCE
+	@mkdir -p $(@D)
+	@{ sha1sum $(INPUTS_$*); echo "$(PARAMS_$*)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+FORCE:
+
+# run-time views of the kit
+platform: $(PLATFORM)/done
+$(PLATFORM)/done: $(BUILD)/platform.stamp
+	tclsh flow/platform.tcl $(PLATFORM) | tee $(BUILD)/platform.log
+	touch $@
+
+# synthesis
+synth: $(BUILD)/synth.v
+$(BUILD)/synth.v: $(BUILD)/synth.stamp $(PLATFORM)/done
+	SOURCES="$(SOURCES)" PARAMS="$(PARAMS_synth)" CLOCK_PS=12000 \
+	    yosys -c flow/synth.tcl > $(BUILD)/synth.log
+	tail -n 40 $(BUILD)/synth_stat.txt
+
+# floorplan, placement and the trial clock tree
+floorplan: $(BUILD)/floorplan.odb
+$(BUILD)/floorplan.odb: $(BUILD)/synth.v $(BUILD)/floorplan.stamp
+	$(OPENROAD) flow/floorplan.tcl > $(BUILD)/floorplan.log
+
+global: $(BUILD)/global.odb
+$(BUILD)/global.odb: $(BUILD)/floorplan.odb $(BUILD)/global.stamp
+	$(OPENROAD) flow/global_place.tcl > $(BUILD)/global.log
+
+place: $(BUILD)/placed.odb
+$(BUILD)/placed.odb: $(BUILD)/global.odb $(BUILD)/placed.stamp
+	$(OPENROAD) flow/place.tcl > $(BUILD)/place.log
+
+cts: $(BUILD)/cts.odb
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(BUILD)/cts.stamp
+	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
+
+clock-report: $(BUILD)/cts.odb
+	STAGE=cts $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD)/clock_report.log
+
+# checks
+# CI stops at global placement to stay quick. CHECK_STAGE names the database to check.
+CHECK_STAGE ?= global
+
+# every endpoint constrained and every SDC name found in each mode, macros legal,
+# every supply pin on its net
+flow-checks: $(BUILD)/$(CHECK_STAGE).odb
+	for mode in $(MODES); do \
+	    STAGE=$(CHECK_STAGE) MODE=$$mode $(OPENROAD) flow/checks.tcl | tee $(BUILD)/checks_$$mode.log | grep -E "^(FAIL|flow checks)"; \
+	done
+
+# The chains rule joins once the scan chains are stitched; the script then prints it as not run.
+RULES ?= settings utilization keepouts pins orientation layers scan
+floorplan-rules: $(BUILD)/$(CHECK_STAGE).odb
+	STAGE=$(CHECK_STAGE) RULES="$(RULES)" $(OPENROAD) scripts/floorplan_rules.tcl | tee $(BUILD)/rules.log | grep -E "^(FAIL|NOT RUN|floorplan rules)"
+
+early: $(BUILD)/$(CHECK_STAGE).odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/$(CHECK_STAGE).odb
+
+ci-flow: flow-checks floorplan-rules
+
+ci: ci-flow early
+
+clean:
+	rm -rf $(BUILD)

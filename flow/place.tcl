@@ -1,0 +1,26 @@
+source flow/lib.tcl
+open_stage global [list $slow_corner]
+set_dont_use $dont_use_cells
+set_placement_padding -masters $tie_cell -left 1 -right 1
+
+estimate_parasitics -placement
+buffer_ports -inputs -outputs -buffer_cell $buffer_cell
+repair_tie_fanout -separation 5 $tie_cell/LO
+repair_tie_fanout -separation 5 $tie_cell/HI
+repair_design
+detailed_placement
+global_connect
+
+estimate_parasitics -placement
+report_clock_slack repaired
+
+repair_timing -setup -setup_margin 0.0 -max_passes 3
+detailed_placement
+global_connect
+check_placement
+
+estimate_parasitics -placement
+report_clock_slack placed
+report_unit_paths placed
+report_design_area
+save_stage placed
