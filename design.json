@@ -70,7 +70,39 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "iecc_tb",
+    "files": [
+      "tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v",
+      "tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v",
+      "tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v",
+      "tb/iecc_bench_pkg.sv",
+      "tb/scoreboard.sv",
+      "tb/sdram_model.sv",
+      "tb/axi_master.sv",
+      "tb/axi_checker.sv",
+      "tb/ring_master.sv",
+      "tb/iecc_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 14,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=errors",
+      "+test=partial",
+      "+test=order",
+      "+test=reset_m",
+      "+test=reset_a",
+      "+test=reset_all",
+      "+test=ring",
+      "+test=modes",
+      "+test=reset_m +seed=2 +phy_latency=4",
+      "+test=reset_a +seed=2 +phy_latency=1",
+      "+test=reset_all +seed=2 +phy_latency=3"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/bch.py",
   "macros": [

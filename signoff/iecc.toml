@@ -1,5 +1,6 @@
-# Proposed entries for signoff/iecc.toml, from the flow: modes, files, macro views and the
-# timing entries that the flow's constraints need. Paths are those of a default build.
+include = "signoff/iecc.limits.toml"
+design = "design.json"
+patience = 4
 
 [files]
 synth = "build/iecc/synth.v"
@@ -22,14 +23,17 @@ sdc = ["flow/constraints/iecc_capture.sdc"]
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/iecc/platform/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+model = ["tb/models/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_8x1024_8"
 lef = "build/iecc/platform/sky130_sram_1kbyte_1rw1r_8x1024_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_8x1024_8.v"]
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 lef = "build/iecc/platform/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 
 [[timing.macro_pin]]
 name = ["*.u_sram/addr0*", "*.u_sram/addr1*", "*.u_sram/wmask0*"]

@@ -1,0 +1,2125 @@
+`timescale 1ns / 1ps
+
+module iecc_tb;
+  import iecc_bench_pkg::*;
+  import iecc_scoreboard_pkg::*;
+
+  // register indices
+  localparam bit [7:0] REG_ID = 8'h00;
+  localparam bit [7:0] REG_CMD = 8'h01;
+  localparam bit [7:0] REG_STATUS = 8'h02;
+  localparam bit [7:0] REG_CORRECTED = 8'h03;
+  localparam bit [7:0] REG_UNCORRECTABLE = 8'h04;
+  localparam bit [7:0] REG_ERR_ADDR_LO = 8'h05;
+  localparam bit [7:0] REG_ERR_ADDR_HI = 8'h06;
+  localparam bit [7:0] REG_ERR_SYN_LO = 8'h07;
+  localparam bit [7:0] REG_ERR_SYN_HI = 8'h08;
+  localparam bit [7:0] REG_T_RCD = 8'h10;
+  localparam bit [7:0] REG_T_RP = 8'h11;
+  localparam bit [7:0] REG_T_RAS = 8'h12;
+  localparam bit [7:0] REG_T_RC = 8'h13;
+  localparam bit [7:0] REG_T_WR = 8'h14;
+  localparam bit [7:0] REG_T_RFC = 8'h15;
+  localparam bit [7:0] REG_T_MRD = 8'h16;
+  localparam bit [7:0] REG_CAS = 8'h17;
+  localparam bit [7:0] REG_T_REFI = 8'h18;
+  localparam bit [7:0] REG_CLEAR_FIRST = 8'h19;
+  localparam bit [7:0] REG_CLEAR_LAST = 8'h1a;
+
+  // clocks and pins
+  real mclk_period = 12.0;
+  real aclk_period = 13.333;
+  real rclk_period = 40.0;
+  real sclk_period = 40.0;
+  bit clocks_go = 1'b0;
+  logic mclk = 1'b0;
+  logic aclk = 1'b0;
+  logic rclk = 1'b0;
+  logic sclk = 1'b0;
+  logic mrst_n = 1'b0;
+  logic arst_n = 1'b0;
+  logic rrst_n = 1'b0;
+  logic test_mode = 1'b0;
+  logic test_se = 1'b0;
+  logic test_trigger = 1'b0;
+  logic test_domain = 1'b0;
+  logic [15:0] test_si = '0;
+  wire [15:0] test_so;
+
+  wire [3:0] axi_awid;
+  wire [31:0] axi_awaddr;
+  wire [7:0] axi_awlen;
+  wire [2:0] axi_awsize;
+  wire [1:0] axi_awburst;
+  wire axi_awvalid;
+  wire axi_awready;
+  wire [63:0] axi_wdata;
+  wire [7:0] axi_wstrb;
+  wire axi_wlast;
+  wire axi_wvalid;
+  wire axi_wready;
+  wire [3:0] axi_bid;
+  wire [1:0] axi_bresp;
+  wire axi_bvalid;
+  wire axi_bready;
+  wire [3:0] axi_arid;
+  wire [31:0] axi_araddr;
+  wire [7:0] axi_arlen;
+  wire [2:0] axi_arsize;
+  wire [1:0] axi_arburst;
+  wire axi_arvalid;
+  wire axi_arready;
+  wire [3:0] axi_rid;
+  wire [63:0] axi_rdata;
+  wire [1:0] axi_rresp;
+  wire axi_rlast;
+  wire axi_rvalid;
+  wire axi_rready;
+
+  wire dfi_cs_n;
+  wire dfi_ras_n;
+  wire dfi_cas_n;
+  wire dfi_we_n;
+  wire dfi_cke;
+  wire [1:0] dfi_bank;
+  wire [12:0] dfi_address;
+  wire dfi_wrdata_en;
+  wire [63:0] dfi_wrdata;
+  wire [7:0] dfi_wrdata_mask;
+  wire dfi_rddata_en;
+  wire [63:0] dfi_rddata;
+  wire dfi_rddata_valid;
+
+  wire ring_in_valid;
+  wire [15:0] ring_in_data;
+  wire ring_out_valid;
+  wire [15:0] ring_out_data;
+
+  iecc dut (
+    .mclk(mclk),
+    .aclk(aclk),
+    .rclk(rclk),
+    .sclk(sclk),
+    .mrst_n(mrst_n),
+    .arst_n(arst_n),
+    .rrst_n(rrst_n),
+    .axi_awid(axi_awid),
+    .axi_awaddr(axi_awaddr),
+    .axi_awlen(axi_awlen),
+    .axi_awsize(axi_awsize),
+    .axi_awburst(axi_awburst),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wlast(axi_wlast),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bid(axi_bid),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_arid(axi_arid),
+    .axi_araddr(axi_araddr),
+    .axi_arlen(axi_arlen),
+    .axi_arsize(axi_arsize),
+    .axi_arburst(axi_arburst),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rid(axi_rid),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rlast(axi_rlast),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .dfi_cs_n(dfi_cs_n),
+    .dfi_ras_n(dfi_ras_n),
+    .dfi_cas_n(dfi_cas_n),
+    .dfi_we_n(dfi_we_n),
+    .dfi_cke(dfi_cke),
+    .dfi_bank(dfi_bank),
+    .dfi_address(dfi_address),
+    .dfi_wrdata_en(dfi_wrdata_en),
+    .dfi_wrdata(dfi_wrdata),
+    .dfi_wrdata_mask(dfi_wrdata_mask),
+    .dfi_rddata_en(dfi_rddata_en),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .test_mode(test_mode),
+    .test_se(test_se),
+    .test_trigger(test_trigger),
+    .test_domain(test_domain),
+    .test_si(test_si),
+    .test_so(test_so)
+  );
+
+  sdram_model u_sdram (
+    .clk(mclk),
+    .mrst_n(mrst_n),
+    .test_mode(test_mode),
+    .cke(dfi_cke),
+    .cs_n(dfi_cs_n),
+    .ras_n(dfi_ras_n),
+    .cas_n(dfi_cas_n),
+    .we_n(dfi_we_n),
+    .bank(dfi_bank),
+    .address(dfi_address),
+    .wrdata_en(dfi_wrdata_en),
+    .wrdata(dfi_wrdata),
+    .wrdata_mask(dfi_wrdata_mask),
+    .rddata_en(dfi_rddata_en),
+    .rddata(dfi_rddata),
+    .rddata_valid(dfi_rddata_valid)
+  );
+
+  axi_master u_master (
+    .aclk(aclk),
+    .arst_n(arst_n),
+    .awid(axi_awid),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .awsize(axi_awsize),
+    .awburst(axi_awburst),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .bid(axi_bid),
+    .bresp(axi_bresp),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .arid(axi_arid),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .arsize(axi_arsize),
+    .arburst(axi_arburst),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .rid(axi_rid),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready)
+  );
+
+  logic no_accept = 1'b0;
+
+  axi_checker u_check (
+    .aclk(aclk),
+    .arst_n(arst_n),
+    .no_accept(no_accept),
+    .awid(axi_awid),
+    .awaddr(axi_awaddr),
+    .awlen(axi_awlen),
+    .awsize(axi_awsize),
+    .awburst(axi_awburst),
+    .awvalid(axi_awvalid),
+    .awready(axi_awready),
+    .wdata(axi_wdata),
+    .wstrb(axi_wstrb),
+    .wlast(axi_wlast),
+    .wvalid(axi_wvalid),
+    .wready(axi_wready),
+    .bid(axi_bid),
+    .bresp(axi_bresp),
+    .bvalid(axi_bvalid),
+    .bready(axi_bready),
+    .arid(axi_arid),
+    .araddr(axi_araddr),
+    .arlen(axi_arlen),
+    .arsize(axi_arsize),
+    .arburst(axi_arburst),
+    .arvalid(axi_arvalid),
+    .arready(axi_arready),
+    .rid(axi_rid),
+    .rdata(axi_rdata),
+    .rresp(axi_rresp),
+    .rlast(axi_rlast),
+    .rvalid(axi_rvalid),
+    .rready(axi_rready)
+  );
+
+  ring_master u_ring (
+    .rclk(rclk),
+    .rrst_n(rrst_n),
+    .in_valid(ring_in_valid),
+    .in_data(ring_in_data),
+    .out_valid(ring_out_valid),
+    .out_data(ring_out_data)
+  );
+
+  sdram_store store;
+  scoreboard u_score;
+  txn_maker maker;
+
+  // run state
+  string test_name = "workload";
+  int seed = 1;
+  int bench_errors = 0;
+  longint mclk_cycles = 0;
+  longint aclk_cycles = 0;
+  longint rclk_cycles = 0;
+  int mrst_low = 0;
+  int no_accept_count = 0;
+  real watchdog_us = 2000.0;
+
+  // clocks start with random phases
+  initial begin
+    wait (clocks_go);
+    #(real'($urandom_range(0, 1000)) * mclk_period / 1000.0);
+    forever begin
+      #(mclk_period / 2.0) mclk = ~mclk;
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(real'($urandom_range(0, 1000)) * aclk_period / 1000.0);
+    forever begin
+      #(aclk_period / 2.0) aclk = ~aclk;
+    end
+  end
+
+  initial begin
+    wait (clocks_go);
+    #(real'($urandom_range(0, 1000)) * rclk_period / 1000.0);
+    forever begin
+      #(rclk_period / 2.0) rclk = ~rclk;
+    end
+  end
+
+  always @(posedge mclk) begin
+    mclk_cycles++;
+    if (!mrst_n)
+      mrst_low++;
+    else
+      mrst_low = 0;
+  end
+
+  // no request may be taken once the mclk logic is in reset
+  always @(posedge aclk) begin
+    aclk_cycles++;
+    if (mrst_low >= 131 && !test_mode)
+      no_accept_count++;
+    else
+      no_accept_count = 0;
+    no_accept <= no_accept_count >= 4;
+  end
+
+  always @(posedge rclk)
+    rclk_cycles++;
+
+  initial begin
+    wait (clocks_go);
+    #(watchdog_us * 1000.0);
+    $display("ERROR %0t watchdog: run %s did not finish within %0.0f us", $time, test_name, watchdog_us);
+    $display("  waiting: AW %0d, W %0d, AR %0d, B %0d, R %0d; last DFI command at mclk cycle %0d of %0d",
+             u_master.aw_queue.size(), u_master.w_queue.size(), u_master.ar_queue.size(), u_master.b_wait.size(),
+             u_master.r_wait.size(), u_sdram.last_command, u_sdram.cycle);
+    $display("  AWVALID %b AWREADY %b, WVALID %b WREADY %b, ARVALID %b ARREADY %b, BVALID %b, RVALID %b",
+             axi_awvalid, axi_awready, axi_wvalid, axi_wready, axi_arvalid, axi_arready, axi_bvalid, axi_rvalid);
+    report_errors();
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  function automatic void fail(string text);
+    bench_errors++;
+    if (bench_errors <= 30)
+      $display("ERROR %0t %s: %s", $time, test_name, text);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + u_sdram.errors + u_master.errors + u_check.errors + u_ring.errors + u_score.errors;
+  endfunction
+
+  task automatic report_errors();
+    $display("errors: bench %0d, sdram %0d, master %0d, checker %0d, ring %0d, scoreboard %0d",
+             bench_errors, u_sdram.errors, u_master.errors, u_check.errors, u_ring.errors, u_score.errors);
+  endtask
+
+  task automatic finish_run();
+    if (u_check.outstanding_writes() != 0 || u_check.outstanding_reads() != 0)
+      fail($sformatf("%0d writes and %0d reads without a response at the end",
+                     u_check.outstanding_writes(), u_check.outstanding_reads()));
+    $display("run %s: %0d mclk cycles, %0d reads and %0d writes checked, %0d AW %0d AR, %0d refreshes (latest %0d late)",
+             test_name, mclk_cycles, u_score.reads_checked, u_score.writes_checked, u_check.aw_count,
+             u_check.ar_count, u_sdram.refreshes, u_sdram.refresh_late);
+    if (total_errors() == 0)
+      $display("BENCH PASS");
+    else begin
+      report_errors();
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic wait_mclk(int count);
+    repeat (count) @(posedge mclk);
+  endtask
+
+  task automatic wait_aclk(int count);
+    repeat (count) @(posedge aclk);
+  endtask
+
+  task automatic wait_rclk(int count);
+    repeat (count) @(posedge rclk);
+  endtask
+
+  // random point inside a clock cycle, clear of its edges
+  task automatic off_edge(real period);
+    #(0.3 + real'($urandom_range(0, 1000)) * (period / 2.0 - 0.6) / 1000.0);
+  endtask
+
+  // resets at their minimum lengths
+  task automatic mclk_reset_begin();
+    u_master.tolerate = 1'b1;
+    tolerate_flight();
+    mrst_n = 1'b0;
+  endtask
+
+  task automatic mclk_reset_end();
+    mrst_n = 1'b1;
+    u_master.tolerate = 1'b0;
+  endtask
+
+  task automatic pulse_mrst(int cycles);
+    mclk_reset_begin();
+    #(real'(cycles) * mclk_period + 0.1);
+    mclk_reset_end();
+  endtask
+
+  task automatic pulse_arst(int cycles);
+    arst_n = 1'b0;
+    #(real'(cycles) * aclk_period + 0.1);
+    arst_n = 1'b1;
+  endtask
+
+  task automatic pulse_rrst(int cycles);
+    rrst_n = 1'b0;
+    #(real'(cycles) * rclk_period + 0.1);
+    rrst_n = 1'b1;
+    reset_config();
+  endtask
+
+  function automatic void tolerate_flight();
+    foreach (u_master.b_wait[i])
+      u_master.b_wait[i].tolerant = 1'b1;
+    foreach (u_master.r_wait[i])
+      u_master.r_wait[i].tolerant = 1'b1;
+    foreach (u_master.w_queue[i])
+      u_master.w_queue[i].tolerant = 1'b1;
+  endfunction
+
+  task automatic wait_init(int prior, string where);
+    longint start;
+    start = mclk_cycles;
+    while (u_sdram.init_count <= prior && mclk_cycles - start < 3000)
+      @(posedge mclk);
+    if (u_sdram.init_count <= prior)
+      fail($sformatf("no SDRAM initialisation within 3000 mclk cycles %s", where));
+  endtask
+
+  // all three resets from time zero
+  task automatic start_run();
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", mclk_period))
+      mclk_period = 12.0;
+    void'($urandom(seed));
+    if ($test$plusargs("dfi_trace"))
+      u_sdram.verbose = 1'b1;
+    if ($value$plusargs("phy_latency=%d", u_sdram.phy_latency))
+      $display("phy latency %0d", u_sdram.phy_latency);
+    reset_config();
+    store = new();
+    store.seed = 64'(seed) * 64'h2545_F491_4F6C_DD1D;
+    u_score = new(store);
+    maker = new();
+    u_sdram.store = store;
+    u_master.score = u_score;
+    clocks_go = 1'b1;
+
+    // outputs are judged once each reset has had clock edges to act
+    fork
+      begin
+        wait_aclk(4);
+        u_check.enable = 1'b1;
+      end
+      begin
+        wait_rclk(3);
+        u_ring.enable = 1'b1;
+      end
+    join_none
+    fork
+      begin
+        #(real'(4 + $urandom_range(0, 3)) * rclk_period + 0.1);
+        rrst_n = 1'b1;
+      end
+      begin
+        #(real'(8 + $urandom_range(0, 30)) * aclk_period + 0.1);
+        arst_n = 1'b1;
+      end
+      begin
+        #(real'(140 + $urandom_range(0, 20)) * mclk_period + 0.1);
+        mrst_n = 1'b1;
+      end
+    join
+    wait_init(0, "after reset");
+  endtask
+
+  // ring access
+  bit [15:0] cfg[bit [7:0]];
+  bit [15:0] cfg_mask[bit [7:0]];
+
+  function automatic void reset_config();
+    cfg[REG_T_RCD] = 2;
+    cfg[REG_T_RP] = 2;
+    cfg[REG_T_RAS] = 4;
+    cfg[REG_T_RC] = 6;
+    cfg[REG_T_WR] = 2;
+    cfg[REG_T_RFC] = 6;
+    cfg[REG_T_MRD] = 2;
+    cfg[REG_CAS] = 2;
+    cfg[REG_T_REFI] = 640;
+    cfg[REG_CLEAR_FIRST] = 0;
+    cfg[REG_CLEAR_LAST] = 8191;
+    cfg_mask[REG_T_RCD] = 16'hf;
+    cfg_mask[REG_T_RP] = 16'hf;
+    cfg_mask[REG_T_RAS] = 16'h1f;
+    cfg_mask[REG_T_RC] = 16'h1f;
+    cfg_mask[REG_T_WR] = 16'hf;
+    cfg_mask[REG_T_RFC] = 16'h1f;
+    cfg_mask[REG_T_MRD] = 16'hf;
+    cfg_mask[REG_CAS] = 16'h3;
+    cfg_mask[REG_T_REFI] = 16'hffff;
+    cfg_mask[REG_CLEAR_FIRST] = 16'h1fff;
+    cfg_mask[REG_CLEAR_LAST] = 16'h1fff;
+  endfunction
+
+  function automatic bit [15:0] header(bit write, bit [7:0] index);
+    return {write, 1'b0, 6'h05, index};
+  endfunction
+
+  // ring requests run one at a time in one process
+  localparam int RING_FRAME = 0;
+  localparam int RING_READ = 1;
+  localparam int RING_WRITE = 2;
+  localparam int RING_WAIT_BUSY = 3;
+  localparam int RING_WRITE_WAIT = 4;
+  int ring_kind = 0;
+  bit [15:0] ring_head = '0;
+  bit [15:0] ring_value = '0;
+  bit [15:0] ring_out_head = '0;
+  bit [15:0] ring_out_value = '0;
+  bit ring_lost = 1'b0;
+  int ring_asked = 0;
+  int ring_answered = 0;
+  bit ring_lock = 1'b0;
+
+  task automatic ring_call(input int kind, input bit [15:0] head, input bit [15:0] value,
+                           output bit [15:0] out_head, output bit [15:0] out_value, output bit lost);
+    wait (!ring_lock);
+    ring_lock = 1'b1;
+    ring_kind = kind;
+    ring_head = head;
+    ring_value = value;
+    ring_asked++;
+    wait (ring_answered == ring_asked);
+    out_head = ring_out_head;
+    out_value = ring_out_value;
+    lost = ring_lost;
+    ring_lock = 1'b0;
+  endtask
+
+  task automatic ring_frame(input bit [15:0] head, input bit [15:0] value,
+                            output bit [15:0] out_head, output bit [15:0] out_value, output bit lost);
+    ring_call(RING_FRAME, head, value, out_head, out_value, lost);
+  endtask
+
+  task automatic ring_read(input bit [7:0] index, output bit [15:0] value);
+    bit [15:0] out_head;
+    bit lost;
+    ring_call(RING_READ, header(1'b0, index), 16'h0, out_head, value, lost);
+  endtask
+
+  task automatic ring_write(input bit [7:0] index, input bit [15:0] value, output bit ack);
+    bit [15:0] out_head;
+    bit [15:0] out_value;
+    bit lost;
+    ring_call(RING_WRITE, header(1'b1, index), value, out_head, out_value, lost);
+    ack = out_head[14] && !lost;
+  endtask
+
+  task automatic ring_wait_busy();
+    bit [15:0] out_head;
+    bit [15:0] out_value;
+    bit lost;
+    ring_call(RING_WAIT_BUSY, 16'h0, 16'h0, out_head, out_value, lost);
+  endtask
+
+  task automatic ring_write_wait(input bit [7:0] index, input bit [15:0] value);
+    bit [15:0] out_head;
+    bit [15:0] out_value;
+    bit lost;
+    ring_call(RING_WRITE_WAIT, header(1'b1, index), value, out_head, out_value, lost);
+  endtask
+
+  task automatic serve_read(input bit [7:0] index, output bit [15:0] value);
+    bit [15:0] out_head;
+    bit lost;
+    u_ring.frame(header(1'b0, index), 16'($urandom), out_head, value, lost);
+    if (lost)
+      fail($sformatf("ring read of %02h lost", index));
+  endtask
+
+  task automatic serve_write(input bit [7:0] index, input bit [15:0] value, output bit ack);
+    bit [15:0] out_value;
+    bit lost;
+    u_ring.frame(header(1'b1, index), value, ring_out_head, out_value, lost);
+    ack = !lost && ring_out_head[14];
+    if (lost)
+      fail($sformatf("ring write of %02h lost", index));
+    if (ack && cfg.exists(index))
+      cfg[index] = value & cfg_mask[index];
+  endtask
+
+  task automatic serve_wait_busy();
+    bit [15:0] status;
+    int polls;
+    polls = 0;
+    do begin
+      serve_read(REG_STATUS, status);
+      polls++;
+    end while (status[0] && polls < 200);
+    if (status[0])
+      fail("STATUS.busy stuck high");
+  endtask
+
+  initial begin
+    bit ack;
+    int tries;
+    forever begin
+      wait (ring_asked != ring_answered);
+      ring_lost = 1'b0;
+      case (ring_kind)
+        RING_FRAME: u_ring.frame(ring_head, ring_value, ring_out_head, ring_out_value, ring_lost);
+        RING_READ: serve_read(ring_head[7:0], ring_out_value);
+        RING_WRITE: serve_write(ring_head[7:0], ring_value, ack);
+        RING_WAIT_BUSY: serve_wait_busy();
+        default: begin
+          tries = 0;
+          do begin
+            serve_write(ring_head[7:0], ring_value, ack);
+            tries++;
+            if (!ack)
+              serve_wait_busy();
+          end while (!ack && tries < 20);
+          if (!ack)
+            fail($sformatf("ring write of %02h never acknowledged", ring_head[7:0]));
+          serve_wait_busy();
+        end
+      endcase
+      ring_answered++;
+    end
+  end
+
+  task automatic ring_sync();
+    ring_write_wait(REG_CMD, 16'h0);
+  endtask
+
+  function automatic void model_timing();
+    u_sdram.t_rcd = int'(cfg[REG_T_RCD]);
+    u_sdram.t_rp = int'(cfg[REG_T_RP]);
+    u_sdram.t_ras = int'(cfg[REG_T_RAS]);
+    u_sdram.t_rc = int'(cfg[REG_T_RC]);
+    u_sdram.t_wr = int'(cfg[REG_T_WR]);
+    u_sdram.t_rfc = int'(cfg[REG_T_RFC]);
+    u_sdram.t_mrd = int'(cfg[REG_T_MRD]);
+    u_sdram.t_refi = int'(cfg[REG_T_REFI]);
+  endfunction
+
+  // while a new timing is on its way the model holds the looser of both
+  task automatic set_timing(bit [7:0] index, bit [15:0] value);
+    int now;
+    int next;
+    now = int'(cfg[index]);
+    next = int'(value & cfg_mask[index]);
+    case (index)
+      REG_T_RCD: u_sdram.t_rcd = now < next ? now : next;
+      REG_T_RP: u_sdram.t_rp = now < next ? now : next;
+      REG_T_RAS: u_sdram.t_ras = now < next ? now : next;
+      REG_T_RC: u_sdram.t_rc = now < next ? now : next;
+      REG_T_WR: u_sdram.t_wr = now < next ? now : next;
+      REG_T_RFC: u_sdram.t_rfc = now < next ? now : next;
+      REG_T_MRD: u_sdram.t_mrd = now < next ? now : next;
+      REG_T_REFI: u_sdram.t_refi = now > next ? now : next;
+      default: ;
+    endcase
+    ring_write_wait(index, value);
+    model_timing();
+  endtask
+
+  task automatic read_snapshot(output bit [15:0] values[9]);
+    ring_sync();
+    for (int i = 2; i <= 8; i++)
+      ring_read(8'(i), values[i]);
+  endtask
+
+  // a checked request waits for the requests it would race
+  task automatic issue(axi_txn t);
+    if (!t.nocheck)
+      while (u_score.conflicts(t))
+        @(posedge aclk);
+    u_score.submit(t);
+    u_master.submit(t);
+  endtask
+
+  task automatic wait_idle(real timeout_us, string where);
+    realtime start;
+    start = $realtime;
+    while ((!u_master.idle() || u_score.busy()) && $realtime - start < timeout_us * 1000.0)
+      @(posedge aclk);
+    if (!u_master.idle() || u_score.busy())
+      fail($sformatf("traffic did not finish within %0.0f us %s (%0d writes, %0d reads waiting)", timeout_us,
+                     where, u_master.b_wait.size() + u_master.aw_queue.size(),
+                     u_master.r_wait.size() + u_master.ar_queue.size()));
+  endtask
+
+  task automatic traffic(int count, bit [31:0] base, int span);
+    axi_txn t;
+    int tries;
+    for (int i = 0; i < count; i++) begin
+      tries = 0;
+      t = maker.random(base, span);
+      while (u_score.conflicts(t)) begin
+        tries++;
+        if (tries % 8 == 0)
+          @(posedge aclk);
+        t = maker.random(base, span);
+      end
+      issue(t);
+      while (u_master.aw_queue.size() + u_master.ar_queue.size() > 6)
+        @(posedge aclk);
+    end
+  endtask
+
+  task automatic wait_txn(axi_txn t, real timeout_us, string what);
+    realtime start;
+    start = $realtime;
+    while (!t.done && !t.dropped && $realtime - start < timeout_us * 1000.0)
+      @(posedge aclk);
+    if (!t.done && !t.dropped)
+      fail($sformatf("%s: %s got no response within %0.0f us", what, t.describe(), timeout_us));
+  endtask
+
+  // whole words
+  task automatic write_words(bit [31:0] addr, int words, int burst_words);
+    axi_txn t;
+    for (int w = 0; w < words; w += burst_words) begin
+      t = maker.make(1'b1, addr + 32 * w, 4 * burst_words - 1, 3, 1);
+      issue(t);
+    end
+  endtask
+
+  task automatic read_words(bit [31:0] addr, int words, int burst_words);
+    axi_txn t;
+    for (int w = 0; w < words; w += burst_words) begin
+      t = maker.make(1'b0, addr + 32 * w, 4 * burst_words - 1, 3, 1);
+      issue(t);
+    end
+  endtask
+
+  task automatic read_word_raw(input bit [31:0] addr, output bit [255:0] data, output bit [1:0] resp,
+                               input string what);
+    axi_txn t;
+    t = maker.make(1'b0, addr & ~32'h1f, 3, 3, 1);
+    t.nocheck = 1'b1;
+    issue(t);
+    wait_txn(t, 50.0, what);
+    resp = 0;
+    data = '0;
+    if (t.done)
+      for (int k = 0; k < 4; k++) begin
+        data[64 * k +: 64] = t.rdata[k];
+        if (t.rresp[k] > resp)
+          resp = t.rresp[k];
+      end
+  endtask
+
+  function automatic bit [255:0] random_word();
+    bit [255:0] word;
+    for (int k = 0; k < 8; k++)
+      word[32 * k +: 32] = $urandom;
+    return word;
+  endfunction
+
+  // memory clear of a row range
+  task automatic mem_clear(int first, int last);
+    bit [15:0] status;
+    int prior;
+    int polls;
+    int bad;
+    int after;
+    wait_idle(200.0, "before a memory clear");
+    ring_write_wait(REG_CLEAR_FIRST, 16'(first));
+    ring_write_wait(REG_CLEAR_LAST, 16'(last));
+    u_score.clear_begin(first, last);
+    u_sdram.clear_window = 1'b1;
+    prior = u_sdram.clear_writes;
+    ring_write_wait(REG_CMD, 16'h1);
+    ring_sync();
+    polls = 0;
+    forever begin
+      ring_read(REG_STATUS, status);
+      if (!status[2])
+        break;
+      polls++;
+      if (polls > 400) begin
+        fail("memory clear did not end");
+        break;
+      end
+      #(1000.0);
+      ring_sync();
+    end
+    after = u_sdram.clear_writes;
+    wait_mclk(40);
+    if (u_sdram.clear_writes != after)
+      fail("STATUS bit 2 low while the memory clear was still writing");
+    // each column once, a restarted clear shows as extra writes
+    if (u_sdram.clear_writes - prior != (last - first + 1) * 2048)
+      fail($sformatf("memory clear of rows %0d to %0d wrote %0d columns, expected %0d", first, last,
+                     u_sdram.clear_writes - prior, (last - first + 1) * 2048));
+    bad = 0;
+    for (int b = 0; b < 4; b++)
+      for (int r = first; r <= last; r++)
+        for (int c = 0; c < 512; c++)
+          if (store.peek({2'(b), 13'(r), 9'(c)}) != 0) begin
+            bad++;
+            if (bad <= 3)
+              fail($sformatf("memory clear left bank %0d row %0d column %0d", b, r, c));
+          end
+    u_sdram.end_clear();
+    u_sdram.clear_window = 1'b0;
+    u_score.clear_end();
+  endtask
+
+  // throughput from the first data beat of each group at the dfi
+  task automatic read_figure(output real figure);
+    longint group_time[$];
+    bit [23:0] group_key[$];
+    bit [23:0] key;
+    bit quiet;
+    real cycles;
+    figure = -1.0;
+    foreach (u_sdram.burst_key[i]) begin
+      if (int'(u_sdram.burst_key[i][21:9]) >= DATA_ROWS)
+        continue;
+      key = {u_sdram.burst_key[i][23:5], 5'b0};
+      if (group_key.size() == 0 || group_key[group_key.size() - 1] != key) begin
+        group_key.push_back(key);
+        group_time.push_back(u_sdram.burst_time[i]);
+      end
+    end
+    for (int g = 1; g + 8 < group_time.size(); g++) begin
+      quiet = 1'b1;
+      foreach (u_sdram.refresh_log[i])
+        if (u_sdram.refresh_log[i] >= group_time[g] - 40 && u_sdram.refresh_log[i] <= group_time[g + 8])
+          quiet = 1'b0;
+      if (!quiet)
+        continue;
+      cycles = real'(group_time[g + 8] - group_time[g]) / 8.0;
+      if (cycles > figure)
+        figure = cycles;
+    end
+    if (figure < 0.0)
+      fail($sformatf("no window of eight groups without refresh among %0d groups", group_time.size()));
+  endtask
+
+  task automatic start_figure();
+    u_sdram.burst_time.delete();
+    u_sdram.burst_key.delete();
+    u_sdram.refresh_log.delete();
+    u_sdram.fill_count.delete();
+    u_sdram.log_bursts = 1'b1;
+  endtask
+
+  // sustained workload and the throughput figure
+  task automatic test_workload();
+    real figure;
+    mem_clear(0, 1);
+    mem_clear(7281, 7281);
+    u_master.gap_max = 2;
+    u_master.wvalid_pct = 80;
+    u_master.bready_pct = 80;
+    u_master.rready_pct = 80;
+    traffic(400, 32'h0, 32'h8000);
+    wait_idle(500.0, "after mixed traffic");
+    u_score.audit();
+
+    u_master.gap_max = 0;
+    u_master.wvalid_pct = 100;
+    u_master.bready_pct = 100;
+    u_master.rready_pct = 100;
+    write_words(32'h10000, 256, 8);
+    wait_idle(200.0, "after sequential writes");
+    u_master.max_reads = 6;
+    start_figure();
+    read_words(32'h10000, 256, 16);
+    wait_idle(200.0, "after sequential reads");
+    u_sdram.log_bursts = 1'b0;
+    read_figure(figure);
+    $display("FIGURE read_cycles_per_8_words %0.2f", figure);
+    u_score.audit();
+  endtask
+
+  // error log against the scoreboard
+  task automatic check_log(string where);
+    bit [15:0] snap[9];
+    read_snapshot(snap);
+    if (!u_score.counts_exact)
+      return;
+    if (int'(snap[3]) != u_score.corrected || int'(snap[4]) != u_score.uncorrectable)
+      fail($sformatf("%s: CORRECTED %0d UNCORRECTABLE %0d, expected %0d and %0d", where, snap[3], snap[4],
+                     u_score.corrected, u_score.uncorrectable));
+    if (u_score.last_status != 0 &&
+        ({snap[6], snap[5]} != u_score.last_addr || {snap[8][2:0], snap[7]} != u_score.last_syndrome ||
+         snap[8][15:3] != 13'(u_score.last_status) << 5))
+      fail($sformatf("%s: last error %04h%04h syndrome %04h%04h, expected %08h syndrome %05h outcome %0d", where,
+                     snap[6], snap[5], snap[8], snap[7], u_score.last_addr, u_score.last_syndrome,
+                     u_score.last_status));
+  endtask
+
+  // bits from 1000 up are slot bits
+  task automatic inject(string name, bit [31:0] addr, int bits[$], int outcome);
+    entry_t entry;
+    foreach (bits[i])
+      if (bits[i] >= 1000)
+        u_score.inject_slot(addr, bits[i] - 1000);
+      else
+        u_score.inject_data(addr, bits[i]);
+    entry = u_score.lookup(addr >> 5);
+    if (entry.status != 2'(outcome))
+      fail($sformatf("bench: case %s decodes to outcome %0d, the case expects %0d", name, entry.status, outcome));
+  endtask
+
+  task automatic read_case(string name, bit [31:0] addr);
+    read_words(addr, 1, 1);
+    wait_idle(50.0, name);
+    check_log(name);
+  endtask
+
+  // slot errors go in before any read, and a clear of an unused row empties the check-line buffer
+  task automatic test_errors();
+    bit [31:0] base;
+    bit [18:0] syndrome_of[bit [31:0]];
+    bit [15:0] snap[9];
+    bit reading;
+    int previous;
+    axi_txn t;
+    entry_t entry;
+    string names[$];
+    bit [31:0] words[$];
+    mem_clear(0, 0);
+    mem_clear(7281, 7281);
+    write_words(32'h0, 64, 8);
+    base = 32'h2000;
+    write_words(base, 256, 8);
+    wait_idle(100.0, "after writing");
+
+    names = '{"1 data bit 0", "1 data bit 255", "1 check bit 0", "1 check bit 17", "parity bit", "2 data bits",
+              "data and check bit", "2 check bits", "2 data bits across beats", "3 data bits",
+              "2 data bits and a check bit", "3 check bits", "3 data bits over beats", "unused slot bit",
+              "data bit and unused slot bit", "1 check bit in a high slot", "parity bit and a data bit"};
+    words = '{32'h000, 32'h020, 32'h040, 32'h060, 32'h080, 32'h0a0, 32'h0c0, 32'h0e0, 32'h100, 32'h120, 32'h140,
+              32'h160, 32'h180, 32'h1a0, 32'h1c0, 32'h1e0, 32'h300};
+    inject(names[0], words[0], '{0}, 1);
+    inject(names[1], words[1], '{255}, 1);
+    inject(names[2], words[2], '{1000}, 1);
+    inject(names[3], words[3], '{1017}, 1);
+    inject(names[4], words[4], '{1018}, 1);
+    inject(names[5], words[5], '{7, 200}, 1);
+    inject(names[6], words[6], '{64, 1003}, 1);
+    inject(names[7], words[7], '{1001, 1016}, 1);
+    inject(names[8], words[8], '{127, 128}, 1);
+    inject(names[9], words[9], '{1, 2, 3}, 2);
+    inject(names[10], words[10], '{10, 100, 1005}, 2);
+    inject(names[11], words[11], '{1000, 1009, 1018}, 2);
+    inject(names[12], words[12], '{63, 64, 191}, 2);
+    inject(names[13], words[13], '{1025}, 0);
+    inject(names[14], words[14], '{77, 1031}, 1);
+    inject(names[15], words[15], '{1004}, 1);
+    inject(names[16], words[16], '{100, 1018}, 1);
+    inject("bad word in bursts", 32'h220, '{9, 99, 199}, 2);
+    inject("partial write of a corrected word", 32'h2c0, '{50}, 1);
+    inject("partial write of a bad word", 32'h2e0, '{11, 12, 1002}, 2);
+    for (int k = 0; k < 256; k++) begin
+      if (k % 4 == 3)
+        u_score.inject_slot(base + 32 * k, k % 19);
+      else
+        u_score.inject_data(base + 32 * k, (k * 37) % 256);
+      entry = u_score.lookup((base + 32 * k) >> 5);
+      syndrome_of[base + 32 * k] = entry.syndrome;
+    end
+    mem_clear(7000, 7000);
+    ring_write_wait(REG_CMD, 16'h2);
+    ring_sync();
+    u_score.reset_counts();
+    check_log("after clearing the counters");
+
+    // one word each
+    foreach (names[i])
+      read_case(names[i], words[i]);
+
+    // a bad word inside bursts
+    read_words(32'h200, 4, 4);
+    wait_idle(50.0, "read burst over a bad word");
+    check_log("read burst over a bad word");
+    t = maker.make(1'b1, 32'h200, 7, 3, 1);
+    t.wstrb[5] = 8'h0f;
+    issue(t);
+    wait_idle(50.0, "write burst over a bad word");
+    check_log("write burst over a bad word");
+
+    // partial writes of corrected and uncorrectable words
+    issue(maker.byte_write(32'h2c3, 8'h5a));
+    wait_idle(50.0, "partial write of a corrected word");
+    read_case("partial write of a corrected word", 32'h2c0);
+    issue(maker.byte_write(32'h2e1, 8'h33));
+    wait_idle(50.0, "partial write of an uncorrectable word");
+    read_case("partial write of an uncorrectable word", 32'h2e0);
+    issue(maker.word_write(32'h2e0, random_word()));
+    wait_idle(50.0, "full write of an uncorrectable word");
+    read_case("full write of an uncorrectable word", 32'h2e0);
+
+    // a stuck bit in each of 256 words, counted exactly
+    ring_write_wait(REG_CMD, 16'h2);
+    ring_sync();
+    u_score.reset_counts();
+    u_master.max_reads = 4;
+    read_words(base, 256, 16);
+    reading = 1'b1;
+    previous = 0;
+    fork
+      begin
+        wait_idle(200.0, "256-word read");
+        reading = 1'b0;
+      end
+      while (reading) begin
+        read_snapshot(snap);
+        if (int'(snap[3]) < previous)
+          fail($sformatf("CORRECTED went down from %0d to %0d", previous, snap[3]));
+        previous = int'(snap[3]);
+        if (snap[4] != 0)
+          fail($sformatf("UNCORRECTABLE %0d during single-bit errors", snap[4]));
+        if (snap[3] != 0 && (!syndrome_of.exists({snap[6], snap[5]}) ||
+                             syndrome_of[{snap[6], snap[5]}] != {snap[8][2:0], snap[7]} || snap[8][9:8] != 1))
+          fail($sformatf("last error %04h%04h with syndrome %04h%04h is no single event", snap[6], snap[5],
+                         snap[8], snap[7]));
+      end
+    join
+    check_log("after 256 single-bit errors");
+    if (u_score.corrected != 256)
+      fail($sformatf("bench: %0d corrected words expected, not 256", u_score.corrected));
+
+    // counters clear after their snapshot
+    ring_write_wait(REG_CMD, 16'h2);
+    for (int i = 3; i <= 4; i++)
+      ring_read(8'(i), snap[i]);
+    if (snap[3] != 256)
+      fail($sformatf("snapshot of the clearing write shows CORRECTED %0d, expected 256", snap[3]));
+    ring_sync();
+    ring_read(REG_CORRECTED, snap[3]);
+    if (snap[3] != 0)
+      fail($sformatf("CORRECTED %0d after clearing", snap[3]));
+  endtask
+
+  // partial writes and requests that meet
+  task automatic test_partial();
+    axi_txn t;
+    axi_txn t1;
+    axi_txn t2;
+    axi_txn t3;
+    bit [255:0] old_word;
+    bit [255:0] new_word;
+    bit [255:0] data;
+    bit [1:0] resp;
+    bit [31:0] addr;
+    bit [31:0] group;
+    axi_txn writes[$];
+
+    // narrow writes to memory never cleared follow the decode of what is there
+    for (int i = 0; i < 6; i++) begin
+      t = maker.byte_write(32'h0190_0000 + 32'h120 * i + i, 8'($urandom));
+      issue(t);
+    end
+    wait_idle(50.0, "narrow writes to uncleared memory");
+    for (int i = 0; i < 6; i++)
+      read_words(32'h0190_0000 + 32'h120 * i, 1, 1);
+    wait_idle(50.0, "reads of uncleared memory");
+
+    // R2: after the clear every narrow write lands
+    mem_clear(0, 1);
+    mem_clear(7281, 7281);
+    maker.read_pct = 0;
+    maker.narrow_pct = 100;
+    maker.wrap_pct = 30;
+    maker.fixed_pct = 0;
+    maker.outside_pct = 0;
+    for (int i = 0; i < 40; i++) begin
+      do
+        t = maker.random(32'h0, 32'h8000);
+      while (u_score.conflicts(t));
+      issue(t);
+      if (t.expect_bresp != 0)
+        fail($sformatf("bench: narrow write to a cleared word predicted %0d", t.expect_bresp));
+      writes.push_back(t);
+    end
+    wait_idle(100.0, "narrow writes after the clear");
+    foreach (writes[i]) begin
+      t = maker.make(1'b0, writes[i].addr, writes[i].len, writes[i].size, writes[i].burst);
+      issue(t);
+    end
+    wait_idle(100.0, "reading back narrow writes");
+    maker.read_pct = 45;
+    maker.narrow_pct = 30;
+    maker.wrap_pct = 15;
+
+    // R1 in sequence: SLVERR, SLVERR, OKAY
+    addr = 32'h6000;
+    issue(maker.word_write(addr, random_word()));
+    wait_idle(50.0, "R1 setup");
+    for (int b = 0; b < 3; b++)
+      u_score.inject_data(addr, 40 + 70 * b);
+    t1 = maker.byte_write(addr + 3, 8'h5a);
+    issue(t1);
+    wait_txn(t1, 50.0, "R1 partial write");
+    t2 = maker.make(1'b0, addr, 3, 3, 1);
+    issue(t2);
+    wait_txn(t2, 50.0, "R1 read");
+    new_word = random_word();
+    t3 = maker.word_write(addr, new_word);
+    issue(t3);
+    wait_txn(t3, 50.0, "R1 full write");
+    if (t1.bresp != 2 || t2.rresp[0] != 2 || t3.bresp != 0)
+      fail($sformatf("R1 responses %0d %0d %0d, expected SLVERR SLVERR OKAY", t1.bresp, t2.rresp[0], t3.bresp));
+    read_words(addr, 1, 1);
+    wait_idle(50.0, "R1 read back");
+
+    // R1 all at once, with one id and with three
+    for (int round = 0; round < 4; round++) begin
+      addr = 32'h6020 + 32 * round;
+      issue(maker.word_write(addr, random_word()));
+      wait_idle(50.0, "R1 setup");
+      for (int b = 0; b < 3; b++)
+        u_score.inject_data(addr, 5 + 80 * b + round);
+      new_word = random_word();
+      t1 = maker.byte_write(addr + 8 * round, 8'ha5);
+      t2 = maker.make(1'b0, addr, 3, 3, 1);
+      t3 = maker.word_write(addr, new_word);
+      t1.nocheck = 1'b1;
+      t2.nocheck = 1'b1;
+      t3.nocheck = 1'b1;
+      if (round % 2 == 0) begin
+        t2.id = t1.id;
+        t3.id = t1.id;
+      end
+      issue(t1);
+      if (round >= 2)
+        issue(t3);
+      issue(t2);
+      if (round < 2)
+        issue(t3);
+      wait_txn(t1, 100.0, "R1 partial write");
+      wait_txn(t2, 100.0, "R1 read");
+      wait_txn(t3, 100.0, "R1 full write");
+      if (t1.bresp != 2)
+        fail($sformatf("R1 partial write of an uncorrectable word answered %0d", t1.bresp));
+      if (t3.bresp != 0)
+        fail($sformatf("R1 full write answered %0d", t3.bresp));
+      if (t2.done) begin
+        data = {t2.rdata[3], t2.rdata[2], t2.rdata[1], t2.rdata[0]};
+        if (!((t2.rresp[0] == 2 && t2.rresp[3] == 2) || (t2.rresp[0] == 0 && t2.rresp[3] == 0 && data == new_word)))
+          fail($sformatf("R1 read gave resp %0d and %064h, neither the old nor the new word", t2.rresp[0], data));
+      end
+      u_score.expect_word(addr, new_word);
+      read_words(addr, 1, 1);
+      wait_idle(50.0, "R1 read back");
+    end
+
+    // partial then full, and full then partial, one id
+    for (int i = 0; i < 8; i++) begin
+      addr = 32'h6200 + 32 * i;
+      t1 = maker.byte_write(addr + i, 8'(i));
+      t2 = maker.word_write(addr, random_word());
+      t1.id = 4'h3;
+      t2.id = 4'h3;
+      if (i % 2 == 0) begin
+        issue(t1);
+        issue(t2);
+      end else begin
+        issue(t2);
+        issue(t1);
+      end
+    end
+    wait_idle(50.0, "partial and full writes of one word");
+    read_words(32'h6200, 8, 8);
+    wait_idle(50.0, "reading back");
+
+    // full write after a read of the same word, its line cached
+    write_words(32'h6400, 64, 8);
+    wait_idle(50.0, "setup");
+    for (int k = 0; k < 12; k++) begin
+      group = 32'h6400 + 32'h100 * (k % 8);
+      addr = group + 32 * (1 + k % 7);
+      read_words(group, 1, 1);
+      wait_idle(50.0, "caching a line");
+      read_word_raw(addr, old_word, resp, "setup read");
+      t1 = maker.make(1'b0, addr, 3, 3, 1);
+      t1.nocheck = 1'b1;
+      new_word = random_word();
+      t2 = maker.word_write(addr, new_word);
+      t2.nocheck = 1'b1;
+      issue(t1);
+      while (!t1.accepted)
+        @(posedge aclk);
+      wait_aclk(k);
+      issue(t2);
+      wait_txn(t1, 50.0, "read racing a full write");
+      wait_txn(t2, 50.0, "full write racing a read");
+      data = {t1.rdata[3], t1.rdata[2], t1.rdata[1], t1.rdata[0]};
+      if (t1.rresp[0] != 0 || t1.rresp[1] != 0 || t1.rresp[2] != 0 || t1.rresp[3] != 0 ||
+          (data != old_word && data != new_word))
+        fail($sformatf("read racing a full write at %08h (gap %0d) gave %064h resp %0d", addr, k, data, t1.rresp[0]));
+      if (t2.bresp != 0)
+        fail($sformatf("full write racing a read answered %0d", t2.bresp));
+      u_score.expect_word(addr, new_word);
+      read_words(group, 8, 8);
+      wait_idle(50.0, "reading back");
+    end
+
+    // a write while its check line is being filled
+    for (int k = 0; k < 10; k++) begin
+      group = 32'h20000 + 32'h100 * k;
+      write_words(group, 8, 8);
+      wait_idle(50.0, "setup");
+      t1 = maker.make(1'b0, group, 3, 3, 1);
+      issue(t1);
+      while (!t1.accepted)
+        @(posedge aclk);
+      wait_aclk(k);
+      if (k % 3 == 2)
+        issue(maker.byte_write(group + 32 * 5 + k, 8'hc3));
+      else
+        issue(maker.word_write(group + 32 * 5, random_word()));
+      wait_idle(50.0, "write during a fill");
+      read_words(group, 8, 8);
+      wait_idle(50.0, "reading back");
+    end
+
+    // fills into several ways of one set while slots of their lines are updated
+    for (int k = 0; k < 6; k++) begin
+      group = 32'h20800 + 32'h100 * k;
+      for (int s = 0; s < 3; s++)
+        write_words(group + 32'h100000 * s, 8, 8);
+      wait_idle(50.0, "setup");
+      for (int s = 0; s < 3; s++)
+        read_words(group + 32'h100000 * s + 32 * s, 1, 1);
+      for (int s = 0; s < 3; s++)
+        if ((k + s) % 2 == 0)
+          issue(maker.byte_write(group + 32'h100000 * s + 32 * (4 + s) + k, 8'($urandom)));
+        else
+          issue(maker.word_write(group + 32'h100000 * s + 32 * (4 + s), random_word()));
+      wait_idle(50.0, "slot updates during fills");
+      for (int s = 0; s < 3; s++)
+        read_words(group + 32'h100000 * s, 8, 8);
+      wait_idle(50.0, "reading back");
+    end
+
+    // memory clear with check lines cached
+    write_words(32'h0, 8, 8);
+    wait_idle(50.0, "setup");
+    read_words(32'h0, 8, 8);
+    wait_idle(50.0, "caching the line");
+    mem_clear(0, 0);
+    read_words(32'h0, 1, 1);
+    wait_idle(50.0, "read of zero data with old slots");
+    mem_clear(7281, 7281);
+    for (int w = 0; w < 8; w++) begin
+      read_word_raw(32 * w, data, resp, "read after the clear");
+      if (resp != 0 || data != 0)
+        fail($sformatf("word %08h after clearing its rows reads %064h with resp %0d, expected zero", 32 * w, data, resp));
+    end
+
+    // a clear of the check row under cached lines, with a fill in flight or just landed
+    for (int k = 0; k < 3; k++) begin
+      group = 32'h400 + 32'h100 * k;
+      write_words(group, 8, 8);
+      wait_idle(50.0, "setup");
+      read_words(group, 8, 8);
+      if (k != 1)
+        wait_idle(50.0, "caching the line");
+      mem_clear(7281, 7281);
+      read_words(group, 8, 8);
+      wait_idle(50.0, "reading words whose slots were cleared");
+      write_words(group, 8, 8);
+      wait_idle(50.0, "writing the group again");
+    end
+
+    // a read racing a wrapping write of its word is old or new, never a mix
+    for (int k = 0; k < 12; k++) begin
+      addr = 32'h7000 + 32'h40 * k;
+      issue(maker.word_write(addr, random_word()));
+      issue(maker.word_write(addr + 32, random_word()));
+      wait_idle(50.0, "setup");
+      read_word_raw(addr, old_word, resp, "setup read");
+      t1 = maker.make(1'b1, addr + 8 * (1 + k % 3), k < 6 ? 3 : 7, 3, 2);
+      t1.nocheck = 1'b1;
+      t2 = maker.make(1'b0, addr, 3, 3, 1);
+      t2.nocheck = 1'b1;
+      issue(t1);
+      while (!t1.accepted)
+        @(posedge aclk);
+      wait_aclk(k / 2);
+      issue(t2);
+      wait_txn(t1, 50.0, "wrapping write");
+      wait_txn(t2, 50.0, "read racing a wrapping write");
+      new_word = '0;
+      for (int n = 0; n <= int'(t1.len); n++)
+        if (t1.beat_addr(n) < addr + 32)
+          new_word[64 * t1.beat_addr(n)[4:3] +: 64] = t1.wdata[n];
+      data = {t2.rdata[3], t2.rdata[2], t2.rdata[1], t2.rdata[0]};
+      if (t2.rresp[0] != 0 || (data != old_word && data != new_word))
+        fail($sformatf("read racing a wrapping write at %08h gave %064h, old %064h, new %064h", addr, data,
+                       old_word, new_word));
+      if (t1.bresp != 0)
+        fail($sformatf("wrapping write at %08h answered %0d", t1.addr, t1.bresp));
+      u_score.forget(addr);
+      u_score.forget(addr + 32);
+      read_word_raw(addr, data, resp, "read back");
+      if (resp != 0 || data != new_word)
+        fail($sformatf("wrapping write at %08h left %064h, expected %064h", t1.addr, data, new_word));
+    end
+
+    // memory clear against traffic
+    write_words(32'h1000, 8, 8);
+    wait_idle(50.0, "setup");
+    ring_write_wait(REG_CLEAR_FIRST, 16'h0);
+    ring_write_wait(REG_CLEAR_LAST, 16'h0);
+    u_score.clear_begin(0, 0);
+    u_sdram.clear_window = 1'b1;
+    ring_write_wait(REG_CMD, 16'h1);
+    write_words(32'h2000, 8, 4);
+    for (int i = 0; i < 4; i++)
+      issue(maker.byte_write(32'h3000 + 32 * i + i, 8'(i + 1)));
+    read_words(32'h1000, 8, 8);
+    read_words(32'h3800, 8, 8);
+    clear_wait(0, 0);
+    wait_idle(200.0, "traffic during the clear");
+    read_words(32'h2000, 8, 8);
+    read_words(32'h3000, 4, 4);
+    wait_idle(50.0, "reading back");
+    u_score.audit();
+  endtask
+
+  task automatic clear_wait(int first, int last);
+    bit [15:0] status;
+    int polls;
+    ring_sync();
+    polls = 0;
+    forever begin
+      ring_read(REG_STATUS, status);
+      if (!status[2])
+        break;
+      polls++;
+      if (polls > 400) begin
+        fail("memory clear did not end");
+        break;
+      end
+      #(1000.0);
+      ring_sync();
+    end
+    wait_idle(200.0, "after the clear");
+    u_sdram.end_clear();
+    u_sdram.clear_window = 1'b0;
+    u_score.clear_end();
+  endtask
+
+  // R3 and R4
+  task automatic test_order();
+    axi_txn w;
+    axi_txn r;
+    bit [31:0] source;
+    int len;
+    int fills;
+    real figure;
+    bit [255:0] word;
+    entry_t entry;
+    mem_clear(0, 0);
+    mem_clear(7281, 7281);
+    write_words(32'h0, 128, 8);
+    wait_idle(100.0, "writing the source");
+
+    // R3: the write's data follows the read's
+    for (int i = 0; i < 24; i++) begin
+      len = $urandom_range(0, 15);
+      source = 32'h8 * $urandom_range(0, 511 - len);
+      w = maker.make(1'b1, 32'h2000 + source, len, 3, 1);
+      for (int n = 0; n <= len; n++) begin
+        entry = u_score.lookup((source + 8 * n) >> 5);
+        word = entry.data;
+        w.wdata[n] = word[64 * ((source + 8 * n) % 32 / 8) +: 64];
+      end
+      w.w_hold = 1'b1;
+      issue(w);
+      while (!w.accepted && !w.done)
+        @(posedge aclk);
+      r = maker.make(1'b0, source, len, 3, 1);
+      w.release_after = r;
+      issue(r);
+      while (u_master.r_wait.size() + u_master.ar_queue.size() >= 4)
+        @(posedge aclk);
+    end
+    wait_idle(200.0, "R3 copies");
+    read_words(32'h2000, 128, 8);
+    wait_idle(100.0, "R3 read back");
+
+    // R4: two streams 1 MB apart, one fill per group
+    write_words(32'h40000, 128, 8);
+    write_words(32'h140000, 128, 8);
+    wait_idle(200.0, "writing the streams");
+    u_master.max_reads = 6;
+    start_figure();
+    for (int g = 0; g < 16; g++) begin
+      read_words(32'h40000 + 256 * g, 8, 8);
+      read_words(32'h140000 + 256 * g, 8, 8);
+    end
+    wait_idle(200.0, "R4 streams");
+    u_sdram.log_bursts = 1'b0;
+    fills = 0;
+    foreach (u_sdram.fill_count[key]) begin
+      fills += u_sdram.fill_count[key];
+      if (u_sdram.fill_count[key] > 1)
+        fail($sformatf("R4: check line at bank %0d row %0d column %0d fetched %0d times", key[23:22], key[21:9],
+                       key[8:0], u_sdram.fill_count[key]));
+    end
+    $display("R4: %0d check-line fills for 32 groups", fills);
+    if (fills > 32)
+      fail($sformatf("R4: %0d fills for 32 groups", fills));
+    read_figure(figure);
+    $display("FIGURE read_cycles_per_8_words %0.2f", figure);
+    u_score.audit();
+  endtask
+
+  // ambiguous words after a reset are read whole
+  task automatic resolve();
+    bit [26:0] words[$];
+    foreach (u_score.memory[w])
+      if (u_score.memory[w].has_alt)
+        words.push_back(w);
+    foreach (words[i])
+      read_words({words[i], 5'b0}, 1, 1);
+    wait_idle(100.0, "reading back after reset");
+    u_score.audit();
+    if (u_score.ambiguous() != 0)
+      fail($sformatf("%0d words still old or new after reading them", u_score.ambiguous()));
+  endtask
+
+  function automatic axi_txn phase_txn(int kind, bit [31:0] addr);
+    axi_txn t;
+    case (kind)
+      0: t = maker.make(1'b1, addr, 7, 3, 1);
+      1: t = maker.make(1'b0, addr, 7, 3, 1);
+      2: t = maker.byte_write(addr + 5, 8'($urandom));
+      default: t = maker.make(1'b1, addr + 8 * (1 + $urandom_range(0, 2)), 7, 3, 2);
+    endcase
+    return t;
+  endfunction
+
+  // one request, the reset in each of its cycles
+  task automatic phase_sweep(bit mclk_domain, int kind, int last, int step);
+    axi_txn t;
+    bit [31:0] addr;
+    int prior;
+    int count;
+    count = 0;
+    for (int offset = 0; offset <= last; offset += step) begin
+      addr = 32'h4000 + 32'h40 * (count % 64);
+      count++;
+      t = phase_txn(kind, addr);
+      issue(t);
+      while (!t.accepted && !t.done)
+        @(posedge aclk);
+      prior = u_sdram.init_count;
+      if (mclk_domain) begin
+        wait_mclk(offset);
+        off_edge(mclk_period);
+        pulse_mrst(140);
+        wait_init(prior, "after mrst_n");
+        wait_txn(t, 50.0, $sformatf("mrst_n %0d cycles into a request", offset));
+      end else begin
+        wait_aclk(offset);
+        off_edge(aclk_period);
+        pulse_arst(8);
+        if (!t.dropped && !t.done)
+          fail($sformatf("%s neither answered nor dropped", t.describe()));
+      end
+      wait_idle(100.0, "after the reset");
+      resolve();
+    end
+  endtask
+
+  // R7: the reset in each command cycle of a word's write
+  longint watch_cycle = -1;
+  bit [1:0] watch_bank = 0;
+  bit [8:0] watch_column = 0;
+  bit watch_on = 1'b0;
+
+  always @(posedge mclk)
+    if (watch_on && dfi_cke && {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n} == 4'b0100 &&
+        dfi_bank == watch_bank && dfi_address[8:0] == watch_column && watch_cycle < 0)
+      watch_cycle = mclk_cycles;
+
+  task automatic r7_sweep(bit partial, int first, int last);
+    axi_txn t;
+    bit [31:0] addr;
+    longint accepted;
+    int latency;
+    int prior;
+    int hits;
+    latency = -1;
+    hits = 0;
+    for (int offset = first - 1; offset <= last; offset++) begin
+      addr = 32'h5000 + 32 * ((offset - first + 1) % 96);
+      issue(maker.word_write(addr, random_word()));
+      wait_idle(50.0, "R7 setup");
+      t = partial ? maker.byte_write(addr + 9, 8'($urandom)) : maker.word_write(addr, random_word());
+      watch_bank = addr[9:8];
+      watch_column = {addr[13:10], addr[7:5], 2'b00};
+      watch_cycle = -1;
+      watch_on = 1'b1;
+      issue(t);
+      while (!t.accepted)
+        @(posedge aclk);
+      accepted = mclk_cycles;
+      if (offset < first) begin
+        wait_txn(t, 50.0, "R7 timing");
+        latency = int'(watch_cycle - accepted);
+        watch_on = 1'b0;
+        continue;
+      end
+      while (mclk_cycles < accepted + latency + offset)
+        @(posedge mclk);
+      off_edge(mclk_period);
+      prior = u_sdram.init_count;
+      pulse_mrst(140);
+      watch_on = 1'b0;
+      if (watch_cycle >= 0)
+        hits++;
+      wait_init(prior, "after mrst_n");
+      wait_idle(50.0, "after mrst_n in a write");
+      resolve();
+    end
+    $display("R7 %s: first data write %0d cycles after AW, reset in %0d cycles around it, %0d after it started",
+             partial ? "partial write" : "full write", latency, last - first + 1, hits);
+  endtask
+
+  task automatic first_access_after(int which);
+    axi_txn r;
+    axi_txn w;
+    int prior;
+    issue(maker.word_write(32'h7000, random_word()));
+    wait_idle(50.0, "setup");
+    prior = u_sdram.init_count;
+    r = maker.make(1'b0, 32'h7000, 3, 3, 1);
+    w = maker.word_write(32'h7020 + 32 * ($urandom_range(0, 7)), random_word());
+    off_edge(aclk_period);
+    fork
+      case (which)
+        0: pulse_mrst(140);
+        1: pulse_arst(8);
+        default: begin
+          fork
+            pulse_mrst(140);
+            pulse_arst(8);
+            pulse_rrst(4);
+          join
+        end
+      endcase
+      begin
+        if (which == 1)
+          wait (!arst_n);
+        else
+          wait (!mrst_n);
+        if (which == 1)
+          wait (arst_n);
+        else
+          wait (mrst_n);
+        issue(r);
+        issue(w);
+      end
+    join
+    wait_txn(r, 100.0, "first access after reset");
+    wait_txn(w, 100.0, "first access after reset");
+    wait_idle(50.0, "first access after reset");
+  endtask
+
+  task automatic test_reset_m();
+    int prior;
+    // writes in flight never share a word, so that each is old or new alone
+    u_score.allow_overlap = 1'b0;
+    mem_clear(0, 1);
+    mem_clear(7281, 7281);
+    u_master.bready_pct = 60;
+    u_master.rready_pct = 60;
+    u_master.wvalid_pct = 60;
+
+    // mid-traffic
+    for (int round = 0; round < 4; round++) begin
+      prior = u_sdram.init_count;
+      fork
+        traffic(60, 32'h0, 32'h4000);
+        begin
+          wait_aclk($urandom_range(40, 400));
+          off_edge(aclk_period);
+          pulse_mrst(140);
+        end
+      join
+      wait_init(prior, "after mrst_n in traffic");
+      wait_idle(300.0, "after mrst_n in traffic");
+      resolve();
+    end
+
+    // R6 and R7
+    phase_sweep(1'b1, 0, 60, 2);
+    phase_sweep(1'b1, 1, 60, 2);
+    phase_sweep(1'b1, 2, 60, 3);
+    phase_sweep(1'b1, 3, 60, 3);
+    u_master.bready_pct = 100;
+    u_master.rready_pct = 100;
+    u_master.wvalid_pct = 100;
+    r7_sweep(1'b0, -4, 16);
+    r7_sweep(1'b1, -6, 12);
+    for (int i = 0; i < 3; i++)
+      first_access_after(0);
+    wait_idle(100.0, "end");
+  endtask
+
+  task automatic test_reset_a();
+    // writes in flight never share a word, so that each is old or new alone
+    u_score.allow_overlap = 1'b0;
+    mem_clear(0, 1);
+    mem_clear(7281, 7281);
+    u_master.bready_pct = 60;
+    u_master.rready_pct = 60;
+    u_master.wvalid_pct = 60;
+    for (int round = 0; round < 5; round++) begin
+      fork
+        traffic(60, 32'h0, 32'h4000);
+        begin
+          wait_aclk($urandom_range(40, 400));
+          off_edge(aclk_period);
+          pulse_arst(8);
+        end
+      join
+      wait_idle(300.0, "after arst_n in traffic");
+      resolve();
+    end
+    phase_sweep(1'b0, 0, 70, 1);
+    phase_sweep(1'b0, 1, 70, 2);
+    phase_sweep(1'b0, 2, 70, 2);
+    phase_sweep(1'b0, 3, 70, 2);
+    u_master.bready_pct = 100;
+    u_master.rready_pct = 100;
+    u_master.wvalid_pct = 100;
+    for (int i = 0; i < 3; i++)
+      first_access_after(1);
+
+    // no buffer entry may be lost
+    u_master.max_writes = 8;
+    u_master.max_reads = 8;
+    write_words(32'h4000, 256, 4);
+    read_words(32'h4000, 256, 4);
+    wait_idle(300.0, "traffic after the resets");
+  endtask
+
+  task automatic test_reset_all();
+    int prior;
+    bit [15:0] value;
+    bit [15:0] out_header;
+    bit [15:0] out_data;
+    bit lost;
+    bit ack;
+    int tries;
+    // writes in flight never share a word, so that each is old or new alone
+    u_score.allow_overlap = 1'b0;
+    mem_clear(0, 1);
+    mem_clear(7281, 7281);
+
+    // all three together
+    for (int round = 0; round < 6; round++) begin
+      prior = u_sdram.init_count;
+      fork
+        traffic(50, 32'h0, 32'h4000);
+        begin
+          wait_aclk($urandom_range(40, 300));
+          off_edge(aclk_period);
+          if (round % 2 == 0)
+            fork
+              pulse_mrst(140);
+              pulse_arst(8);
+              pulse_rrst(4);
+            join
+          else begin
+            mclk_reset_begin();
+            arst_n = 1'b0;
+            rrst_n = 1'b0;
+            #(140.0 * mclk_period + 0.1);
+            arst_n = 1'b1;
+            rrst_n = 1'b1;
+            mclk_reset_end();
+            reset_config();
+          end
+        end
+      join
+      wait_init(prior, "after all resets");
+      wait_idle(300.0, "after all resets");
+      resolve();
+      ring_read(REG_T_RCD, value);
+      if (value != 2)
+        fail($sformatf("T_RCD reads %0d after rrst_n", value));
+      ring_read(REG_CLEAR_LAST, value);
+      if (value != 8191)
+        fail($sformatf("CLEAR_LAST_ROW reads %0d after rrst_n", value));
+    end
+    first_access_after(2);
+
+    // rrst_n alone: the mclk side keeps its configuration
+    set_timing(REG_T_RCD, 16'h4);
+    set_timing(REG_T_WR, 16'h3);
+    fork
+      traffic(40, 32'h0, 32'h4000);
+      begin
+        wait_aclk($urandom_range(20, 200));
+        pulse_rrst(4);
+      end
+    join
+    wait_idle(200.0, "rrst_n in traffic");
+    ring_read(REG_T_RCD, value);
+    if (value != 2)
+      fail($sformatf("T_RCD reads %0d after rrst_n", value));
+    traffic(40, 32'h0, 32'h4000);
+    wait_idle(200.0, "traffic with the kept configuration");
+    ring_sync();
+    model_timing();
+
+    // rrst_n in each cycle of a ring write
+    for (int offset = 0; offset < 12; offset++) begin
+      fork
+        ring_frame(header(1'b1, REG_CLEAR_FIRST), 16'(100 + offset), out_header, out_data, lost);
+        begin
+          wait_rclk(offset);
+          off_edge(rclk_period);
+          pulse_rrst(4);
+        end
+      join
+      wait_rclk(4);
+      ring_sync();
+      ring_read(REG_CLEAR_FIRST, value);
+      if (value != 0)
+        fail($sformatf("CLEAR_FIRST_ROW reads %0d after rrst_n", value));
+    end
+
+    // a frame in the first cycle after rrst_n
+    for (int round = 0; round < 3; round++) begin
+      fork
+        pulse_rrst(4 + round);
+        begin
+          wait (!rrst_n);
+          wait (rrst_n);
+          tries = 0;
+          do begin
+            ring_frame(header(1'b0, REG_ID), 16'h0, out_header, out_data, lost);
+            tries++;
+          end while (lost && tries < 4);
+          if (lost || out_data != 16'h1ecc)
+            fail($sformatf("ring read of ID after rrst_n gave %04h (%0d tries)", out_data, tries));
+        end
+      join
+    end
+
+    // mrst_n during a ring write
+    for (int offset = 0; offset < 8; offset++) begin
+      prior = u_sdram.init_count;
+      fork
+        ring_write(REG_CMD, 16'h0, ack);
+        begin
+          wait_rclk(offset);
+          off_edge(rclk_period);
+          pulse_mrst(140);
+        end
+      join
+      wait_init(prior, "after mrst_n");
+      ring_sync();
+      ring_read(REG_STATUS, value);
+      if (!value[1])
+        fail($sformatf("STATUS %04h after mrst_n shows no initialisation", value));
+    end
+
+    // pairs of resets
+    for (int round = 0; round < 3; round++) begin
+      prior = u_sdram.init_count;
+      fork
+        traffic(40, 32'h0, 32'h4000);
+        begin
+          wait_aclk($urandom_range(40, 200));
+          off_edge(aclk_period);
+          case (round)
+            0: fork
+              pulse_mrst(140);
+              pulse_arst(8);
+            join
+            1: fork
+              pulse_arst(8);
+              pulse_rrst(4);
+            join
+            default: fork
+              pulse_mrst(140);
+              pulse_rrst(4);
+            join
+          endcase
+        end
+      join
+      wait_idle(300.0, "after two resets");
+      resolve();
+      if (round != 1)
+        wait_init(prior, "after two resets");
+    end
+    traffic(60, 32'h0, 32'h4000);
+    wait_idle(200.0, "end");
+  endtask
+
+  // register ring
+  task automatic test_ring();
+    bit [15:0] value;
+    bit [15:0] expect_value;
+    bit [15:0] out_header;
+    bit [15:0] out_data;
+    bit [15:0] head;
+    bit [15:0] data;
+    bit lost;
+    bit ack;
+    bit [7:0] indices[$];
+    bit [7:0] index;
+    int acks;
+    int prior;
+
+    // reset values, before any snapshot
+    indices = '{8'h00, 8'h01, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h0f, 8'h10, 8'h11, 8'h12,
+                8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h18, 8'h19, 8'h1a, 8'h1b, 8'h20, 8'h7f, 8'h80, 8'hff};
+    foreach (indices[i]) begin
+      ring_read(indices[i], value);
+      expect_value = indices[i] == REG_ID ? 16'h1ecc : cfg.exists(indices[i]) ? cfg[indices[i]] : 16'h0;
+      if (value != expect_value)
+        fail($sformatf("register %02h reads %04h after reset, expected %04h", indices[i], value, expect_value));
+    end
+    ring_sync();
+    ring_read(REG_STATUS, value);
+    if (value != 16'h2)
+      fail($sformatf("STATUS reads %04h after initialisation, expected 0002", value));
+
+    // every configuration register, with its width
+    foreach (cfg_mask[i]) begin
+      index = i;
+      if (index == REG_CAS)
+        continue;
+      for (int pattern = 0; pattern < 2; pattern++) begin
+        value = pattern == 0 ? 16'hffff : 16'($urandom);
+        if (index == REG_T_REFI && value < 100)
+          value = 100;
+        if (index <= REG_T_MRD && (value & cfg_mask[index]) == 0)
+          value = 1;
+        set_timing(index, value);
+        ring_read(index, data);
+        if (data != (value & cfg_mask[index]))
+          fail($sformatf("register %02h reads %04h after writing %04h", index, data, value));
+      end
+    end
+    ring_write_wait(REG_CAS, 16'h3);
+    ring_read(REG_CAS, data);
+    if (data != 3)
+      fail($sformatf("CAS_LATENCY reads %0d after writing 3", data));
+    ring_write_wait(REG_CAS, 16'h2);
+
+    // read-only and unused registers ignore writes
+    indices = '{8'h00, 8'h02, 8'h03, 8'h04, 8'h05, 8'h06, 8'h07, 8'h08, 8'h09, 8'h1b, 8'h80, 8'hff};
+    foreach (indices[i]) begin
+      ring_write(indices[i], 16'ha5a5, ack);
+      if (!ack) begin
+        ring_wait_busy();
+        ring_write(indices[i], 16'ha5a5, ack);
+      end
+      if (!ack)
+        fail($sformatf("write to register %02h not acknowledged", indices[i]));
+      ring_wait_busy();
+    end
+    ring_read(REG_ID, value);
+    if (value != 16'h1ecc)
+      fail($sformatf("ID reads %04h after a write", value));
+    ring_read(REG_CMD, value);
+    if (value != 0)
+      fail($sformatf("CMD reads %04h", value));
+    for (int i = 3; i <= 8; i++) begin
+      ring_read(8'(i), value);
+      if (value != 0)
+        fail($sformatf("register %02h reads %04h after writes to it", i, value));
+    end
+    ring_read(8'h1b, value);
+    if (value != 0)
+      fail($sformatf("unused register 1b reads %04h", value));
+
+    // writes while busy are not taken
+    acks = 0;
+    for (int round = 0; round < 6; round++) begin
+      ring_write(REG_CLEAR_FIRST, 16'(round + 1), ack);
+      if (!ack)
+        fail("first ring write of a pair not acknowledged");
+      ring_write(REG_CLEAR_LAST, 16'(8000 + round), ack);
+      acks += ack;
+      ring_wait_busy();
+      ring_read(REG_CLEAR_LAST, value);
+      if (value != cfg[REG_CLEAR_LAST])
+        fail($sformatf("CLEAR_LAST_ROW reads %0d, expected %0d (write %sacknowledged)", value,
+                       cfg[REG_CLEAR_LAST], ack ? "" : "not "));
+    end
+    $display("ring: %0d of 6 writes right behind another were acknowledged", acks);
+
+    // frames for other nodes
+    for (int i = 0; i < 40; i++) begin
+      head = 16'($urandom);
+      if (head[13:8] == 6'h05)
+        head[13:8] = 6'h06;
+      data = 16'($urandom);
+      ring_frame(head, data, out_header, out_data, lost);
+      if (lost || out_header != head || out_data != data)
+        fail($sformatf("frame %04h %04h for node %02h passed as %04h %04h", head, data, head[13:8], out_header, out_data));
+    end
+
+    // programmed timing under traffic
+    set_timing(REG_T_RCD, 16'h3);
+    set_timing(REG_T_RP, 16'h3);
+    set_timing(REG_T_RAS, 16'h7);
+    set_timing(REG_T_RC, 16'ha);
+    set_timing(REG_T_WR, 16'h3);
+    set_timing(REG_T_RFC, 16'h9);
+    set_timing(REG_T_MRD, 16'h3);
+    set_timing(REG_T_REFI, 16'd400);
+    mem_clear(0, 0);
+    mem_clear(7281, 7281);
+    traffic(120, 32'h0, 32'h4000);
+    wait_idle(300.0, "traffic with programmed timing");
+
+    // CAS latency 3 from a new initialisation
+    ring_write_wait(REG_CAS, 16'h3);
+    u_sdram.expect_cas = 3;
+    prior = u_sdram.init_count;
+    ring_write_wait(REG_CMD, 16'h4);
+    wait_init(prior, "after the INIT command");
+    if (u_sdram.cas != 3)
+      fail($sformatf("CAS latency %0d after INIT with CAS_LATENCY 3", u_sdram.cas));
+    traffic(80, 32'h0, 32'h4000);
+    wait_idle(300.0, "traffic at CAS latency 3");
+    ring_write_wait(REG_CAS, 16'h2);
+    u_sdram.expect_cas = 2;
+    prior = u_sdram.init_count;
+    ring_write_wait(REG_CMD, 16'h4);
+    wait_init(prior, "after the INIT command");
+    ring_read(REG_STATUS, value);
+    if (value[1] != 1)
+      fail($sformatf("STATUS %04h shows no initialisation", value));
+    traffic(40, 32'h0, 32'h4000);
+    wait_idle(300.0, "traffic at CAS latency 2");
+
+    // STATUS during a long clear
+    ring_write_wait(REG_CLEAR_FIRST, 16'd7290);
+    ring_write_wait(REG_CLEAR_LAST, 16'd7291);
+    u_sdram.clear_window = 1'b1;
+    ring_write_wait(REG_CMD, 16'h1);
+    ring_read(REG_STATUS, value);
+    if (!value[2])
+      $display("note: the snapshot of the write that starts a clear shows STATUS %04h", value);
+    #(2000.0);
+    ring_sync();
+    ring_read(REG_STATUS, value);
+    if (!value[2])
+      fail($sformatf("STATUS %04h shows no clear 2 us into a clear of 2 rows", value));
+    u_score.clear_begin(7290, 7291);
+    clear_wait(7290, 7291);
+  endtask
+
+  // test modes
+  bit watch_aclk_ports = 1'b0;
+  bit watch_mclk_ports = 1'b0;
+  bit [159:0] aclk_ports_held;
+  bit [159:0] mclk_ports_held;
+  bit [16:0] ring_ports_held;
+
+  function automatic bit [159:0] aclk_ports();
+    return {axi_awready, axi_wready, axi_bid, axi_bresp, axi_bvalid, axi_arready, axi_rid, axi_rdata, axi_rresp,
+            axi_rlast, axi_rvalid};
+  endfunction
+
+  function automatic bit [159:0] mclk_ports();
+    return {dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n, dfi_cke, dfi_bank, dfi_address, dfi_wrdata_en, dfi_wrdata,
+            dfi_wrdata_mask, dfi_rddata_en};
+  endfunction
+
+  always @(mclk or aclk) begin
+    if (watch_aclk_ports && aclk_ports() != aclk_ports_held)
+      fail("an mclk capture pulse changed the aclk domain's ports");
+    if (watch_mclk_ports && mclk_ports() != mclk_ports_held)
+      fail("an aclk capture pulse changed the mclk domain's ports");
+    if ((watch_aclk_ports || watch_mclk_ports) && {ring_out_valid, ring_out_data} != ring_ports_held)
+      fail("a capture pulse changed the ring's ports");
+    if (watch_aclk_ports)
+      aclk_ports_held = aclk_ports();
+    if (watch_mclk_ports)
+      mclk_ports_held = mclk_ports();
+    if (watch_aclk_ports || watch_mclk_ports)
+      ring_ports_held = {ring_out_valid, ring_out_data};
+  end
+
+  task automatic shift(int pulses);
+    for (int i = 0; i < pulses; i++) begin
+      test_si = 16'($urandom);
+      #(sclk_period / 2.0);
+      sclk = 1'b1;
+      #(sclk_period / 2.0);
+      sclk = 1'b0;
+    end
+    #(sclk_period / 2.0);
+  endtask
+
+  task automatic trigger(bit domain);
+    test_domain = domain;
+    #(50.0);
+    aclk_ports_held = aclk_ports();
+    mclk_ports_held = mclk_ports();
+    ring_ports_held = {ring_out_valid, ring_out_data};
+    watch_aclk_ports = domain == 1'b0;
+    watch_mclk_ports = domain == 1'b1;
+    off_edge(mclk_period);
+    test_trigger = 1'b1;
+    #(30.0 * mclk_period);
+    test_trigger = 1'b0;
+    #(10.0 * mclk_period);
+    watch_aclk_ports = 1'b0;
+    watch_mclk_ports = 1'b0;
+  endtask
+
+  task automatic test_modes();
+    int prior;
+    mem_clear(0, 0);
+    mem_clear(7281, 7281);
+    write_words(32'h0, 64, 8);
+    wait_idle(100.0, "setup");
+    for (int round = 0; round < 3; round++) begin
+      // modes entered with reads in flight
+      read_words(32'h0, 64, 16);
+      while (u_master.read_beats == 0 || u_master.r_wait.size() == 0)
+        @(posedge aclk);
+      wait_aclk($urandom_range(0, 10));
+      u_master.freeze = 1'b1;
+      u_check.enable = 1'b0;
+      u_ring.enable = 1'b0;
+      #(20.0);
+      if (round == 1) begin
+        test_se = 1'b1;
+        #(20.0);
+        test_mode = 1'b1;
+      end else
+        test_mode = 1'b1;
+      #(100.0);
+      if (round != 1) begin
+        trigger(1'b0);
+        trigger(1'b1);
+        test_se = 1'b1;
+        #(20.0);
+      end
+      shift(24);
+      test_se = 1'b0;
+      #(100.0);
+      trigger(round == 2);
+      trigger(round != 2);
+      trigger(1'b0);
+      test_se = 1'b1;
+      #(20.0);
+      shift(8);
+      if (round == 0) begin
+        test_se = 1'b0;
+        #(100.0);
+        test_mode = 1'b0;
+      end else begin
+        test_mode = 1'b0;
+        #(20.0);
+        test_se = 1'b0;
+      end
+      #(100.0);
+
+      // reset and check that the block works
+      prior = u_sdram.init_count;
+      fork
+        pulse_mrst(140);
+        pulse_arst(8);
+        pulse_rrst(4);
+      join
+      u_master.freeze = 1'b0;
+      u_check.enable = 1'b1;
+      u_ring.enable = 1'b1;
+      wait_init(prior, "after test mode");
+      wait_idle(100.0, "after test mode");
+      read_words(32'h0, 64, 8);
+      traffic(60, 32'h0, 32'h2000);
+      wait_idle(200.0, "after test mode");
+      u_score.audit();
+    end
+  endtask
+
+  initial begin
+    string name;
+    if (!$value$plusargs("test=%s", name))
+      name = "workload";
+    case (name)
+      "workload": watchdog_us = 3000.0;
+      "ring": watchdog_us = 4000.0;
+      default: watchdog_us = 6000.0;
+    endcase
+    start_run();
+    case (test_name)
+      "workload": test_workload();
+      "errors": test_errors();
+      "partial": test_partial();
+      "order": test_order();
+      "reset_m": test_reset_m();
+      "reset_a": test_reset_a();
+      "reset_all": test_reset_all();
+      "ring": test_ring();
+      "modes": test_modes();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_idle(200.0, "at the end");
+    u_score.audit();
+    finish_run();
+  end
+
+endmodule
