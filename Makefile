@@ -90,7 +90,34 @@ early: $(BUILD)/$(CHECK_STAGE).odb
 
 ci-flow: flow-checks floorplan-rules
 
-ci: ci-flow early
+# function: the bench and its mutants through the sign-off command, then the unit benches
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+UNIT_BENCHES = codec axi dfi occ ring frontend
+.PHONY: function units model picture
+function:
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
+
+units:
+	@mkdir -p build
+	@failed=0; for bench in $(UNIT_BENCHES); do \
+	  echo "unit bench $$bench"; \
+	  bash tests/$$bench/run.sh > build/unit_$$bench.log 2>&1 && tail -n 1 build/unit_$$bench.log || { tail -n 20 build/unit_$$bench.log; failed=$$((failed + 1)); }; \
+	done; \
+	echo "units: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# a small picture of the placed design for the README
+PICTURE_STAGE ?= placed
+picture: $(BUILD)/$(PICTURE_STAGE).odb
+	echo "read_db $(BUILD)/$(PICTURE_STAGE).odb; write_def $(BUILD)/picture.def" | $(OPENROAD) > $(BUILD)/picture.log
+	python3 scripts/layout_picture.py $(BUILD)/picture.def runs/layout.png \
+	    $$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(PLATFORM)/*.lef
+
+# the two protocol models, outside CI
+model:
+	$(MAKE) -C model model
+
+ci: function units ci-flow early
 
 clean:
 	rm -rf $(BUILD)

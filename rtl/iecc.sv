@@ -1,6 +1,6 @@
 module iecc #(
   // chien positions searched per cycle, 69 to 137
-  parameter int CHIEN_WIDTH = 72
+  parameter int CHIEN_WIDTH = 69
 ) (
   input  logic        mclk,
   input  logic        aclk,

@@ -1,0 +1,68 @@
+# Lurion-IECC
+
+`iecc` is the inline ECC data path of a space-grade SoC's SDR SDRAM
+controller. It takes AXI4 requests on aclk (75 MHz), stores every 256-bit word
+with a 19-bit double-error-correcting, triple-error-detecting BCH check slot in
+a carved-out region of a 64-bit SDRAM, and drives a DFI-style 1:1 port on mclk
+(83.3 MHz). It contains an AXI4 slave, five asynchronous FIFOs, a request queue
+with a hazard table and a partial-write unit, a 4-way check-line buffer, the
+BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
+clock controllers and seven SRAM macros. It is one flat level in
+sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
+
+![placed layout](runs/layout.png)
+
+The design is **not signed off**. The table gives the targets against the
+latest measured figures; each figure names the run that made it, and the runs
+are described under [runs/](runs/).
+
+| target | specification | measured | run |
+|---|---|---|---|
+| mclk, functional and capture | 83.3 MHz at ss, 1.60 V, 100 C with 5% OCV | placed slack +2.16 ns (estimated wires) | placement-2, commit 828afc2 |
+| aclk, functional and capture | 75 MHz | placed slack +3.45 ns (estimated wires) | placement-2, commit 828afc2 |
+| sclk, shift | 25 MHz | not yet timed after the tree | |
+| clock insertion, mclk and aclk | at most 3.5 ns | 4.86 ns and 3.58 ns (trial tree) | placement-2, commit 828afc2 |
+| skew within mclk and within aclk | at most 0.6 ns | 0.74 ns and 0.50 ns (trial tree) | placement-2, commit 828afc2 |
+| sequential reads | at most 36 mclk cycles per 8 words | 36.00 | bench `test=workload` |
+| cells | about 38,000 | 52,880 at Chien width 69 | runs/chien-width.rst |
+| macro area | at least 1,722,800 um2 | 1,722,852 um2 | synthesis |
+| static IR drop | at most 3% per rail | not yet measured | |
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| rtl/ | SystemVerilog, one module per file; top `iecc` in rtl/iecc.sv |
+| tb/ | the top-level testbench, SDRAM and PHY model, AXI checker, quiet SRAM models |
+| tests/ | unit benches of the codec, AXI side, sequencer, request path, clock controller and ring; BCH vectors in tests/cases/ |
+| model/ | the BCH reference model (bch.py) and the two Murphi models |
+| flow/ | the flow's Tcl library and stage scripts; constraints by mode in flow/constraints/ |
+| scripts/ | the project's own checks: clock-tree report and floorplan rules |
+| signoff/ | the sign-off configuration and the specification's locked limits |
+| doc/ | the specification, interface, unit contracts, design review and models |
+| runs/ | the table of runs and a record of each run that decided something |
+
+## Tools
+
+The project needs the installed EDA tools (Yosys with read_slang, OpenROAD and
+OpenSTA, Verilator, Icarus Verilog, KLayout, Rumur for `make model`), the
+sky130A kit with sky130_fd_sc_hd and its SRAM macros under `$PDK_ROOT`, and the
+machine's `signoff` command, which is the project's sign-off. Only its verdict
+SIGNOFF PASS counts as signed off.
+
+## Use
+
+The test command is:
+
+    make ci
+
+It runs, in order: `signoff run signoff/iecc.toml --only lock,design,bench,mutants`
+(the testbench on the RTL and its mutants), the unit benches, the flow through
+global placement with the flow checks (unconstrained endpoints, constraints
+that match nothing, illegal macros, unconnected supplies) and the floorplan
+rules, and `signoff run --early` on the placed database.
+
+Other targets: `make place` and `make cts` build the stages (databases under
+build/iecc/), `make clock-report` measures the trial tree, `make model` runs
+the two Murphi models (outside CI), and `make units` runs the unit benches.
+Every stage reruns only when the content of its inputs changes.
