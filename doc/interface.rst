@@ -171,7 +171,12 @@ AXI4 slave
 The slave takes INCR and WRAP bursts of any size up to 64 bits and any length
 that AXI4 allows. Narrow transfers are packed into 64-bit beats. A FIXED burst
 is answered with SLVERR on every read beat, or once for a write, and does not
-reach the SDRAM. A burst that touches an address outside the data region
+reach the SDRAM. So is an illegal request: a reserved burst type, a size above
+64 bits, a WRAP burst with a length other than 2, 4, 8 or 16 or an unaligned
+start, and an INCR burst that crosses a 4 KB boundary. W beats are taken only
+for a write whose AW has been accepted, and the burst length, not
+``axi_wlast``, ends a write's data. Up to 16 writes and 16 reads can be
+outstanding. A burst that touches an address outside the data region
 (row field 7281 or more, that is byte addresses from 0x071C4000 up) is answered
 with DECERR for the beats outside, and the rest is carried out. Write and read
 channels are independent. On each channel, responses come back in request order
@@ -441,7 +446,10 @@ mclk's logic is in reset.
        ``mrst_n`` low whatever the state. While the mclk logic is in reset the
        AXI slave accepts no request and completes every accepted one with
        SLVERR, with the full beat count, RLAST and one B response, holding
-       VALID until the handshake and taking the rest of a write's beats.
+       VALID until the handshake and taking the rest of a write's beats. The
+       AXI ports accept again once every such request has been answered and
+       the FIFOs have been cleared. The configuration returns to its reset
+       values on the mclk side until the next ring write transfers it.
      - 140 mclk cycles, with aclk running
    * - ``rrst_n``
      - Asserts asynchronously and releases on rclk. The ring node and its
@@ -529,7 +537,10 @@ Test modes
 In capture mode, after ``test_se`` falls, a rising edge of ``test_trigger``
 releases exactly two pulses at the functional rate in the domain that
 ``test_domain`` names, and none in the other. No clock pulse is shorter than
-half its period at any mode change, provided that sclk is held low across every
-edge of ``test_mode`` and ``test_se``, and ``test_trigger`` is low when
-``test_se`` falls. There are 16 scan chains, ``test_si[i]`` to ``test_so[i]``,
+half its period at any mode change, provided that sclk is held low for at
+least 120 ns (three sclk periods) across every edge of ``test_mode`` and
+``test_se``, mclk and aclk run during every mode change, and ``test_trigger``
+is low when ``test_se`` falls. The select of a domain moves to sclk only after
+its gate has been closed for two functional cycles, up to about 80 ns after
+the edge. There are 16 scan chains, ``test_si[i]`` to ``test_so[i]``,
 each inside one clock domain.

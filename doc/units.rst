@@ -120,8 +120,16 @@ Clocks and resets inside the block
      - ``reset_control``
      - mclk side: take no new operation, finish the one in progress
    * - ``m_drain_done``
-     - ``request_queue`` and ``dfi_sequencer``
+     - ``request_queue`` (``drain_done``) and ``dfi_sequencer``
+       (``seq_idle``), ANDed
      - nothing in progress that changes the SDRAM
+   * - ``m_link_up``, ``a_link_up``
+     - ``reset_control``
+     - the FIFO halves of each side may move; ``axi_slave`` answers locally
+       while ``a_link_up`` is low
+   * - ``m_fifo_rst_n``, ``a_fifo_rst_n``
+     - ``reset_control``
+     - pointer resets of each side's FIFO halves
    * - ``m_flush``
      - ``reset_control``
      - mclk side: drop every operation and buffer entry that came from aclk
@@ -130,8 +138,12 @@ Asynchronous FIFOs
 ------------------
 
 ``async_fifo`` has a write side and a read side, each with valid/ready
-(a transfer happens in a cycle where both are high). The five instances and
-their payloads:
+(a transfer happens in a cycle where both are high), a pointer reset and an
+enable that holds its side's valid or ready low. Each side's pointer reset is
+``a_fifo_rst_n`` or ``m_fifo_rst_n`` and its enable ``a_link_up`` or
+``m_link_up``, never a domain's logic reset: ``reset_control`` clears the
+pointers of both halves only once both sides are gated, and reopens the links
+last. The five instances and their payloads:
 
 .. list-table::
    :header-rows: 1
@@ -257,6 +269,14 @@ Ordering rules:
   of its word; a write stalls while the table holds any operation of its word.
 * A partial write holds the head from its read until its write is accepted or
   it is abandoned. Earlier reads may still be returning.
+* A read of a line that is filling is issued at once, and its slot is read
+  after the fill has landed, because the beats return in command order. The
+  lookup matches filling lines, so no line is filled twice.
+* The least recently used order changes when a fill is allocated and when a
+  read or a partial write's read is accepted, not on writes.
+* While ``m_drain_req`` is high the sequencer still takes a write that is
+  offered, which can only be a started partial write's own write; reads and
+  fills are refused.
 * A fill allocates the least recently used way of its set among the ways that
   are neither filling nor named by a read in the hazard table; with none free
   the operation waits.
@@ -270,7 +290,18 @@ and raises ``frontend_idle`` once nothing of its own is in flight. The sequencer
 writes zero, with all mask bits clear, to every column of rows
 ``cfg_clear_first_row`` to ``cfg_clear_last_row`` of every bank, then pulses
 ``clear_done`` and drops ``clear_pending``. ``check_buffer`` invalidates every
-line on ``clear_done``.
+line on ``clear_done``. A partial write that had already left the queue head
+finishes while ``clear_pending`` is high, and ``frontend_idle`` waits for
+fills to land and for reads to reach their slot read.
+
+SDRAM port
+----------
+
+``dfi_sequencer`` hands each command to ``dfi_port`` on ``cmd_*`` signals
+(``cmd_cke``, ``cmd_cs_n`` to ``cmd_we_n``, ``cmd_bank``, ``cmd_address``,
+``cmd_wrdata_en``, ``cmd_wrdata``, ``cmd_wrdata_mask``, ``cmd_rddata_en``) and
+takes the captured read data back as ``captured_rddata`` and
+``captured_rddata_valid``.
 
 Decoder
 -------
@@ -295,8 +326,9 @@ back-pressure, one word every 4 cycles or slower.
      - valid with ``dec_in_last``
    * - ``dec_out_valid``
      - 1
-     - one cycle for each word, in input order, at most 11 cycles after
-       ``dec_in_last``
+     - one cycle for each word, in input order, 9 cycles after
+       ``dec_in_last`` at widths 69 to 91, so pulses are at least 4 cycles
+       apart
    * - ``dec_out_data``
      - 256
      - the corrected word
@@ -315,7 +347,8 @@ SRAM wrappers
 -------------
 
 Each wrapper holds one macro and the flip-flops that capture its read data.
-Port 0 only writes and port 1 only reads.
+Port 0 only writes and port 1 only reads. Both ports run on the wrapper's
+``clk`` (``mclk_core``), and a ``wr_mask`` bit of 1 writes its byte.
 
 .. list-table::
    :header-rows: 1
@@ -352,7 +385,24 @@ Register bank, ring and error log
 write starts one request/acknowledge handshake that carries the whole
 configuration vector and the command bits to ``register_bank`` (mclk), which
 applies them and answers with a snapshot of ``error_log`` and the status bits.
-The register map and the ring protocol are in the interface chapter.
+The register map and the ring protocol are in the interface chapter. The
+handshake is four-phase (``xfer_req``, ``xfer_ack``), and the data it carries
+is held in registers without reset while the request or acknowledge is high.
+
+.. list-table:: Transfer vectors
+   :header-rows: 1
+
+   * - vector
+     - bits
+   * - ``xfer_config`` (75)
+     - ``t_rcd`` 3:0, ``t_rp`` 7:4, ``t_ras`` 12:8, ``t_rc`` 17:13, ``t_wr``
+       21:18, ``t_rfc`` 26:22, ``t_mrd`` 30:27, ``cas_latency`` 32:31,
+       ``t_refi`` 48:33, ``clear_first_row`` 61:49, ``clear_last_row`` 74:62
+   * - ``xfer_command`` (3)
+     - bit 0 memory clear, bit 1 clear the error counters, bit 2 initialise
+   * - ``xfer_snapshot`` (87)
+     - corrected 15:0, uncorrectable 31:16, error address 63:32, syndrome
+       82:64, outcome 84:83, ``init_done`` 85, ``clear_pending`` 86
 
 .. list-table:: register_bank outputs (mclk)
    :header-rows: 1
