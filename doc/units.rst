@@ -269,6 +269,10 @@ Ordering rules:
   of its word; a write stalls while the table holds any operation of its word.
 * A partial write holds the head from its read until its write is accepted or
   it is abandoned. Earlier reads may still be returning.
+* A WRAP burst that starts inside a word visits that word twice. Both visits
+  form one word operation, which a write issues after the burst's last W beat,
+  and a read reads the word once and returns the beats of both visits from one
+  RRB entry. So a word is always written or read whole.
 * A read of a line that is filling is issued at once, and its slot is read
   after the fill has landed, because the beats return in command order. The
   lookup matches filling lines, so no line is filled twice.

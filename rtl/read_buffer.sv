@@ -11,6 +11,8 @@ module read_buffer #(
   input  logic         alloc_last,
   input  logic [3:0]   alloc_id,
   input  logic [1:0]   alloc_error,
+  input  logic         alloc_split_first,
+  input  logic         alloc_split_last,
   output logic         alloc_ready,
   output logic [6:0]   alloc_index,
 
@@ -44,6 +46,8 @@ module read_buffer #(
   logic [ENTRIES-1:0] done;
   logic [ENTRIES-1:0] last;
   logic [ENTRIES-1:0] is_error;
+  logic [ENTRIES-1:0] split_first;
+  logic [ENTRIES-1:0] split_last;
   logic [1:0]    first [ENTRIES];
   logic [7:0]    count [ENTRIES];
   logic [1:0]    resp  [ENTRIES];
@@ -52,8 +56,15 @@ module read_buffer #(
   assign tail        = tail_count[EW-1:0];
   assign head        = head_count[EW-1:0];
   assign used        = tail_count - head_count;
-  assign alloc_ready = used < (EW+1)'(ENTRIES);
   assign alloc_index = 7'(tail);
+
+  // the closing visit of a split wrap word drains from the entry of its first
+  // visit, so that entry is not handed out again before the closing visit drains
+  logic [EW-1:0] split_entry;
+  logic [1:0]    split_resp;
+  logic          split_hold;
+
+  assign alloc_ready = used < (EW+1)'(ENTRIES) && !(split_hold && tail == split_entry);
 
   // corrected words into the buffer, one beat per cycle
   logic [255:0]  word_hold;
@@ -103,11 +114,15 @@ module read_buffer #(
   logic        r_pop;
   logic        fifo_push;
   logic [70:0] fifo_word;
+  logic [EW-1:0] drain_entry;
+  logic [1:0]  drain_resp;
 
   assign drain_go  = done[head] && credit != 3'd0;
   assign drain_end = drain_beat == count[head];
+  assign drain_entry = split_last[head] ? split_entry : head;
+  assign drain_resp  = split_last[head] ? split_resp : resp[head];
   assign rrb_rd_en   = drain_go && !is_error[head];
-  assign rrb_rd_addr = {7'(head), first[head] + drain_beat[1:0]};
+  assign rrb_rd_addr = {7'(drain_entry), first[head] + drain_beat[1:0]};
   assign r_pop     = r_valid && r_ready;
   assign fifo_push = pipe_valid[1];
   assign fifo_word = {pipe_error[1] ? 64'd0 : rrb_rd_data, pipe_tail[1]};
@@ -121,6 +136,7 @@ module read_buffer #(
       credit        <= 3'd4;
       pipe_valid[0] <= 1'b0;
       pipe_valid[1] <= 1'b0;
+      split_hold    <= 1'b0;
     end else if (flush) begin
       tail_count    <= '0;
       head_count    <= '0;
@@ -129,9 +145,11 @@ module read_buffer #(
       credit        <= 3'd4;
       pipe_valid[0] <= 1'b0;
       pipe_valid[1] <= 1'b0;
+      split_hold    <= 1'b0;
     end else begin
+      // the closing visit needs no word of its own, its first visit drains before it
       if (alloc_valid) begin
-        done[tail] <= alloc_error != 2'd0;
+        done[tail] <= alloc_error != 2'd0 || alloc_split_last;
         tail_count <= tail_count + 1'd1;
       end
       if (word_busy && word_beat == 2'd3) begin
@@ -146,6 +164,12 @@ module read_buffer #(
           drain_beat <= drain_beat + 8'd1;
         end
       end
+      if (drain_go && drain_end && split_first[head]) begin
+        split_hold <= 1'b1;
+      end
+      if (drain_go && drain_end && split_last[head]) begin
+        split_hold <= 1'b0;
+      end
       credit        <= credit - 3'(drain_go) + 3'(r_pop);
       pipe_valid[0] <= drain_go;
       pipe_valid[1] <= pipe_valid[0];
@@ -154,18 +178,24 @@ module read_buffer #(
 
   always_ff @(posedge clk) begin
     if (alloc_valid) begin
-      first[tail]    <= alloc_first;
-      count[tail]    <= alloc_count;
-      last[tail]     <= alloc_last;
-      id[tail]       <= alloc_id;
-      is_error[tail] <= alloc_error != 2'd0;
-      resp[tail]     <= alloc_error;
+      first[tail]       <= alloc_first;
+      count[tail]       <= alloc_count;
+      last[tail]        <= alloc_last;
+      id[tail]          <= alloc_id;
+      is_error[tail]    <= alloc_error != 2'd0;
+      resp[tail]        <= alloc_error;
+      split_first[tail] <= alloc_split_first;
+      split_last[tail]  <= alloc_split_last;
+    end
+    if (drain_go && split_first[head]) begin
+      split_entry <= head;
+      split_resp  <= resp[head];
     end
     if (word_busy && word_beat == 2'd3) begin
       resp[word_entry] <= word_bad ? 2'd2 : 2'd0;
     end
     pipe_error[0] <= is_error[head];
-    pipe_tail[0]  <= {resp[head], last[head] && drain_end, id[head]};
+    pipe_tail[0]  <= {drain_resp, last[head] && drain_end, id[head]};
     pipe_error[1] <= pipe_error[0];
     pipe_tail[1]  <= pipe_tail[0];
   end

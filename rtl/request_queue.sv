@@ -110,6 +110,8 @@ module request_queue (
   logic [8:0]  ar_wrap;
   logic [7:0]  ar_left;
   logic [1:0]  ar_error;
+  logic [1:0]  ar_tail;
+  logic        ar_first;
   logic [1:0]  ar_burst;
   logic [7:0]  ar_len;
   logic [31:3] ar_addr;
@@ -182,10 +184,16 @@ module request_queue (
   logic        rb_ready;
   logic [6:0]  rb_index;
   logic        split_go;
+  logic        split_first;
+  logic        split_close;
 
-  assign split_go = ar_have && !flush && rb_ready && (ar_error != 2'd0 || riq_count < 3'd4);
-  assign rb_alloc = split_go;
-  assign riq_push = split_go && ar_error == 2'd0;
+  // a wrap burst that starts inside a word comes back to that word at its end,
+  // so the word is read once and the closing visit is served from the same entry
+  assign split_first = ar_first && ar_tail != 2'd0;
+  assign split_close = ar_left < {6'd0, ar_tail};
+  assign split_go    = ar_have && !flush && rb_ready && (ar_error != 2'd0 || riq_count < 3'd4);
+  assign rb_alloc    = split_go;
+  assign riq_push    = split_go && ar_error == 2'd0 && !split_close;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -207,9 +215,12 @@ module request_queue (
       ar_wrap  <= (ar_burst == 2'd2) ? {1'b0, ar_len} : 9'h1ff;
       ar_left  <= ar_len;
       ar_error <= ar_decode_error;
+      ar_tail  <= (ar_burst == 2'd2 && ar_decode_error == 2'd0) ? ar_addr[4:3] & ar_len[1:0] : 2'd0;
+      ar_first <= 1'b1;
     end else if (split_go) begin
-      ar_low  <= low_step;
-      ar_left <= left_less[span];
+      ar_low   <= low_step;
+      ar_left  <= left_less[span];
+      ar_first <= 1'b0;
     end
   end
 
@@ -635,6 +646,8 @@ module request_queue (
     .alloc_last         (ar_error != 2'd0 || split_last),
     .alloc_id           (ar_id),
     .alloc_error        (ar_error),
+    .alloc_split_first  (split_first),
+    .alloc_split_last   (split_close),
     .alloc_ready        (rb_ready),
     .alloc_index        (rb_index),
     .word_valid         (word_valid),

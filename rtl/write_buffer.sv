@@ -66,15 +66,26 @@ module write_buffer #(
   logic [8:0]  desc_wrap;
   logic [7:0]  desc_left;
   logic [1:0]  desc_error;
+  logic [1:0]  desc_tail;
+  logic        desc_first;
   logic        op_open;
+  logic        op_split;
   logic [QW-1:0] op_slot;
   logic [6:0]  op_entry;
+
+  // a wrap burst that starts inside a word comes back to it at the end, and both
+  // visits fill one operation that completes with the last beat, so a reset
+  // between them leaves the word as it was
+  logic [QW-1:0] split_slot;
+  logic [6:0]    split_entry;
+  logic [QW-1:0] recent_slot;
 
   // descriptor decode
   logic [1:0]  aw_burst;
   logic [7:0]  aw_len;
   logic [31:3] aw_addr;
   logic [1:0]  aw_error;
+  logic [1:0]  aw_tail;
 
   assign aw_burst = aw_data[1:0];
   assign aw_len   = aw_data[9:2];
@@ -89,6 +100,8 @@ module write_buffer #(
       aw_error = 2'd0;
     end
   end
+
+  assign aw_tail = (aw_burst == 2'd2 && aw_error == 2'd0) ? aw_addr[4:3] & aw_len[1:0] : 2'd0;
 
   // operation queue
   logic [QW:0]   q_head_count;
@@ -121,6 +134,10 @@ module write_buffer #(
   logic       at_wrap;
   logic       close;
   logic [8:0] low_next;
+  logic       in_tail;
+  logic       open_new;
+  logic       reopen;
+  logic       beat_split;
 
   // registered room check, one opening ahead
   always_ff @(posedge clk or negedge rst_n) begin
@@ -139,11 +156,18 @@ module write_buffer #(
   assign close    = desc_left == 8'd0 || (desc_error == 2'd0 && (beat == 2'd3 || at_wrap));
   assign low_next = (desc_low & ~desc_wrap) | ((desc_low + 9'd1) & desc_wrap);
 
+  // beats of the closing visit go back to the first visit's operation
+  assign in_tail    = desc_left < {6'd0, desc_tail};
+  assign open_new   = take && !op_open && !in_tail;
+  assign reopen     = take && !op_open && in_tail;
+  assign beat_split = op_open ? op_split : desc_first && desc_tail != 2'd0 && !in_tail;
+
   logic          w1_valid;
   logic          w1_open;
   logic          w1_close;
   logic          w1_last;
   logic [QW-1:0] w1_slot;
+  logic [QW-1:0] w1_recent;
   logic [6:0]    w1_entry;
   logic [1:0]    w1_beat;
   logic [1:0]    w1_error;
@@ -171,7 +195,7 @@ module write_buffer #(
       end
       if (take) begin
         op_open <= !close;
-        if (!op_open && desc_error == 2'd0) begin
+        if (open_new && desc_error == 2'd0) begin
           wdb_alloc <= wdb_alloc + 7'd1;
         end
       end
@@ -187,25 +211,43 @@ module write_buffer #(
       desc_wrap  <= (aw_burst == 2'd2) ? {1'b0, aw_len} : 9'h1ff;
       desc_left  <= aw_len;
       desc_error <= aw_error;
+      desc_tail  <= aw_tail;
+      desc_first <= 1'b1;
     end else if (take) begin
-      desc_low  <= low_next;
-      desc_left <= desc_left - 8'd1;
+      desc_low   <= low_next;
+      desc_left  <= desc_left - 8'd1;
+      desc_first <= 1'b0;
     end
-    if (take && !op_open) begin
-      op_slot  <= q_tail;
-      op_entry <= wdb_alloc;
+    if (open_new) begin
+      op_slot     <= q_tail;
+      op_entry    <= wdb_alloc;
+      recent_slot <= q_tail;
     end
-    w1_open  <= !op_open;
-    w1_close <= close;
-    w1_last  <= desc_left == 8'd0;
-    w1_slot  <= op_open ? op_slot : q_tail;
-    w1_entry <= op_open ? op_entry : wdb_alloc;
-    w1_beat  <= beat;
-    w1_error <= desc_error;
-    w1_addr  <= {desc_high, desc_low[8:2]};
-    w1_id    <= desc_id;
-    w1_data  <= w_data[72:9];
-    w1_strb  <= w_data[8:1];
+    if (reopen) begin
+      op_slot  <= split_slot;
+      op_entry <= split_entry;
+    end
+    if (take) begin
+      op_split <= beat_split;
+    end
+    if (open_new && desc_first) begin
+      split_slot  <= q_tail;
+      split_entry <= wdb_alloc;
+    end
+
+    // the split word completes only with the burst's last beat
+    w1_open   <= open_new;
+    w1_close  <= close && !beat_split;
+    w1_last   <= desc_left == 8'd0;
+    w1_slot   <= op_open ? op_slot : (in_tail ? split_slot : q_tail);
+    w1_recent <= open_new ? q_tail : recent_slot;
+    w1_entry  <= op_open ? op_entry : (in_tail ? split_entry : wdb_alloc);
+    w1_beat   <= beat;
+    w1_error  <= desc_error;
+    w1_addr   <= {desc_high, desc_low[8:2]};
+    w1_id     <= desc_id;
+    w1_data   <= w_data[72:9];
+    w1_strb   <= w_data[8:1];
   end
 
   // buffer writes
@@ -370,7 +412,7 @@ module write_buffer #(
       q_tail_count <= '0;
       q_complete   <= '0;
     end else begin
-      if (take && !op_open) begin
+      if (open_new) begin
         q_complete[q_tail] <= 1'b0;
         q_tail_count       <= q_tail_count + 1'd1;
       end
@@ -396,7 +438,15 @@ module write_buffer #(
         q_present[w1_slot][w1_beat] <= 1'b1;
         q_full[w1_slot]             <= q_full[w1_slot] && w1_strb == 8'hff;
       end
+    end
+
+    // the burst's response goes with its last operation in queue order, which
+    // is not the split word when words lie between its two visits
+    if (w1_valid && w1_open) begin
       q_last[w1_slot] <= w1_last;
+    end
+    if (w1_valid && w1_last) begin
+      q_last[w1_recent] <= 1'b1;
     end
   end
 

@@ -209,6 +209,9 @@ module frontend_tb;
   int write_step = -1;
   op_t current;
   bit drain_seen = 0;
+  int wr_done_count = 0;
+  logic [23:0] watch_loc = '1;
+  int watch_reads = 0;
 
   function automatic logic [63:0] sdram_get(input logic [1:0] bank, input logic [12:0] row, input logic [8:0] col);
     logic [23:0] key = {bank, row, col};
@@ -230,6 +233,7 @@ module frontend_tb;
         else word[31:0] = {13'd0, current.check};
         sdram[{current.slot_bank, current.slot_row, current.slot_col}] = word;
         wr_done = 1'b1;
+        wr_done_count++;
         write_step = -1;
         busy_until = cycle + 1 + (fast ? 0 : $urandom_range(0, 2));
       end
@@ -283,6 +287,7 @@ module frontend_tb;
       if (trace) $display("%0d op kind %0d bank %0d row %0d col %h", cycle, op_kind, op_bank, op_row, op_col);
       if (op_kind == 2'd1) fills++;
       if (op_kind == 2'd0) reads++;
+      if (op_kind == 2'd0 && {op_bank, op_row, op_col} == watch_loc) watch_reads++;
       if (op_kind == 2'd2) begin
         logic [24:0] expect_slot;
         writes++;
@@ -328,9 +333,12 @@ module frontend_tb;
   int r_ready_percent = 100;
 
   logic [5:0]  b_expect [$];
+  int          b_words [$];
   logic [70:0] r_expect [$];
   bit          r_skip [$];
-  int b_seen = 0;
+  logic [63:0] r_log [$];
+  int words_queued = 0;
+  int words_base = 0;
   int r_seen = 0;
 
   always @(negedge clk) begin
@@ -349,16 +357,18 @@ module frontend_tb;
     b_ready = $urandom_range(0, 99) < b_ready_percent && !flush;
     r_ready = $urandom_range(0, 99) < r_ready_percent && !flush;
     if (b_valid && b_ready) begin
-      b_seen++;
       if (b_expect.size() == 0) fail($sformatf("unexpected b %h", b_data));
       else begin
         logic [5:0] e;
         e = b_expect.pop_front();
         if (e != b_data) fail($sformatf("b id/resp %h, expected %h", b_data, e));
+        if (b_words.size() != 0 && wr_done_count - words_base < b_words.pop_front())
+          fail($sformatf("b %h before the last word of its burst was written", b_data));
       end
     end
     if (r_valid && r_ready) begin
       r_seen++;
+      r_log.push_back(r_data[70:7]);
       if (r_expect.size() == 0) fail($sformatf("unexpected r %h", r_data));
       else begin
         logic [70:0] e;
@@ -400,6 +410,7 @@ module frontend_tb;
   task automatic axi_write(input logic [3:0] id, input logic [31:0] addr, input int beats, input int burst,
                            input logic [63:0] data [$], input logic [7:0] strb [$], input logic [1:0] resp = 2'd0);
     logic [1:0] expect_resp = resp;
+    bit words [logic [26:0]];
     aw_queue.push_back({id, (burst == 0) ? addr : {addr[31:3], 3'd0}, 8'(beats - 1), 2'(burst)});
     if (burst == 0) expect_resp = 2'd2;
     else if (out_of_range(addr)) expect_resp = 2'd3;
@@ -411,9 +422,12 @@ module frontend_tb;
           if (strb[k][i]) ref_mem[a + 32'(i)] = data[k][8*i +: 8];
         end
         touched.push_back({a[31:5], 5'd0});
+        words[a[31:5]] = 1;
       end
     end
+    words_queued += words.num();
     b_expect.push_back({id, expect_resp});
+    b_words.push_back(words_queued);
   endtask
 
   task automatic axi_read(input logic [3:0] id, input logic [31:0] addr, input int beats, input int burst,
@@ -507,6 +521,42 @@ module frontend_tb;
     errors = 0;
   endtask
 
+  // requests still queued on the aclk side are lost
+  task automatic forget_requests();
+    aw_queue.delete();
+    ar_queue.delete();
+    w_queue.delete();
+    b_expect.delete();
+    b_words.delete();
+    r_expect.delete();
+    r_skip.delete();
+    words_queued = 0;
+  endtask
+
+  // the mclk reset after its drain, the sequencer finishing its operation
+  task automatic mclk_reset();
+    while (write_step >= 0) @(negedge clk);
+    rst_n = 1'b0;
+    drain_req = 1'b0;
+    forget_requests();
+    pending.delete();
+    returning.delete();
+    write_step = -1;
+    words_base = wr_done_count;
+    repeat (4) @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  // an aclk reset: the mclk side drops what came from aclk
+  task automatic aclk_flush();
+    flush = 1'b1;
+    forget_requests();
+    repeat (20) @(negedge clk);
+    flush = 1'b0;
+    repeat (40) @(negedge clk);
+    words_base = wr_done_count;
+  endtask
+
   // flip bits of a stored word behind the design's back
   task automatic corrupt(input logic [31:0] addr, input int bits);
     for (int n = 0; n < bits; n++) begin
@@ -514,6 +564,117 @@ module frontend_tb;
       logic [63:0] v = sdram_get(loc[23:22], loc[21:9], loc[8:0]);
       v[7 + 13 * n] = !v[7 + 13 * n];
       sdram[loc] = v;
+    end
+  endtask
+
+  // ---------------------------------------------------------------
+  // wrap bursts that start inside a word visit that word twice
+
+  function automatic int tail_beats(input logic [31:0] addr, input int beats);
+    return int'(addr[4:3] & 2'(beats - 1));
+  endfunction
+
+  function automatic logic [255:0] ref_word(input logic [31:0] word);
+    logic [255:0] data;
+    for (int i = 0; i < 32; i++) data[8*i +: 8] = ref_get(word + 32'(i));
+    return data;
+  endfunction
+
+  function automatic logic [255:0] sdram_word(input logic [31:0] word);
+    logic [255:0] data;
+    for (int k = 0; k < 4; k++) begin
+      logic [23:0] loc = data_loc(word, k);
+      data[64*k +: 64] = sdram_get(loc[23:22], loc[21:9], loc[8:0]);
+    end
+    return data;
+  endfunction
+
+  task automatic fill_words(input logic [31:0] addr, input int beats);
+    logic [31:0] base = addr & ~32'(beats * 8 - 1);
+    for (logic [31:0] a = {base[31:5], 5'd0}; a < base + 32'(beats * 8); a += 32) write_random(4'd1, a, 4, 1, 0);
+    wait_idle();
+  endtask
+
+  // the burst stops before it comes back to its first word, then a reset or flush
+  task automatic split_write_cut(input logic [31:0] addr, input int beats, input bit by_reset);
+    logic [31:0] word = {addr[31:5], 5'd0};
+    int tail = tail_beats(addr, beats);
+    logic [255:0] old_word;
+    logic [255:0] new_words [logic [26:0]];
+    logic [63:0] data [$];
+    logic [7:0] strb [$];
+    fill_words(addr, beats);
+    old_word = ref_word(word);
+    random_data(data, strb, beats, 0);
+    aw_queue.push_back({4'd2, addr, 8'(beats - 1), 2'd2});
+    for (int k = 0; k < beats - tail; k++) begin
+      logic [31:0] a = beat_addr(addr, beats, 2, k);
+      w_queue.push_back({data[k], strb[k], 1'b0});
+      if (!new_words.exists(a[31:5])) new_words[a[31:5]] = ref_word({a[31:5], 5'd0});
+      new_words[a[31:5]][64 * a[4:3] +: 64] = data[k];
+    end
+    repeat (80) @(negedge clk);
+    if (by_reset) begin
+      int start = cycle;
+      drain_req = 1'b1;
+      while (!drain_done && cycle - start < 500) @(negedge clk);
+      if (!drain_done) fail("no drain done with a wrap burst waiting for its last beats");
+      repeat (20) @(negedge clk);
+      mclk_reset();
+    end else begin
+      aclk_flush();
+    end
+    if (sdram_word(word) != old_word)
+      fail($sformatf("word %h holds %h after the %s, old %h", word, sdram_word(word), by_reset ? "reset" : "flush",
+                     old_word));
+    // the burst's other words are whole, old or new
+    foreach (new_words[w]) begin
+      logic [31:0] other = {w, 5'd0};
+      if (w == word[31:5]) continue;
+      if (sdram_word(other) == new_words[w]) begin
+        for (int i = 0; i < 32; i++) ref_mem[other + 32'(i)] = new_words[w][8*i +: 8];
+      end else if (sdram_word(other) != ref_word(other)) begin
+        fail($sformatf("word %h neither old nor new after the %s", other, by_reset ? "reset" : "flush"));
+      end
+    end
+    axi_read(4'd3, addr & ~32'(beats * 8 - 1), beats, 1);
+    wait_idle();
+  endtask
+
+  // a wrap read of a split word, optionally raced by a full write of that word
+  task automatic split_read(input logic [31:0] addr, input int beats, input int delay);
+    logic [31:0] word = {addr[31:5], 5'd0};
+    logic [255:0] old_word;
+    logic [255:0] new_word;
+    logic [255:0] got = '0;
+    logic [255:0] mask = '0;
+    fill_words(addr, beats);
+    old_word = ref_word(word);
+    r_log.delete();
+    watch_loc = data_loc(word, 0);
+    watch_reads = 0;
+    axi_read(4'd3, addr, beats, 2, 2'd0, delay >= 0);
+    if (delay >= 0) begin
+      repeat (delay) @(negedge clk);
+      write_random(4'd4, word, 4, 1, 0);
+    end
+    new_word = ref_word(word);
+    wait_idle();
+    watch_loc = '1;
+    if (watch_reads != 1) fail($sformatf("word %h read %0d times by one wrap burst", word, watch_reads));
+    if (r_log.size() != beats) begin
+      fail($sformatf("%0d beats returned for a wrap read of %0d", r_log.size(), beats));
+    end else begin
+      for (int k = 0; k < beats; k++) begin
+        logic [31:0] a = beat_addr(addr, beats, 2, k);
+        if (a[31:5] == word[31:5]) begin
+          got[64 * a[4:3] +: 64] = r_log[k];
+          mask[64 * a[4:3] +: 64] = '1;
+        end
+      end
+      if ((got & mask) != (old_word & mask) && (got & mask) != (new_word & mask))
+        fail($sformatf("wrap read of %h returned %h, old %h, new %h", word, got & mask, old_word & mask,
+                       new_word & mask));
     end
   endtask
 
@@ -595,6 +756,35 @@ module frontend_tb;
     axi_read(4'd10, 32'h0000_3000, 128, 1);
     finish_test("wrap bursts");
 
+    // a split word is read once, and its beats come from that one read
+    begin
+      logic [31:0] starts [7] = '{32'h0000_9008, 32'h0000_9118, 32'h0000_9210, 32'h0000_9308, 32'h0000_9458,
+                                  32'h0000_9568, 32'h0000_96b0};
+      int lengths [7] = '{2, 2, 4, 4, 8, 8, 16};
+      for (int n = 0; n < 7; n++) split_read(starts[n], lengths[n], -1);
+      for (int n = 0; n < 48; n++) begin
+        int pick = ($urandom_range(0, 1) == 0) ? 6 : $urandom_range(0, 6);
+        latency = $urandom_range(4, 16);
+        split_read(starts[pick] + 32'h800, lengths[pick], $urandom_range(0, 24));
+      end
+      latency = 4;
+    end
+    finish_test("wrap read of a split word");
+
+    // many split reads queued against a slow r channel
+    begin
+      r_ready_percent = 10;
+      fill_words(32'h0000_a000, 16);
+      fill_words(32'h0000_a080, 16);
+      for (int n = 0; n < 48; n++) begin
+        logic [31:0] a = 32'h0000_a000 + 32'($urandom_range(0, 31) * 8);
+        axi_read(4'($urandom), a, 1 << $urandom_range(1, 4), 2);
+      end
+      wait_idle(40000);
+      r_ready_percent = 100;
+    end
+    finish_test("split reads against a slow r channel");
+
     // out of range and fixed bursts
     write_random(4'd1, 32'h071c_4000, 4, 1, 0);
     write_random(4'd2, 32'h0000_4004, 3, 0, 1);
@@ -621,7 +811,10 @@ module frontend_tb;
       end
       wait_idle();
       for (int n = 0; n < 16; n++) begin
-        axi_read(4'($urandom), 32'h0001_0000 + 32'($urandom_range(0, 240) * 8), $urandom_range(1, 16), 1);
+        if ($urandom_range(0, 2) == 0)
+          axi_read(4'($urandom), 32'h0001_0000 + 32'($urandom_range(0, 255) * 8), 1 << $urandom_range(0, 4), 2);
+        else
+          axi_read(4'($urandom), 32'h0001_0000 + 32'($urandom_range(0, 240) * 8), $urandom_range(1, 16), 1);
       end
       wait_idle();
     end
@@ -769,28 +962,13 @@ module frontend_tb;
       if (!drain_done) fail("no drain done");
       repeat (100) @(negedge clk);
       // the mclk reset follows the drain here
-      while (write_step >= 0) @(negedge clk);
-      rst_n = 1'b0;
-      drain_req = 1'b0;
-      aw_queue.delete();
-      ar_queue.delete();
-      w_queue.delete();
-      b_expect.delete();
-      r_expect.delete();
-      r_skip.delete();
-      pending.delete();
-      returning.delete();
-      write_step = -1;
-      repeat (4) @(negedge clk);
-      rst_n = 1'b1;
+      mclk_reset();
       // words of the region are rewritten, the rest must still be intact
-      trace = 1;
       for (int n = 0; n < 16; n++) write_random(4'd3, 32'h0007_0000 + 32'(n * 32), 4, 1, 0);
       wait_idle();
       axi_read(4'd4, 32'h0007_0000, 64, 1);
       axi_read(4'd4, 32'h0005_0000, 8, 1);
     end
-    trace = 0;
     finish_test("drain");
 
     // flush: everything from the aclk side is dropped
@@ -803,17 +981,7 @@ module frontend_tb;
       aw_queue.push_back({4'd7, 32'h0008_1000, 8'd7, 2'd1});
       w_queue.push_back({64'h1, 8'hff, 1'b0});
       repeat ($urandom_range(30, 80)) @(negedge clk);
-      flush = 1'b1;
-      aw_queue.delete();
-      ar_queue.delete();
-      w_queue.delete();
-      b_expect.delete();
-      r_expect.delete();
-      r_skip.delete();
-      repeat (20) @(negedge clk);
-      flush = 1'b0;
-      repeat (40) @(negedge clk);
-      if (b_seen < 0) fail("");
+      aclk_flush();
       for (int n = 0; n < 16; n++) write_random(4'd3, 32'h0008_0000 + 32'(n * 32), 4, 1, 0);
       write_random(4'd3, 32'h0008_1000, 8, 1, 0);
       wait_idle();
@@ -822,6 +990,18 @@ module frontend_tb;
       axi_read(4'd4, 32'h0005_0000, 8, 1);
     end
     finish_test("flush");
+
+    // a split word is written whole or not at all
+    begin
+      logic [31:0] starts [7] = '{32'h0009_0008, 32'h0009_0118, 32'h0009_0210, 32'h0009_0308, 32'h0009_0458,
+                                  32'h0009_0568, 32'h0009_06b0};
+      int lengths [7] = '{2, 2, 4, 4, 8, 8, 16};
+      for (int n = 0; n < 7; n++) begin
+        split_write_cut(starts[n], lengths[n], 1'b0);
+        split_write_cut(starts[n] + 32'h1000, lengths[n], 1'b1);
+      end
+    end
+    finish_test("reset or flush inside a split wrap write");
 
     // offered rate for a sequential stream
     begin
