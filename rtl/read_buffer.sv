@@ -1,5 +1,5 @@
 module read_buffer #(
-  parameter int ENTRIES = 32
+  parameter int ENTRIES = 128
 ) (
   input  logic         clk,
   input  logic         rst_n,
