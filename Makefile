@@ -26,9 +26,9 @@ INPUTS_platform = flow/platform.tcl
 INPUTS_synth = $(SOURCES) flow/synth.tcl flow/config.tcl
 PARAMS_synth = $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
 INPUTS_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_placed = flow/place.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_cts = flow/cts.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -66,8 +66,14 @@ cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(BUILD)/cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
 
+# insertion and skew at the slow corner, clock-pin slew at the typical one; both always run
 clock-report: $(BUILD)/cts.odb
-	STAGE=cts $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD)/clock_report.log
+	status=0; \
+	for corner in slow typical; do \
+	    STAGE=cts CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl > $(BUILD)/clock_report_$$corner.log || status=1; \
+	    grep -E "^(PASS|FAIL)" $(BUILD)/clock_report_$$corner.log || status=1; \
+	done; \
+	exit $$status
 
 # checks
 # CI stops at global placement to stay quick. CHECK_STAGE names the database to check.
@@ -92,7 +98,7 @@ ci-flow: flow-checks floorplan-rules
 
 # function: the bench and its mutants through the sign-off command, then the unit benches
 FUNCTION_CHECKS ?= lock,design,bench,mutants
-UNIT_BENCHES = codec axi dfi occ ring frontend
+UNIT_BENCHES = codec axi dfi occ ring frontend reset
 .PHONY: function units model picture
 function:
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function

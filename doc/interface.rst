@@ -454,7 +454,9 @@ mclk's logic is in reset.
    * - ``rrst_n``
      - Asserts asynchronously and releases on rclk. The ring node and its
        configuration return to their reset values. The mclk side keeps the
-       configuration it last received.
+       configuration it last received. After the release the node passes
+       nothing until it has seen an idle input cycle, so a frame cut by the
+       reset is dropped whole.
      - 4 rclk cycles
 
 In test mode the reset synchronisers are bypassed and the reset pins act

@@ -15,6 +15,8 @@ module clock_controller (
   logic scan_hold;
   logic clear_high;
   logic clear_low;
+  logic tail_high;
+  logic tail_low;
   logic clear_all;
   logic hold_n;
   logic select_q;
@@ -33,7 +35,6 @@ module clock_controller (
   logic gate_ff;
   logic pulse_ff;
   logic trigger_seen_ff;
-  logic clear_tail_ff;
   logic [1:0] shift_history;
 
   logic [2:0] shift_window;
@@ -46,7 +47,8 @@ module clock_controller (
 
   // shift state in latches
   // The clock select of the controller's own flops and the clear that follows
-  // a load are kept in latches, because the flops hold scan data during shift.
+  // a load are kept in latches on func_clk, because the flops hold scan data
+  // and run on sclk during shift.
   sky130_fd_sc_hd__dlxtp_1 u_shift_high (
     .D    (shift_request),
     .GATE (func_clk),
@@ -73,14 +75,30 @@ module clock_controller (
     .Q      (clear_low)
   );
 
+  // The clear is stretched by one func_clk cycle in latches rather than in a
+  // flop on the controller clock, so that nothing clocked by sclk reaches the
+  // hold gate below.
+  sky130_fd_sc_hd__dlxtp_1 u_tail_high (
+    .D    (clear_low),
+    .GATE (func_clk),
+    .Q    (tail_high)
+  );
+
+  sky130_fd_sc_hd__dlxtn_1 u_tail_low (
+    .D      (tail_high),
+    .GATE_N (func_clk),
+    .Q      (tail_low)
+  );
+
   // select and gate enable latches
   // Both open only in the low phase of func_clk and stay closed from the end
   // of the switch to sclk until two edges after test_se falls, when every
-  // flop below has been cleared.
+  // flop below has been cleared. The hold inputs change only in the high
+  // phase.
   sky130_fd_sc_hd__or3_1 u_hold_or (
     .A (func_clk),
     .B (clear_high),
-    .C (clear_tail_ff),
+    .C (tail_high),
     .X (hold_n)
   );
 
@@ -123,7 +141,7 @@ module clock_controller (
   // They have no reset, because a reset would stop the chain during shift.
   // The clear loads them with a shift request instead, so that the select
   // stays on sclk until the pins have been sampled twice.
-  assign clear_all = clear_low | clear_tail_ff;
+  assign clear_all = clear_low | tail_low;
   assign sync_d[0] = shift_request | clear_all;
   assign sync_d[1] = capture_request & ~clear_all;
   assign sync_d[2] = test_domain_match & ~clear_all;
@@ -161,10 +179,6 @@ module clock_controller (
     end else begin
       gate_next = 1'b1;
     end
-  end
-
-  always_ff @(posedge occ_clk) begin
-    clear_tail_ff <= clear_low;
   end
 
   always_ff @(posedge occ_clk) begin

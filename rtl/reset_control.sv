@@ -41,7 +41,7 @@ module reset_control (
   logic        m_flush_seen;
   logic        m_closed_seen;
   logic        m_cleared_seen;
-  logic [7:0]  reset_count;
+  logic [127:0] low_history;
   logic [7:0]  drain_count;
   logic        force_reset;
   logic        drain_ok;
@@ -130,15 +130,14 @@ module reset_control (
   );
 
   // forced reset after 128 cycles of mrst_n low
+  // A shift register of the low cycles stands in for a counter, because it fills
+  // with known ones after 128 cycles from any state. A four-state simulation then
+  // resolves the forced reset at power-up, and the drain state with it.
   always_ff @(posedge mclk) begin
-    if (m_pin_high) begin
-      reset_count <= '0;
-    end else if (!reset_count[7]) begin
-      reset_count <= reset_count + 8'd1;
-    end
+    low_history <= {low_history[126:0], 1'b1} & {128{m_pin_low}};
   end
 
-  assign force_reset = m_pin_low & reset_count[7];
+  assign force_reset = m_pin_low & low_history[127];
 
   // drain timer
   always_ff @(posedge mclk) begin

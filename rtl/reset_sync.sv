@@ -18,7 +18,10 @@ module reset_sync (
     end
   end
 
-  // pins act directly in scan test
-  assign rst_out_n = test_mode ? rst_in_n : second;
+  // The pin's level gates the output as well as clearing the flops, so the
+  // domain enters reset with the pin even when a simulator drops the clear
+  // edge. Verilator does so when a testbench waits on the same pin in the time
+  // step of its fall. In scan test the pin acts alone.
+  assign rst_out_n = rst_in_n & (test_mode | second);
 
 endmodule

@@ -16,6 +16,8 @@ module ring_node (
 
   localparam logic [5:0] NODE = 6'h05;
 
+  logic        framed;
+  logic        in_valid;
   logic        stage_valid;
   logic        stage_first;
   logic [15:0] stage_data;
@@ -57,8 +59,22 @@ module ring_node (
   logic        init_done;
   logic        clear_pending;
 
+  // frame alignment
+  // After a reset, words are taken only once an idle cycle has been seen, so
+  // that a frame whose header arrived in reset is dropped whole and its data
+  // word is not passed on as a header.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      framed <= 1'b0;
+    end else if (!ring_in_valid) begin
+      framed <= 1'b1;
+    end
+  end
+
+  assign in_valid = ring_in_valid & framed;
+
   // input stage, a valid word after a header is its data word
-  assign in_first = ring_in_valid & ~(stage_valid & stage_first);
+  assign in_first = in_valid & ~(stage_valid & stage_first);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -66,7 +82,7 @@ module ring_node (
       stage_first <= 1'b0;
       stage_data <= 16'd0;
     end else begin
-      stage_valid <= ring_in_valid;
+      stage_valid <= in_valid;
       stage_first <= in_first;
       stage_data <= ring_in_data;
     end

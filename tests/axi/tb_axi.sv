@@ -1396,6 +1396,43 @@ module tb_axi;
     end_test("reset lengths", start_errors);
   endtask
 
+  // arst_n falling between aclk edges while another process waits on the pin
+  // The readies must be low from the fall on, as a master sees them at the
+  // next aclk edge.
+  task automatic test_arst_assert();
+    int start_errors;
+    begin_test(start_errors);
+    for (int trial = 0; trial < 8; trial++) begin
+      wait_link("arst_n assertion");
+      @(posedge aclk);
+      #(1000 + trial * 1400);
+      if (!axi_awready || !axi_arready) error("AWREADY and ARREADY not high before arst_n fell");
+      fork
+        begin
+          arst_n = 1'b0;
+          master_reset = 1'b1;
+          master_clear();
+        end
+        begin
+          wait (!arst_n);
+          wait (arst_n);
+        end
+        begin
+          #100;
+          if (a_rst_n !== 1'b0) error($sformatf("a_rst_n %b 100 ps after arst_n fell", a_rst_n));
+          if (axi_awready || axi_wready || axi_arready) begin
+            error($sformatf("ready high 100 ps after arst_n fell (aw %b w %b ar %b)", axi_awready, axi_wready, axi_arready));
+          end
+          repeat (8) @(negedge aclk);
+          arst_n = 1'b1;
+          master_reset = 1'b0;
+        end
+      join
+      wait_link("after arst_n assertion");
+    end
+    end_test("readies low from the moment arst_n falls", start_errors);
+  endtask
+
   task automatic test_scan_bypass();
     int start_errors;
     begin_test(start_errors);
@@ -1472,6 +1509,7 @@ module tb_axi;
     if (selected("mrst_write")) test_mrst_mid(1'b0);
     if (selected("mrst_read")) test_mrst_mid(1'b1);
     if (selected("arst")) test_arst_mid();
+    if (selected("arst_assert")) test_arst_assert();
     if (selected("both")) test_both();
     if (selected("random_resets")) test_random_resets();
     if (selected("counter")) test_counter();

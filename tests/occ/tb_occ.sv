@@ -142,6 +142,18 @@ module tb_occ;
   `SELECT_WATCH(u_mclk, 0, mclk, "u_mclk", MCLK_PERIOD)
   `SELECT_WATCH(u_aclk, 1, aclk, "u_aclk", ACLK_PERIOD)
 
+  // the hold gate is an OR with func_clk, so its other inputs may change only
+  // while func_clk is high, and never with sclk
+  `define HOLD_WATCH(inst, fclk, name) \
+    always @(inst.u_hold_or.B or inst.u_hold_or.C) begin \
+      if (measuring) begin \
+        check(fclk === 1'b1, {name, " hold gate input changed with func_clk low"}); \
+      end \
+    end
+
+  `HOLD_WATCH(u_mclk, mclk, "u_mclk")
+  `HOLD_WATCH(u_aclk, aclk, "u_aclk")
+
   // scan data in the controller flops
   // The flops have no scan multiplexer before synthesis, so the bench writes
   // the bits that a load would leave in them after each shift edge.
@@ -151,15 +163,14 @@ module tb_occ;
       inst.gate_ff = value[1]; \
       inst.pulse_ff = value[2]; \
       inst.trigger_seen_ff = value[3]; \
-      inst.clear_tail_ff = value[4]; \
-      inst.shift_history = value[6:5]; \
-      inst.u_sync.first = value[10:7]; \
-      inst.u_sync.second = value[14:11]; \
+      inst.shift_history = value[5:4]; \
+      inst.u_sync.first = value[9:6]; \
+      inst.u_sync.second = value[13:10]; \
     end
 
   always @(posedge u_mclk.occ_clk) begin
     if (scramble && u_mclk.scan_hold === 1'b1) begin
-      logic [14:0] value;
+      logic [13:0] value;
       #0.5;
       value = $urandom;
       `SCAN_LOAD(u_mclk, value)
@@ -168,7 +179,7 @@ module tb_occ;
 
   always @(posedge u_aclk.occ_clk) begin
     if (scramble && u_aclk.scan_hold === 1'b1) begin
-      logic [14:0] value;
+      logic [13:0] value;
       #0.5;
       value = $urandom;
       `SCAN_LOAD(u_aclk, value)
@@ -177,15 +188,15 @@ module tb_occ;
 
   // states left by the last shift edge, chosen to look like a trigger edge,
   // an open capture window or a pending switch
-  function automatic logic [14:0] end_of_load(input int number);
+  function automatic logic [13:0] end_of_load(input int number);
     // fields: synchroniser outputs and first stages (trigger, match, capture,
-    // shift), shift history, clear tail, trigger seen, pulse, gate, select
+    // shift), shift history, trigger seen, pulse, gate, select
     case (number % 6)
-      0: end_of_load = 15'h7fff;
-      1: end_of_load = {4'b1110, 4'b1110, 2'b00, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
-      2: end_of_load = {4'b0110, 4'b1110, 2'b00, 1'b0, 1'b0, 1'b0, 1'b0, 1'b0};
-      3: end_of_load = {4'b1110, 4'b1110, 2'b00, 1'b0, 1'b0, 1'b0, 1'b0, 1'b1};
-      default: end_of_load = 15'($urandom);
+      0: end_of_load = 14'h3fff;
+      1: end_of_load = {4'b1110, 4'b1110, 2'b00, 1'b0, 1'b1, 1'b1, 1'b0};
+      2: end_of_load = {4'b0110, 4'b1110, 2'b00, 1'b0, 1'b0, 1'b0, 1'b0};
+      3: end_of_load = {4'b1110, 4'b1110, 2'b00, 1'b0, 1'b0, 1'b0, 1'b1};
+      default: end_of_load = 14'($urandom);
     endcase
   endfunction
 
@@ -229,7 +240,7 @@ module tb_occ;
   endtask
 
   task automatic shift(input string where);
-    logic [14:0] value;
+    logic [13:0] value;
     reset_counts();
     scramble = 1'b1;
     sclk_pulses(SHIFT_PULSES);

@@ -798,6 +798,40 @@ module tb_ring;
     check_commands = 1'b1;
   endtask
 
+  // a frame whose header arrives in the last cycle of rrst_n
+  // The node must drop it whole: its data word, seen first after the reset,
+  // may not come out as a word of its own.
+  task automatic test_frame_across_reset();
+    logic [15:0] value;
+    int out_words;
+    for (int round = 0; round < 3; round++) begin
+      wait_idle();
+      @(negedge rclk);
+      #1.0;
+      r_rst_n = 1'b0;
+      send_queue.delete();
+      repeat (2 + round) @(negedge rclk);
+      #1.0;
+      ring_in_valid = 1'b1;
+      ring_in_data = {1'b0, 1'b0, 6'h05, 8'h00};
+      @(negedge rclk);
+      #1.0;
+      r_rst_n = 1'b1;
+      ring_in_data = 16'h0000;
+      out_words = 0;
+      repeat (4) begin
+        @(posedge rclk);
+        #1.0;
+        if (ring_out_valid) begin
+          out_words++;
+        end
+      end
+      check(out_words == 0, $sformatf("frame cut by rrst_n: %0d of its words passed", out_words));
+      read_register(8'h00, value);
+      check(value == 16'h1ecc, $sformatf("ID reads %h after a frame cut by rrst_n", value));
+    end
+  endtask
+
   // mrst_n alone during an open transfer
   task automatic test_mclk_reset();
     logic [74:0] new_config;
@@ -843,6 +877,7 @@ module tb_ring;
     test_concurrent(4, 1, 20);
     test_saturation();
     test_ring_reset();
+    test_frame_across_reset();
     test_mclk_reset();
     test_concurrent(2, 3, 20);
     status_toggling = 1'b1;
