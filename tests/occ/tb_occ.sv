@@ -168,6 +168,17 @@ module tb_occ;
       inst.u_sync.second = value[13:10]; \
     end
 
+  // controller clock pulses, which must be sclk's alone during a shift
+  int occ_count[2];
+
+  always @(posedge u_mclk.occ_clk) begin
+    occ_count[0]++;
+  end
+
+  always @(posedge u_aclk.occ_clk) begin
+    occ_count[1]++;
+  end
+
   always @(posedge u_mclk.occ_clk) begin
     if (scramble && u_mclk.scan_hold === 1'b1) begin
       logic [13:0] value;
@@ -242,9 +253,13 @@ module tb_occ;
   task automatic shift(input string where);
     logic [13:0] value;
     reset_counts();
+    occ_count[0] = 0;
+    occ_count[1] = 0;
     scramble = 1'b1;
     sclk_pulses(SHIFT_PULSES);
     scramble = 1'b0;
+    check(occ_count[0] == SHIFT_PULSES && occ_count[1] == SHIFT_PULSES,
+          $sformatf("%s: controller clock pulses %0d %0d, expected %0d", where, occ_count[0], occ_count[1], SHIFT_PULSES));
     value = end_of_load(pattern);
     pattern++;
     `SCAN_LOAD(u_mclk, value)
