@@ -248,6 +248,10 @@ REFRESH to any command) and tMRD (LOAD MODE REGISTER to any command). A row
 stays open after an access when the next operation needs it, and is closed
 otherwise.
 
+While the mclk logic is in reset, every DFI output holds its reset value: the
+NOP command with ``dfi_cke`` low, ``dfi_wrdata_en`` and ``dfi_rddata_en`` low,
+and ``dfi_bank``, ``dfi_address``, ``dfi_wrdata`` and ``dfi_wrdata_mask`` zero.
+
 After ``mrst_n`` is released, and when software writes the ``INIT`` command,
 the block raises ``dfi_cke`` and runs: PRECHARGE all, two AUTO REFRESH
 commands, and LOAD MODE REGISTER with burst length 4 (A2:A0 = 010), sequential

@@ -884,11 +884,12 @@ module iecc_tb;
   endtask
 
   // error log against the scoreboard
-  task automatic check_log(string where);
-    bit [15:0] snap[9];
+  task automatic check_log(string where, output bit [15:0] snap[9]);
     read_snapshot(snap);
-    if (!u_score.counts_exact)
+    if (!u_score.counts_exact) begin
+      fail($sformatf("bench: %s: the error counts cannot be predicted here", where));
       return;
+    end
     if (int'(snap[3]) != u_score.corrected || int'(snap[4]) != u_score.uncorrectable)
       fail($sformatf("%s: CORRECTED %0d UNCORRECTABLE %0d, expected %0d and %0d", where, snap[3], snap[4],
                      u_score.corrected, u_score.uncorrectable));
@@ -913,10 +914,18 @@ module iecc_tb;
       fail($sformatf("bench: case %s decodes to outcome %0d, the case expects %0d", name, entry.status, outcome));
   endtask
 
+  // syndromes that the code table gives without the decoder model
+  bit [18:0] known_syndrome[string];
+
   task automatic read_case(string name, bit [31:0] addr);
+    bit [15:0] snap[9];
     read_words(addr, 1, 1);
     wait_idle(50.0, name);
-    check_log(name);
+    check_log(name, snap);
+    if (known_syndrome.exists(name) &&
+        ({snap[6], snap[5]} != (addr & ~32'h1f) || {snap[8][2:0], snap[7]} != known_syndrome[name]))
+      fail($sformatf("%s: last error %04h%04h syndrome %05h, expected %08h syndrome %05h", name, snap[6], snap[5],
+                     {snap[8][2:0], snap[7]}, addr & ~32'h1f, known_syndrome[name]));
   endtask
 
   // slot errors go in before any read, and a clear of an unused row empties the check-line buffer
@@ -940,9 +949,11 @@ module iecc_tb;
     names = '{"1 data bit 0", "1 data bit 255", "1 check bit 0", "1 check bit 17", "parity bit", "2 data bits",
               "data and check bit", "2 check bits", "2 data bits across beats", "3 data bits",
               "2 data bits and a check bit", "3 check bits", "3 data bits over beats", "unused slot bit",
-              "data bit and unused slot bit", "1 check bit in a high slot", "parity bit and a data bit"};
+              "data bit and unused slot bit", "1 check bit in a high slot", "parity bit and a data bit",
+              "parity bit in a high slot", "2 data bits and the parity bit", "2 data bits and the parity bit, low slot",
+              "2 check bits and the parity bit, high slot"};
     words = '{32'h000, 32'h020, 32'h040, 32'h060, 32'h080, 32'h0a0, 32'h0c0, 32'h0e0, 32'h100, 32'h120, 32'h140,
-              32'h160, 32'h180, 32'h1a0, 32'h1c0, 32'h1e0, 32'h300};
+              32'h160, 32'h180, 32'h1a0, 32'h1c0, 32'h1e0, 32'h300, 32'h320, 32'h340, 32'h360, 32'h3a0};
     inject(names[0], words[0], '{0}, 1);
     inject(names[1], words[1], '{255}, 1);
     inject(names[2], words[2], '{1000}, 1);
@@ -960,6 +971,19 @@ module iecc_tb;
     inject(names[14], words[14], '{77, 1031}, 1);
     inject(names[15], words[15], '{1004}, 1);
     inject(names[16], words[16], '{100, 1018}, 1);
+
+    // the parity bit alone, and with a pattern that alone would decode as two errors
+    inject(names[17], words[17], '{1018}, 1);
+    inject(names[18], words[18], '{7, 200, 1018}, 2);
+    inject(names[19], words[19], '{130, 131, 1018}, 2);
+    inject(names[20], words[20], '{1002, 1011, 1018}, 2);
+    known_syndrome[names[0]] = position_syndrome(18);
+    known_syndrome[names[1]] = position_syndrome(18 + 255);
+    known_syndrome[names[2]] = position_syndrome(0);
+    known_syndrome[names[3]] = position_syndrome(17);
+    known_syndrome[names[4]] = 19'h40000;
+    known_syndrome[names[15]] = position_syndrome(4);
+    known_syndrome[names[17]] = 19'h40000;
     inject("bad word in bursts", 32'h220, '{9, 99, 199}, 2);
     inject("partial write of a corrected word", 32'h2c0, '{50}, 1);
     inject("partial write of a bad word", 32'h2e0, '{11, 12, 1002}, 2);
@@ -975,7 +999,7 @@ module iecc_tb;
     ring_write_wait(REG_CMD, 16'h2);
     ring_sync();
     u_score.reset_counts();
-    check_log("after clearing the counters");
+    check_log("after clearing the counters", snap);
 
     // one word each
     foreach (names[i])
@@ -984,12 +1008,12 @@ module iecc_tb;
     // a bad word inside bursts
     read_words(32'h200, 4, 4);
     wait_idle(50.0, "read burst over a bad word");
-    check_log("read burst over a bad word");
+    check_log("read burst over a bad word", snap);
     t = maker.make(1'b1, 32'h200, 7, 3, 1);
     t.wstrb[5] = 8'h0f;
     issue(t);
     wait_idle(50.0, "write burst over a bad word");
-    check_log("write burst over a bad word");
+    check_log("write burst over a bad word", snap);
 
     // partial writes of corrected and uncorrectable words
     issue(maker.byte_write(32'h2c3, 8'h5a));
@@ -1028,7 +1052,7 @@ module iecc_tb;
                          snap[8], snap[7]));
       end
     join
-    check_log("after 256 single-bit errors");
+    check_log("after 256 single-bit errors", snap);
     if (u_score.corrected != 256)
       fail($sformatf("bench: %0d corrected words expected, not 256", u_score.corrected));
 
@@ -1999,7 +2023,9 @@ module iecc_tb;
       ring_ports_held = {ring_out_valid, ring_out_data};
   end
 
+  // sclk stays low for three periods on each side of the pulses, which covers the mode edges around a shift
   task automatic shift(int pulses);
+    #(3.0 * sclk_period);
     for (int i = 0; i < pulses; i++) begin
       test_si = 16'($urandom);
       #(sclk_period / 2.0);
@@ -2007,7 +2033,7 @@ module iecc_tb;
       #(sclk_period / 2.0);
       sclk = 1'b0;
     end
-    #(sclk_period / 2.0);
+    #(3.0 * sclk_period);
   endtask
 
   task automatic trigger(bit domain);

@@ -395,8 +395,15 @@ module sdram_model
       armed = 1'b1;
       if (cke)
         fail($sformatf("dfi_cke high %0d cycles into mrst_n", reset_count));
-      if (!cs_n && code != 4'b0111)
-        fail($sformatf("%s %0d cycles into mrst_n", command_name(code), reset_count));
+      if (code != 4'b0111)
+        fail($sformatf("%s %0d cycles into mrst_n", cs_n ? "deselect" : command_name(code), reset_count));
+
+      // every other output at its reset value
+      if (wrdata_en || rddata_en)
+        fail($sformatf("dfi_wrdata_en %b dfi_rddata_en %b %0d cycles into mrst_n", wrdata_en, rddata_en, reset_count));
+      if (bank != 0 || address != 0 || wrdata != 0 || wrdata_mask != 0)
+        fail($sformatf("bank %0d address %04h wrdata %016h mask %02h %0d cycles into mrst_n, expected zero", bank,
+                       address, wrdata, wrdata_mask, reset_count));
     end
 
     if (armed && !test_mode) begin
