@@ -27,8 +27,8 @@ INPUTS_synth = $(SOURCES) flow/synth.tcl flow/config.tcl
 PARAMS_synth = $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
 INPUTS_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_placed = flow/place.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_placed = flow/place.tcl flow/scan_chains.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -111,6 +111,12 @@ units:
 	done; \
 	echo "units: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# scan shift through every chain of the placed netlist; SCAN_CHAINS names another chain file
+SCAN_CHAINS ?=
+.PHONY: scan-sim
+scan-sim: $(BUILD)/placed.odb
+	python3 scripts/scan_shift_sim.py --build $(BUILD) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
 # a small picture of the placed design for the README
 PICTURE_STAGE ?= placed

@@ -1,48 +1,16 @@
 # leaf clock cells
-# Every flop and SRAM clock pin hangs from a leaf clock gate that drives at most
-# clock_gate_max_sinks pins within clock_leaf_span. The tree is then built over the leaf
-# gates alone, so that the builder neither splits SRAMs and gates from plain flops nor
-# pads one side with delay buffers.
+# Every flop and SRAM clock pin hangs from a leaf clock gate whose load, pins and wire,
+# stays within leaf_load_limit and whose flops number at most clock_gate_max_sinks. The
+# trunk is then built over the leaf gates alone.
 
-# Synthesis gives one gate to each enable, however wide. A wide gate is cloned here, and its
-# flops are shared out by location.
-
-proc sink_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list $x $y $iterm
-}
-
-# halve along the wider side until every group fits in count and in span
-proc split_sinks {sinks limit} {
-    global clock_leaf_span
-    if {![llength $sinks]} { return {} }
-    set xs [lmap sink $sinks {lindex $sink 0}]
-    set ys [lmap sink $sinks {lindex $sink 1}]
-    set spread_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set spread_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    set span [ord::microns_to_dbu $clock_leaf_span]
-    if {[llength $sinks] <= $limit && $spread_x + $spread_y <= $span} { return [list $sinks] }
-    set sorted [lsort -integer -index [expr {$spread_x >= $spread_y ? 0 : 1}] $sinks]
-    set groups [expr {int(ceil([llength $sinks] / double($limit)))}]
-    set half [expr {$groups > 1 ? ($groups / 2) * $limit : [llength $sinks] / 2}]
-    if {$half >= [llength $sinks]} { set half [expr {[llength $sinks] / 2}] }
-    concat [split_sinks [lrange $sorted 0 $half-1] $limit] [split_sinks [lrange $sorted $half end] $limit]
-}
-
-proc centre {group} {
-    set count [llength $group]
-    set x [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / $count}]
-    set y [expr {[tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count}]
-    list $x $y
-}
+source flow/clock_cluster.tcl
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set wire_cap [expr {[est::wire_clk_capacitance [sta::cmd_scene]] * 1e6}]
+
+# Synthesis gives one gate to each enable, however wide. A wide gate is cloned here, and its
+# flops are shared out by location.
 set gates [lmap inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $clock_gate_cell} continue
     set inst
@@ -50,12 +18,13 @@ set gates [lmap inst [$block getInsts] {
 set cloned 0
 foreach gate $gates {
     set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
     set sinks [lmap iterm [$output getITerms] {
         if {[$iterm isOutputSignal]} continue
-        sink_xy $iterm
+        load_point $iterm
     }]
-    set groups [split_sinks $sinks $clock_gate_max_sinks]
-    if {[llength $groups] < 2} continue
+    if {![llength $sinks]} continue
+    set groups [cluster_loads $sinks $leaf_load_limit $wire_cap {} $clock_gate_max_sinks]
 
     lassign [centre [lindex $groups 0]] x y
     $gate setLocation $x $y
@@ -71,7 +40,7 @@ foreach gate $gates {
         $net setSigType CLOCK
         [$clone findITerm GCLK] connect $net
         foreach sink $group {
-            set iterm [lindex $sink 2]
+            set iterm [lindex $sink 3]
             $iterm disconnect
             $iterm connect $net
         }
@@ -83,7 +52,7 @@ foreach gate $gates {
 }
 puts "clock gates: [llength $gates] from synthesis, $cloned clones"
 
-# the leaf gates drive up to a full group of flops
+# the leaf gates are all of the strongest size
 set strong_gate [$db findMaster $leaf_gate_cell]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $clock_gate_cell} { $inst swapMaster $strong_gate }
@@ -108,12 +77,13 @@ foreach driver $clock_roots {
         if {[$iterm isOutputSignal]} continue
         set master [[$iterm getInst] getMaster]
         if {[$master isBlock]} {
-            lappend srams [sink_xy $iterm]
+            lappend srams [load_point $iterm]
         } elseif {[string match sky130_fd_sc_hd__sdf* [$master getName]]} {
-            lappend flops [sink_xy $iterm]
+            lappend flops [load_point $iterm]
         }
     }
-    set groups [concat [split_sinks $flops $clock_gate_max_sinks] [lmap sram $srams {list $sram}]]
+    set groups [cluster_loads $flops $leaf_load_limit $wire_cap {} $clock_gate_max_sinks]
+    foreach sram $srams { lappend groups [list $sram] }
     foreach group $groups {
         set name leaf_[incr added]_[$root getName]
         set leaf [odb::dbInst_create $block $leaf_master $name]
@@ -124,7 +94,7 @@ foreach driver $clock_roots {
         [$leaf findITerm SCE] connect $scan_enable
         [$leaf findITerm GCLK] connect $net
         foreach sink $group {
-            set iterm [lindex $sink 2]
+            set iterm [lindex $sink 3]
             $iterm disconnect
             $iterm connect $net
         }
@@ -141,8 +111,8 @@ $tie setLocation $x $y
 $tie setPlacementStatus PLACED
 puts "leaf clock cells with the enable tied high: $added"
 
-# a root buffer beside each domain's clock mux, which would drive the trunk's long first wire
-set root_master [$db findMaster $cts_root_buffer]
+# a root buffer beside each domain's clock mux, which drives the trunk's first wire
+set root_master [$db findMaster $clock_buffer_cell]
 foreach driver $clock_roots {
     set pin [$block findITerm $driver]
     set root [$pin getNet]

@@ -74,8 +74,9 @@ set max_routing_layer met4
 
 # clock tree
 # The tree is built from the output of each domain's clock mux down to the leaf cells.
+# A leaf gate's load, pins and wire at the slow corner, stays within leaf_load_limit (pF),
+# which keeps its output slew near 0.13 ns at the typical corner.
 set clock_roots {u_mclk_occ.u_select.u_mux/X u_aclk_occ.u_select.u_mux/X u_rclk_mux.u_mux/X}
 set leaf_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set clock_leaf_span 150
-set cts_root_buffer sky130_fd_sc_hd__clkbuf_16
-set cts_buffers {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set leaf_load_limit 0.038
+set clock_buffer_cell sky130_fd_sc_hd__clkbuf_16

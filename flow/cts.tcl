@@ -2,22 +2,30 @@ source flow/lib.tcl
 open_stage placed [list $slow_corner]
 set_dont_use $dont_use_cells
 
-# trunks from each domain's clock mux to its leaf cells
-# Only the root nets are built: each leaf gate or buffer drives its own flops directly, and
-# the controllers' few flops sit beside their clock pins. The trunk gets double width and
-# spacing.
-set block [ord::get_db_block]
-set roots [lmap driver $clock_roots {
-    set mux_net [[$block findITerm $driver] getNet]
-    [[[$block findInst root_[string range [$mux_net getName] 0 end-4]] findITerm X] getNet] getName
-}]
-clock_tree_synthesis -clk_nets $roots -root_buf $cts_root_buffer -buf_list $cts_buffers \
-    -balance_levels -apply_ndr root_only
-set_propagated_clock [all_clocks]
+source flow/clock_trunk.tcl
+
+# trunk wires at twice the width and spacing on met3 and met4
+create_ndr -name clock_trunk -width {li1:met2 *1 met3:met4 *2 met5 *1} -spacing {li1:met2 *1 met3:met4 *2 met5 *1}
+foreach net $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $net
+}
+
+detailed_placement
+global_connect
+check_placement
 
 # port budgets follow the built tree
 set ::clock_tree_built 1
 read_constraints func
+
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+detailed_placement
+global_connect
+
+# setup repair against the built tree, which leaves the clock nets alone
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.0 -max_passes 3
 detailed_placement
 global_connect
 check_placement

@@ -1,3 +1,9 @@
 run,netlist,stage,mclk_wns_ns,aclk_wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,mclk_insertion_ns,mclk_skew_ns,aclk_insertion_ns,aclk_skew_ns,note
 placement-1,rtl CHIEN_WIDTH 72,cts,0.000,0.000,0.000,,,,678538,49,6.61,1.58,4.27,0.37,stock tree over flops and gates; placed slack mclk +0.62 aclk +3.71
 placement-2,rtl CHIEN_WIDTH 72,cts,0.000,0.000,0.000,,,,709537,49,4.86,0.74,3.58,0.50,leaf gates of 32 flops and 150 um; tree over leaf cells only; placed slack mclk +2.16 aclk +3.45
+scan-1,rtl CHIEN_WIDTH 69,placed,0.000,0.000,0.000,,,,847271,51,,,,,16 chains stitched after global placement; test_se tree of 1365 buffers; placed slack mclk +0.99 aclk +3.79; scan-sim 15560 passed 0 failed
+clock-tree-1,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.78,0.69,3.62,0.58,stock builder over leaf gates of 32 flops; typical clock-pin slew 0.40 ns; setup mclk +0.50 aclk +3.02
+clock-tree-2,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.06,1.04,3.09,0.31,clkbuf_16 trunks from one hub; far trunk 0.94 ns on 0.41 pF; root net estimated as a signal net
+clock-tree-3,rtl CHIEN_WIDTH 69,cts,,,,,,,723184,50,3.40,0.59,2.93,0.18,clkinv_16 trunks and branches; three roots; typical clock-pin slew 0.158 ns at 12 pins; slack not recorded
+clock-tree-4,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,3.40,0.48,2.92,0.22,drivers sized to the latest sink; setup mclk +0.79 aclk +2.96
+clock-tree-5,rtl CHIEN_WIDTH 69 chains stitched,cts,0.000,0.000,0.000,-0.045,,,847971,51,3.41,0.54,3.00,0.29,leaf gates of 0.038 pF; typical clock-pin slew 0.143 ns; setup mclk +0.09 aclk +2.84 after repair (mclk -0.28 before); hold at ff mclk -0.041 aclk -0.045

@@ -88,10 +88,15 @@ driver = "sky130_fd_sc_hd__buf_4"
 # scan flops and their chains are added at placement; the clock gates' test enables join
 # test_se at synthesis
 [[inserted]]
-hold = { test_se = 0 }
+hold = { test_se = 0, test_mode = 0 }
 ports = ["test_si*", "test_so*"]
 stage = "layout"
-reason = "scan flops replace the flip-flops at placement and the chains are stitched after it"
+reason = "scan flops replace the flip-flops at placement and the chains are stitched after it, with a lockup latch behind each clock controller's flops"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where each clock controller's flops, clocked by sclk ahead of their domain's tree in shift, join the domain's chain"
 
 # crossings, drafted from the synthesized netlist's register names
 [[crossing]]

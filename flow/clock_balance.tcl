@@ -1,0 +1,121 @@
+# delay matching by size
+# Branches of the tree with a light load arrive early. From the trunks down to the leaf
+# gates, a driver is taken a size smaller while every sink below it still arrives no later
+# than the domain's latest sink, and its output slew stays within the limit of its level.
+# A leaf gate's limit keeps the clock pins near 0.13 ns at the typical corner.
+
+# late arrival of the rising clock edge at a pin, in ns
+# Reading the pin's arrival first brings the timing up to date after a resize.
+proc clock_arrival {pin clock} {
+    get_property $pin arrival_max_rise
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    set paths [$vertex path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name]} continue
+        if {$name ne $clock} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+# register and SRAM clock pins below an instance
+proc sinks_below {inst} {
+    set sinks {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isOutputSignal]} continue
+            set below [$load getInst]
+            set cell [[$below getMaster] getName]
+            if {[regexp {__(clkbuf|clkinv|sdlclkp)_} $cell]} {
+                lappend sinks {*}[sinks_below $below]
+            } else {
+                lappend sinks [sta::find_pin [$load getName]]
+            }
+        }
+    }
+    return $sinks
+}
+
+proc latest_below {sinks clock} {
+    set latest 0.0
+    foreach pin $sinks {
+        set time [clock_arrival $pin $clock]
+        if {$time ne "" && $time > $latest} { set latest $time }
+    }
+    return $latest
+}
+
+# resize and estimate the wires at the instance again, which resizing leaves without parasitics
+proc resize_driver {cell master} {
+    replace_cell $cell $master
+    foreach pin [get_pins -of_objects $cell] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne ""} { est::estimate_parasitic_net $net }
+    }
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return [sta::find_pin [$iterm getName]] }
+    }
+}
+
+set smaller {
+    sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
+    sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
+    sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8
+    sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+    sky130_fd_sc_hd__sdlclkp_4 sky130_fd_sc_hd__sdlclkp_2
+    sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_1
+}
+
+# levels from the top, with the output slew limit of each in ns at the slow corner
+set balance_levels {trunk 0.5 branch 0.5 tap 0.4 leaf 0.22}
+
+foreach clock {mclk aclk rclk} {
+    if {$clock ni [lmap item [all_clocks] {get_name $item}]} continue
+    set levels {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp "^clock_${clock}_(trunk|branch|tap)_" $name -> level]} {
+            dict lappend levels $level $inst
+        }
+    }
+    # leaf gates are the loads of the taps
+    foreach tap [dict get $levels tap] {
+        foreach load [[[$tap findITerm X] getNet] getITerms] {
+            if {![$load isOutputSignal]} { dict lappend levels leaf [$load getInst] }
+        }
+    }
+    set target [latest_below [concat {*}[lmap tap [dict get $levels tap] {sinks_below $tap}]] $clock]
+    set resized 0
+    foreach {level slew_limit} $balance_levels {
+        foreach inst [dict get $levels $level] {
+            set sinks [sinks_below $inst]
+            if {![llength $sinks]} continue
+            # a resize moves every sink below by much the same time, so the latest few stand for all
+            set sinks [lmap item [lrange [lsort -real -decreasing -index 1 [lmap pin $sinks {
+                set time [clock_arrival $pin $clock]
+                if {$time eq ""} continue
+                list $pin $time
+            }]] 0 7] {lindex $item 0}]
+            set cell [get_cells -of_objects [output_pin $inst]]
+            while {[dict exists $smaller [[$inst getMaster] getName]]} {
+                set master [[$inst getMaster] getName]
+                if {$target - [latest_below $sinks $clock] < 0.02} break
+                resize_driver $cell [dict get $smaller $master]
+                if {[latest_below $sinks $clock] > $target || [get_property [output_pin $inst] slew_max] > $slew_limit} {
+                    resize_driver $cell $master
+                    break
+                }
+                incr resized
+            }
+        }
+    }
+    puts [format "%s: %d drivers taken smaller to match the latest sink at %.3f ns" $clock $resized $target]
+}
