@@ -119,9 +119,10 @@ scan-sim: $(BUILD)/placed.odb
 	python3 scripts/scan_shift_sim.py --build $(BUILD) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
 # a small picture of the placed design for the README
-PICTURE_STAGE ?= placed
+PICTURE_STAGE ?= cts
 picture: $(BUILD)/$(PICTURE_STAGE).odb
-	echo "read_db $(BUILD)/$(PICTURE_STAGE).odb; write_def $(BUILD)/picture.def" | $(OPENROAD) > $(BUILD)/picture.log
+	printf 'read_db %s\nwrite_def %s\n' $(BUILD)/$(PICTURE_STAGE).odb $(BUILD)/picture.def > $(BUILD)/picture.tcl
+	$(OPENROAD) $(BUILD)/picture.tcl > $(BUILD)/picture.log
 	python3 scripts/layout_picture.py $(BUILD)/picture.def runs/layout.png \
 	    $$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef $(PLATFORM)/*.lef
 

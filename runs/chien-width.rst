@@ -26,7 +26,9 @@ followed, the same RTL was synthesized at both ends of the choice:
      - ``make synth BUILD=build/w69 CHIEN_WIDTH=69``
 
 Every width in the range exceeds 38,000 cells, so the smallest, 69, is the
-nearest and is set as the top's default. The cadence stays at 4 cycles
+nearest and is set as the top's default. With all 128 words of the read return buffer tracked (commit 0948b26) the
+count at width 69 is 60,888 cells (run clock-tree-5, 0.549 mm2 of standard
+cells). The cadence stays at 4 cycles
 (69 x 4 = 276 positions, at least 274) and the decoder's latency at 9 cycles.
 Most of the logic is the request path with its buffers and hazard table, the
 decoder and the encoder, whose XOR trees the area-oriented mapping turns into

@@ -10,7 +10,7 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![placed layout](runs/layout.png)
+![placed layout, cells coloured by unit](runs/layout.png)
 
 The design is **not signed off**. The table gives the targets against the
 latest measured figures; each figure names the run that made it, and the runs
@@ -18,15 +18,22 @@ are described under [runs/](runs/).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk, functional and capture | 83.3 MHz at ss, 1.60 V, 100 C with 5% OCV | placed slack +2.16 ns (estimated wires) | placement-2, commit 828afc2 |
-| aclk, functional and capture | 75 MHz | placed slack +3.45 ns (estimated wires) | placement-2, commit 828afc2 |
-| sclk, shift | 25 MHz | not yet timed after the tree | |
-| clock insertion, mclk and aclk | at most 3.5 ns | 4.86 ns and 3.58 ns (trial tree) | placement-2, commit 828afc2 |
-| skew within mclk and within aclk | at most 0.6 ns | 0.74 ns and 0.50 ns (trial tree) | placement-2, commit 828afc2 |
-| sequential reads | at most 36 mclk cycles per 8 words | 36.00 | bench `test=workload` |
-| cells | about 38,000 | 52,880 at Chien width 69 | runs/chien-width.rst |
+| mclk, functional | 83.3 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.093 ns after the trial tree (placement parasitics) | clock-tree-5, commit 70cb3e5 |
+| aclk, functional | 75 MHz | setup slack +2.836 ns after the trial tree | clock-tree-5, commit 70cb3e5 |
+| hold, fast corner | not negative | -0.041 ns (mclk), -0.045 ns (aclk), before hold repair | clock-tree-5, commit 70cb3e5 |
+| capture and shift timing | 83.3 / 75 MHz, 25 MHz | not yet reported | |
+| clock insertion, mclk and aclk | at most 3.5 ns | 3.413 ns and 3.002 ns (trial tree, slow corner, late derate) | clock-tree-5, commit 70cb3e5 |
+| skew within mclk and within aclk | at most 0.6 ns | 0.538 ns and 0.289 ns (trial tree) | clock-tree-5, commit 70cb3e5 |
+| clock-pin slew at typical | at most 150 ps | 143 ps | clock-tree-5, commit 70cb3e5 |
+| sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two interleaved streams) | bench `test=workload`, `test=order` |
+| cells | about 38,000 | 60,888 at Chien width 69 | runs/chien-width.rst |
+| die | about 1.6:1 from 45% starting utilization | 2883.3 x 1822.4 um, 51% after placement | clock-tree-5 |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 | synthesis |
+| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; shift simulation 15560 passed, 0 failed | scan-1, runs/scan.rst |
 | static IR drop | at most 3% per rail | not yet measured | |
+| routing, DRC, LVS | clean | not yet run | |
+
+The placed design's slack uses placement parasitics; nothing is routed yet.
 
 ## Layout of the repository
 
@@ -63,6 +70,8 @@ that match nothing, illegal macros, unconnected supplies) and the floorplan
 rules, and `signoff run --early` on the placed database.
 
 Other targets: `make place` and `make cts` build the stages (databases under
-build/iecc/), `make clock-report` measures the trial tree, `make model` runs
+build/iecc/), `make clock-report` measures the trial tree, `make scan-sim`
+shifts a pattern through every chain of the placed netlist, `make picture`
+draws runs/layout.png, `make model` runs
 the two Murphi models (outside CI), and `make units` runs the unit benches.
 Every stage reruns only when the content of its inputs changes.
