@@ -16,8 +16,8 @@ MODES = func shift capture
 SDC = $(wildcard flow/constraints/*.sdc)
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all platform synth floorplan global place cts ci ci-flow flow-checks floorplan-rules clock-report early clean
-all: cts
+.PHONY: all platform synth floorplan global place cts hold grt route gds ci ci-flow flow-checks floorplan-rules clock-report early clean
+all: gds
 
 # stamps
 # A stamp holds the hashes of a stage's inputs and is rewritten only when they change,
@@ -29,6 +29,10 @@ INPUTS_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_placed = flow/place.tcl flow/scan_chains.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_hold = flow/hold.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_grt = flow/global_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_final = flow/detail_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_gds = scripts/gds.sh
 
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -66,6 +70,32 @@ cts: $(BUILD)/cts.odb
 $(BUILD)/cts.odb: $(BUILD)/placed.odb $(BUILD)/cts.stamp
 	$(OPENROAD) flow/cts.tcl > $(BUILD)/cts.log
 
+# hold repair in each mode, shift and capture after func
+hold: $(BUILD)/hold.odb
+$(BUILD)/hold.odb: $(BUILD)/cts.odb $(BUILD)/hold.stamp
+	MODE=func FROM=cts TO=hold_func $(OPENROAD) flow/hold.tcl > $(BUILD)/hold_func.log
+	MODE=shift FROM=hold_func TO=hold_shift $(OPENROAD) flow/hold.tcl > $(BUILD)/hold_shift.log
+	MODE=capture FROM=hold_shift TO=hold $(OPENROAD) flow/hold.tcl > $(BUILD)/hold_capture.log
+	grep -h -A3 "after repair" $(BUILD)/hold_func.log $(BUILD)/hold_shift.log $(BUILD)/hold_capture.log
+
+# global routing; detailed routing starts only without overflow
+grt: $(BUILD)/grt.odb
+$(BUILD)/grt.odb: $(BUILD)/hold.odb $(BUILD)/grt.stamp
+	$(OPENROAD) flow/global_route.tcl > $(BUILD)/grt.log
+	grep -E "Total|overflow" $(BUILD)/grt.log | tail -n 8
+
+# MAX_OVERFLOW lets a first pass route past a few overflowing gcells
+MAX_OVERFLOW ?= 0
+route: $(BUILD)/final.odb
+$(BUILD)/final.odb: $(BUILD)/grt.odb $(BUILD)/final.stamp
+	python3 scripts/overflow.py $(BUILD)/grt.log $(MAX_OVERFLOW)
+	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log
+
+# the layout streamed with the cells' and SRAMs' GDS
+gds: $(BUILD)/final.gds
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.stamp
+	bash scripts/gds.sh $(BUILD) > $(BUILD)/gds.log
+
 # insertion and skew at the slow corner, clock-pin slew at the typical one; both always run
 clock-report: $(BUILD)/cts.odb
 	status=0; \
@@ -97,7 +127,7 @@ early: $(BUILD)/$(CHECK_STAGE).odb
 ci-flow: flow-checks floorplan-rules
 
 # function: the bench and its mutants through the sign-off command, then the unit benches
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 UNIT_BENCHES = codec axi dfi occ ring frontend reset
 .PHONY: function units model picture
 function:
@@ -112,11 +142,12 @@ units:
 	echo "units: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# scan shift through every chain of the placed netlist; SCAN_CHAINS names another chain file
+# scan shift through every chain of a stage's netlist; SCAN_CHAINS names another chain file
 SCAN_CHAINS ?=
+SCAN_STAGE ?= placed
 .PHONY: scan-sim
-scan-sim: $(BUILD)/placed.odb
-	python3 scripts/scan_shift_sim.py --build $(BUILD) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
+scan-sim: $(BUILD)/$(SCAN_STAGE).odb
+	python3 scripts/scan_shift_sim.py --build $(BUILD) --stage $(SCAN_STAGE) $(if $(SCAN_CHAINS),--chains $(SCAN_CHAINS))
 
 # a small picture of the placed design for the README
 PICTURE_STAGE ?= cts
@@ -131,6 +162,51 @@ model:
 	$(MAKE) -C model model
 
 ci: function units ci-flow early
+
+# sign-off: every stage to GDS from this checkout, the sign-off command in all modes, then
+# the project's own checks of the routed layout. Every check runs; the target fails at the
+# end if one failed, and build/iecc/own_checks.txt lists them.
+SIGNOFF_OUT ?= build/signoff/iecc
+.PHONY: signoff own-checks
+signoff: $(BUILD)/final.gds
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+OWN_CHECKS = units scan-final fourstate clock-final rules-final
+own-checks: $(BUILD)/final.gds
+	@rm -f $(BUILD)/own_checks.txt; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	    echo "$$result $$check (log $(BUILD)/own_$$check.log)" | tee -a $(BUILD)/own_checks.txt; \
+	done; \
+	echo "own checks: $$failed failed" | tee -a $(BUILD)/own_checks.txt; \
+	test $$failed -eq 0
+
+.PHONY: scan-final fourstate clock-final rules-final
+scan-final:
+	$(MAKE) scan-sim SCAN_STAGE=final
+
+# the whole block four-state from power-up; FOURSTATE_NETLIST names another netlist, or rtl
+FOURSTATE_NETLIST ?= $(BUILD)/final.v
+fourstate: $(BUILD)/final.odb
+	BUILD_DIR=$(BUILD) bash tests/fourstate/run.sh $(FOURSTATE_NETLIST)
+
+# insertion, skew and clock-network slew at every corner in every mode, on extracted wires
+clock-final: $(BUILD)/final.odb
+	status=0; \
+	for mode in $(MODES); do \
+	    for corner in slow typical fast; do \
+	        STAGE=final MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl \
+	            > $(BUILD)/clock_final_$${mode}_$$corner.log || status=1; \
+	        grep -E "^(PASS|FAIL)" $(BUILD)/clock_final_$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
+rules-final:
+	$(MAKE) floorplan-rules CHECK_STAGE=final RULES="$(RULES) chains"
 
 clean:
 	rm -rf $(BUILD)

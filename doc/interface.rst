@@ -463,6 +463,12 @@ mclk's logic is in reset.
        reset is dropped whole.
      - 4 rclk cycles
 
+At power-up the clock controllers start from an unknown state and pass a clean
+clock only from about the ninth edge of their input clock. The first reset
+after power-up must therefore be longer: ``mrst_n`` at least 160 mclk cycles
+and ``arst_n`` at least 12 aclk cycles, counted from the first edge of each
+clock.
+
 In test mode the reset synchronisers are bypassed and the reset pins act
 directly.
 

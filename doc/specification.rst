@@ -243,9 +243,35 @@ different domains arrive within the sign-off window of each other.
 Floorplan
 ---------
 
-Utilization at the start is 45%, counted as standard cells plus macros over the
-core. With about 0.45 mm2 of cells and 1.72 mm2 of macros the core is near
-4.8 mm2, about 2780 x 1740 um at 1.6:1. The die is the core plus its margin.
+The outline follows from the synthesized area at 45% starting utilization,
+counted as standard cells plus macros over the core, and an aspect ratio of
+1.6:1. ``flow/floorplan.tcl`` computes it from the netlist at every run. The
+figures below are from the synthesis of run signoff-1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Standard cells at synthesis (60,888 cells)
+     - 0.549 mm2
+   * - Macros (four 512x32, one 1024x8, two 256x32)
+     - 1.723 mm2
+   * - Core area, (0.549 + 1.723) / 0.45
+     - 5.049 mm2
+   * - Core width, sqrt(5.049 mm2 x 1.6)
+     - 2842.3 um, 2842.8 um on the site grid
+   * - Core height, 5.049 mm2 / width
+     - 1776.0 um, 1778.9 um on whole rows
+   * - Die, core plus a 20 um margin on each side
+     - 2883.3 x 1822.4 um (5.255 mm2, 1.58:1)
+
+The north row needs 2767.8 um of core width: two 512x32 macros (683.1 um
+each), two 256x32 macros (479.8 um each), 60 um from each die edge, two 60 um
+channels and the 240 um gap for the north pins. The width is therefore set by
+the area and not by the row. The die aspect ratio is slightly below 1.6 because the
+margin adds the same 40 um to both sides.
+
 Data flows west to east for writes and east to west for reads.
 
 * North row, its top 60 um below the core edge: ``u_rrb0``, ``u_rrb1``, a gap

@@ -37,9 +37,12 @@ foreach port {mclk aclk rclk sclk} {
     mark_clock_nets [[$block findBTerm $port] getNet]
 }
 
-# The select mux drives two or more roots, so it is taken to the next size.
+# The select mux drives two or more roots, so it is taken to the next size. The larger
+# cell can cover a tap, so it is released to the legalizer.
 foreach controller {u_mclk_occ u_aclk_occ} {
-    [$block findInst $controller.u_select.u_mux] swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+    set mux [$block findInst $controller.u_select.u_mux]
+    $mux swapMaster [$db findMaster sky130_fd_sc_hd__mux2_8]
+    $mux setPlacementStatus PLACED
 }
 
 # one driver for each group, at the group's centre or at the given point

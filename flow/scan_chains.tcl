@@ -162,6 +162,9 @@ set chains [lsort -integer -index 0 $chains]
 set scan_enable [$block findNet test_se]
 if {$scan_enable eq "NULL"} { error "no test_se net" }
 set lockup_master [$db findMaster sky130_fd_sc_hd__dlxtn_1]
+set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
+set test_mode [$block findNet test_mode]
+if {$test_mode eq "NULL"} { error "no test_mode net" }
 set table [open $build/scan_chains.tsv w]
 puts $table "chain\tdomain\tposition\tinstance"
 set index 0
@@ -213,8 +216,18 @@ foreach chain $chains {
     }
     set constant [[[[$buffer findITerm A] getNet] getFirstOutput] getInst]
     if {[[$constant getMaster] getName] ne $tie_cell} { error "test_so\[$index\] is already driven" }
+
+    # The chain's last flops have no reset, so the output is gated by test_mode and stays
+    # low, as in the RTL, outside test mode.
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate_$index]
+    set gated [odb::dbNet_create $block scan_out_$index]
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect $test_mode
+    [$gate findITerm X] connect $gated
     [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $previous
+    [$buffer findITerm A] connect $gated
+    $gate setLocation {*}[$buffer getLocation]
+    $gate setPlacementStatus PLACED
 
     lappend lengths $domain $position
     incr index
@@ -225,7 +238,6 @@ if {$index != $chain_count} { error "$index chains stitched, $chain_count expect
 # controller scan enables
 # After test_se rises, a controller's flops still run the switch to sclk on the functional
 # clock, so their scan enable also waits for the controller's own select of sclk.
-set gate_master [$db findMaster sky130_fd_sc_hd__and2_2]
 dict for {domain muxes} $scan_domains {
     if {![dict exists $muxes controller]} continue
     set select [[[$block findInst [dict get $muxes controller]] findITerm S] getNet]

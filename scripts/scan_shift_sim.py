@@ -69,11 +69,12 @@ def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of the stitched netlist")
     parser.add_argument("--build", default="build/iecc")
     parser.add_argument("--chains", help="chain file, by default the build's scan_chains.tsv")
+    parser.add_argument("--stage", default="placed", help="database of the build to simulate")
     args = parser.parse_args()
 
     build = os.path.join(ROOT, args.build)
     chain_file = args.chains or os.path.join(build, "scan_chains.tsv")
-    database = os.path.join(build, "placed.odb")
+    database = os.path.join(build, f"{args.stage}.odb")
     cells = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "sky130A/libs.ref/sky130_fd_sc_hd/verilog")
     bench = os.path.join(ROOT, "tests/scan/tb_scan_shift.sv")
     models = [os.path.join(ROOT, "tb/models", f"{macro}.v") for macro in SRAMS]
@@ -88,8 +89,8 @@ def main():
     work = os.path.join(build, "scan_sim")
     os.makedirs(work, exist_ok=True)
 
-    # netlist of the placed database
-    netlist = os.path.join(work, "placed.v")
+    # netlist of the database
+    netlist = os.path.join(work, f"{args.stage}.v")
     script = os.path.join(work, "write_netlist.tcl")
     # Verilog keeps nets and instances in one name space, so a net named like a cell (the
     # leaf clock nets) is renamed in this copy.

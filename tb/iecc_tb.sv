@@ -467,11 +467,11 @@ module iecc_tb;
         rrst_n = 1'b1;
       end
       begin
-        #(real'(8 + $urandom_range(0, 30)) * aclk_period + 0.1);
+        #(real'(12 + $urandom_range(0, 30)) * aclk_period + 0.1);
         arst_n = 1'b1;
       end
       begin
-        #(real'(140 + $urandom_range(0, 20)) * mclk_period + 0.1);
+        #(real'(160 + $urandom_range(0, 20)) * mclk_period + 0.1);
         mrst_n = 1'b1;
       end
     join

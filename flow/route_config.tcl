@@ -1,0 +1,20 @@
+# settings of the stages after the clock tree, apart from flow/config.tcl so that a change
+# here reruns only those stages
+# hold repair, at the fast corner against the slow one's setup
+set hold_margin 0.05
+set setup_margin 0.0
+
+# routing
+# Signals use met1 to met4; met5 carries only the supply straps. The adjustments take
+# capacity off each layer for the global router, more on the lower, crowded layers.
+set min_routing_layer met1
+set min_clock_layer met3
+set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set antenna_iterations 5
+set antenna_ratio_margin 30
+set diode_cell sky130_fd_sc_hd__diode_2
+set filler_cells {
+    sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+    sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+    sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}

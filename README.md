@@ -63,15 +63,31 @@ The test command is:
 
     make ci
 
-It runs, in order: `signoff run signoff/iecc.toml --only lock,design,bench,mutants`
-(the testbench on the RTL and its mutants), the unit benches, the flow through
-global placement with the flow checks (unconstrained endpoints, constraints
-that match nothing, illegal macros, unconnected supplies) and the floorplan
-rules, and `signoff run --early` on the placed database.
+It runs, in order: `signoff run signoff/iecc.toml --only lock,design,bench,mutants,coverage`
+(the testbench on the RTL, its mutants and its line and branch coverage), the
+unit benches, the flow through global placement with the flow checks
+(unconstrained endpoints, constraints that match nothing, illegal macros,
+unconnected supplies) and the floorplan rules, and `signoff run --early` on the
+placed database.
 
-Other targets: `make place` and `make cts` build the stages (databases under
-build/iecc/), `make clock-report` measures the trial tree, `make scan-sim`
-shifts a pattern through every chain of the placed netlist, `make picture`
-draws runs/layout.png, `make model` runs
-the two Murphi models (outside CI), and `make units` runs the unit benches.
-Every stage reruns only when the content of its inputs changes.
+`make signoff` builds every stage from the checkout to GDS under build/iecc/
+(synthesis, floorplan, placement with scan, clock trees, hold repair in each
+mode, global and detailed routing, fill and GDS), runs the whole
+`signoff run signoff/iecc.toml`, and then the project's own checks of the
+routed layout, listed in build/iecc/own_checks.txt:
+
+| check | target | what it does |
+|---|---|---|
+| unit benches | `make units` | the seven unit benches |
+| scan shift | `make scan-final` | flushes a pattern through every chain of the routed netlist |
+| four-state reset | `make fourstate` | the routed netlist in Icarus from an unknown state; no control output may be unknown after reset |
+| clock trees | `make clock-final` | insertion, skew and clock-network slew at every corner in every mode, on extracted wires |
+| floorplan rules | `make rules-final` | utilization, keep-outs, pins, layers, scan and chain rules on the routed database |
+
+Other targets: `make place`, `make cts`, `make grt` and `make route` build the
+stages up to one (databases under build/iecc/), `make clock-report` measures
+the tree after the tree stage, `make scan-sim` shifts a pattern through the
+placed netlist, `make picture` draws runs/layout.png, `make model` runs the
+two Murphi models (outside CI), and `make units` runs the unit benches. Every
+stage reruns only when the content of its inputs changes. Detailed routing
+starts only when the global route has no overflow.
