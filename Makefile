@@ -16,7 +16,7 @@ MODES = func shift capture
 SDC = $(wildcard flow/constraints/*.sdc)
 OPENROAD = openroad -no_init -exit
 
-.PHONY: all platform synth floorplan global place cts hold grt route gds ci ci-flow flow-checks floorplan-rules clock-report early clean
+.PHONY: all platform synth floorplan global place cts hold grt route eco finish gds ci ci-flow flow-checks floorplan-rules clock-report early clean
 all: gds
 
 # stamps
@@ -32,7 +32,9 @@ INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock
 INPUTS_hold = flow/hold.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_grt = flow/global_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_final = flow/detail_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_gds = scripts/gds.sh
+INPUTS_eco = flow/eco.tcl flow/eco_extract.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_iecc = flow/finish.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_gds = scripts/gds.sh scripts/gds_fill_layers.py
 
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
@@ -91,9 +93,20 @@ $(BUILD)/final.odb: $(BUILD)/grt.odb $(BUILD)/final.stamp
 	python3 scripts/overflow.py $(BUILD)/grt.log $(MAX_OVERFLOW)
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log
 
+# slew and load repair on the routed database's extracted wires
+eco: $(BUILD)/eco.odb
+$(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
+	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/eco_extract.log
+	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log
+
+# the hand-off database, DEF and netlist
+finish: $(BUILD)/iecc.odb
+$(BUILD)/iecc.odb: $(BUILD)/eco.odb $(BUILD)/iecc.stamp
+	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
+
 # the layout streamed with the cells' and SRAMs' GDS
-gds: $(BUILD)/final.gds
-$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/gds.stamp
+gds: $(BUILD)/iecc.gds
+$(BUILD)/iecc.gds: $(BUILD)/iecc.odb $(BUILD)/gds.stamp
 	bash scripts/gds.sh $(BUILD) > $(BUILD)/gds.log
 
 # insertion and skew at the slow corner, clock-pin slew at the typical one; both always run
@@ -168,14 +181,14 @@ ci: function units ci-flow early
 # end if one failed, and build/iecc/own_checks.txt lists them.
 SIGNOFF_OUT ?= build/signoff/iecc
 .PHONY: signoff own-checks
-signoff: $(BUILD)/final.gds
+signoff: $(BUILD)/iecc.gds
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
 OWN_CHECKS = units scan-final fourstate clock-final rules-final
-own-checks: $(BUILD)/final.gds
+own-checks: $(BUILD)/iecc.gds
 	@rm -f $(BUILD)/own_checks.txt; failed=0; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
@@ -186,19 +199,19 @@ own-checks: $(BUILD)/final.gds
 
 .PHONY: scan-final fourstate clock-final rules-final
 scan-final:
-	$(MAKE) scan-sim SCAN_STAGE=final
+	$(MAKE) scan-sim SCAN_STAGE=iecc
 
 # the whole block four-state from power-up; FOURSTATE_NETLIST names another netlist, or rtl
-FOURSTATE_NETLIST ?= $(BUILD)/final.v
-fourstate: $(BUILD)/final.odb
+FOURSTATE_NETLIST ?= $(BUILD)/iecc.v
+fourstate: $(BUILD)/iecc.odb
 	BUILD_DIR=$(BUILD) bash tests/fourstate/run.sh $(FOURSTATE_NETLIST)
 
 # insertion, skew and clock-network slew at every corner in every mode, on extracted wires
-clock-final: $(BUILD)/final.odb
+clock-final: $(BUILD)/iecc.odb
 	status=0; \
 	for mode in $(MODES); do \
 	    for corner in slow typical fast; do \
-	        STAGE=final MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl \
+	        STAGE=iecc MODE=$$mode CORNER=$$corner $(OPENROAD) scripts/clock_tree_report.tcl \
 	            > $(BUILD)/clock_final_$${mode}_$$corner.log || status=1; \
 	        grep -E "^(PASS|FAIL)" $(BUILD)/clock_final_$${mode}_$$corner.log || status=1; \
 	    done; \
@@ -206,7 +219,7 @@ clock-final: $(BUILD)/final.odb
 	exit $$status
 
 rules-final:
-	$(MAKE) floorplan-rules CHECK_STAGE=final RULES="$(RULES) chains"
+	$(MAKE) floorplan-rules CHECK_STAGE=iecc RULES="$(RULES) chains"
 
 clean:
 	rm -rf $(BUILD)

@@ -11,7 +11,7 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-set route_args [list -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1]
+set route_args [list -verbose 1]
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 {*}$route_args
 
 # A diode found missing now needs room, so the fill is taken out around the repair.

@@ -30,7 +30,7 @@ detailed_placement
 global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -allow_congestion
 
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
 check_placement
 check_antennas -report_file $build/reports/grt_antennas.log
 

@@ -1,5 +1,6 @@
 # openroad -exit scripts/floorplan_rules.tcl, from the project's root
-# environment: BUILD, PLATFORM, THREADS, STAGE; RULES (default all) names rule groups
+# environment: BUILD, PLATFORM, THREADS, STAGE; RULES (default all) names rule groups;
+# SCAN_CHAINS names the chain file that the chains are checked against (default the build's)
 
 source flow/lib.tcl
 set stage $::env(STAGE)
@@ -185,16 +186,20 @@ if {"orientation" in $groups} {
 if {"layers" in $groups} {
     set top [[$tech findLayer $max_routing_layer] getRoutingLevel]
     set high 0
+    set routed 0
+    set decoder [odb::dbWireDecoder]
     foreach net [$block getNets] {
         if {[$net isSpecial]} continue
         set wire [$net getWire]
         if {$wire eq "NULL"} continue
-        foreach shape [$wire getShapes] {
-            set layer [$shape getTechLayer]
+        incr routed
+        $decoder begin $wire
+        while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+            set layer [$decoder getLayer]
             if {$layer ne "NULL" && [$layer getRoutingLevel] > $top} { incr high }
         }
     }
-    rule layers [expr {!$high}] "$high signal wire shapes above $max_routing_layer"
+    rule layers [expr {!$high}] "$high signal wire steps above $max_routing_layer in $routed routed nets"
     foreach net $supply_nets {
         set straps 0
         set found [$block findNet $net]
@@ -209,6 +214,39 @@ if {"layers" in $groups} {
     }
 }
 
+# the driver of a net, looking through buffers and inverters, and with gates also through
+# clock gates: {port NAME PARITY}, {pin ITERM PARITY}, or nothing for an open net
+set buffer_cells {^sky130_fd_sc_hd__(buf|bufbuf|clkbuf|clkdlybuf4s[0-9]+|dlygate4sd[0-9]|dlymetal6s[0-9]s)_[0-9]+$}
+set inverter_cells {^sky130_fd_sc_hd__(inv|clkinv|clkinvlp|bufinv)_[0-9]+$}
+proc driver_of {net {gates 0}} {
+    global buffer_cells inverter_cells
+    set parity 0
+    for {set depth 0} {$depth < 1000 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName] $parity] }
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {[regexp $buffer_cells $cell]} {
+            set net [[$inst findITerm A] getNet]
+        } elseif {[regexp $inverter_cells $cell]} {
+            set parity [expr {!$parity}]
+            set net [[$inst findITerm A] getNet]
+        } elseif {$gates && [string match sky130_fd_sc_hd__sdlclkp_* $cell]} {
+            set net [[$inst findITerm CLK] getNet]
+        } else {
+            return [list pin $driver $parity]
+        }
+    }
+    return {}
+}
+
+proc on_test_se {iterm} {
+    expr {[driver_of [$iterm getNet]] eq {port test_se 0}}
+}
+
 # scan: scan flops only, clock gates' test enables on test_se, leaf gates within their load
 if {"scan" in $groups} {
     set plain 0
@@ -220,10 +258,10 @@ if {"scan" in $groups} {
         set cell [[$inst getMaster] getName]
         if {[string match sky130_fd_sc_hd__df* $cell]} { incr plain }
         if {[string match sky130_fd_sc_hd__sdf* $cell]} { incr scan }
-        if {$cell eq $leaf_gate_cell && ![string match u_?clk_occ.* [$inst getName]]} {
+        # The clock tree sizes leaf gates down from the cell that placement used.
+        if {[string match sky130_fd_sc_hd__sdlclkp_* $cell] && ![string match u_?clk_occ.* [$inst getName]]} {
             incr gates
-            set net [[$inst findITerm SCE] getNet]
-            if {$net eq "NULL" || [$net getName] ne "test_se"} { incr loose }
+            if {![on_test_se [$inst findITerm SCE]]} { incr loose }
             set sinks [llength [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
                 if {[$iterm isOutputSignal]} continue
                 set iterm
@@ -232,28 +270,178 @@ if {"scan" in $groups} {
         }
     }
     rule scan [expr {$scan > 0 && !$plain}] "$scan scan flops, $plain plain flops"
-    rule scan [expr {!$loose}] "$loose of $gates leaf clock gates with the test enable off test_se"
+    rule scan [expr {$gates > 0 && !$loose}] "$loose of $gates leaf clock gates with the test enable off test_se"
     rule scan [expr {$gates > 0 && !$wide}] "$gates leaf clock gates, $wide above $clock_gate_max_sinks flops"
 }
 
-# chains: 16 of them, each inside one clock domain, every scan flop on test_se and in a chain
+# chains: 16 of them from test_si to test_so, each inside one clock domain, every scan flop
+# on test_se and on exactly one chain, and all as the chain file lists them
 if {"chains" in $groups} {
+    set chain_count 16
+    set domain_muxes {
+        u_mclk_occ.u_select.u_mux {mclk tree}
+        u_mclk_occ.u_occ_select.u_mux {mclk controller}
+        u_aclk_occ.u_select.u_mux {aclk tree}
+        u_aclk_occ.u_occ_select.u_mux {aclk controller}
+        u_rclk_mux.u_mux {rclk tree}
+    }
+    set first_stages {*_sync.first* *_reset.first*}
+
+    # domain and role of a clock pin, from the clock mux that drives it
+    proc domain_of {iterm} {
+        global domain_muxes
+        lassign [driver_of [$iterm getNet] 1] kind driver
+        if {$kind ne "pin" || [[$driver getMTerm] getName] ne "X"} { return {none none} }
+        set mux [[$driver getInst] getName]
+        if {![dict exists $domain_muxes $mux]} { return {none none} }
+        dict get $domain_muxes $mux
+    }
+
+    # Scan enables come from test_se, and for a controller's flops from its gated copy.
     set open 0
+    set loose {}
+    set flops {}
     foreach inst [$block getInsts] {
         if {![string match sky130_fd_sc_hd__sdf* [[$inst getMaster] getName]]} continue
-        set enable [[$inst findITerm SCE] getNet]
-        if {$enable eq "NULL" || [[$inst findITerm SCD] getNet] eq "NULL"} { incr open }
-    }
-    rule chains [expr {!$open}] "$open scan flops with an open scan enable or scan input"
-    set ends 0
-    for {set index 0} {$index < 16} {incr index} {
-        set port [$block findBTerm "test_so\[$index\]"]
-        if {$port ne "NULL" && [$port getNet] ne "NULL" && [[$port getNet] getFirstOutput] ne "NULL"} {
-            set driver [[[$port getNet] getFirstOutput] getInst]
-            if {[string match *sdf* [[$driver getMaster] getName]]} { incr ends }
+        dict set flops [$inst getName] 0
+        set enable [$inst findITerm SCE]
+        if {[$enable getNet] eq "NULL" || [[$inst findITerm SCD] getNet] eq "NULL"} {
+            incr open
+            continue
         }
+        if {[on_test_se $enable]} continue
+        lassign [driver_of [$enable getNet]] kind driver parity
+        if {$kind eq "pin" && !$parity} {
+            set gate [$driver getInst]
+            if {[string match scan_enable_gate_* [$gate getName]] && [on_test_se [$gate findITerm A]] &&
+                [lindex [domain_of [$inst findITerm CLK]] 1] eq "controller"} continue
+        }
+        lappend loose [$inst getName]
     }
-    rule chains [expr {$ends == 16}] "$ends of 16 scan outputs end a chain of scan flops"
+    rule chains [expr {[dict size $flops] > 0 && !$open}] "$open of [dict size $flops] scan flops with an open scan enable or scan input"
+    rule chains [expr {![llength $loose]}] "[llength $loose] scan flops with the scan enable off test_se"
+    foreach name [lrange $loose 0 4] { puts "        $name" }
+
+    # chain file
+    set chain_file $build/scan_chains.tsv
+    if {[info exists ::env(SCAN_CHAINS)] && $::env(SCAN_CHAINS) ne ""} { set chain_file $::env(SCAN_CHAINS) }
+    set listed {}
+    set listed_domains {}
+    set unread {}
+    if {[file exists $chain_file]} {
+        set channel [open $chain_file]
+        gets $channel
+        while {[gets $channel line] >= 0} {
+            set fields [split $line \t]
+            lassign $fields index domain position name
+            if {[llength $fields] != 4 || ![string is integer -strict $index] || $index < 0 || $index >= $chain_count} {
+                lappend unread $line
+                continue
+            }
+            dict lappend listed $index $name
+            dict set listed_domains $index $domain
+        }
+        close $channel
+    }
+    rule chains [expr {[dict size $listed] == $chain_count && ![llength $unread]}] "[dict size $listed] chains listed in $chain_file, [llength $unread] lines unread"
+    foreach line [lrange $unread 0 4] { puts "        $line" }
+
+    # Each chain is traced back from its scan output, through the buffers and inverters that
+    # repair put on the links, to its scan input. The output may be gated by test_mode.
+    for {set index 0} {$index < $chain_count} {incr index} {
+        set output [$block findBTerm "test_so\[$index\]"]
+        set net [expr {$output eq "NULL" ? "NULL" : [$output getNet]}]
+        set elements {}
+        set latches {}
+        set gated 0
+        set fault ""
+        while 1 {
+            lassign [driver_of $net] kind driver parity
+            if {$kind eq ""} {
+                set fault "open link"
+                break
+            }
+            if {$parity} {
+                set fault "inverting link"
+                break
+            }
+            if {$kind eq "port"} {
+                if {$driver ne "test_si\[$index\]"} { set fault "starts at $driver" }
+                break
+            }
+            set inst [$driver getInst]
+            set cell [[$inst getMaster] getName]
+            set name [$inst getName]
+            set pin [[$driver getMTerm] getName]
+            if {[string match sky130_fd_sc_hd__sdf* $cell] && $pin eq "Q" && [dict exists $flops $name]} {
+                if {[dict get $flops $name]} {
+                    set fault "$name on a chain before"
+                    break
+                }
+                dict set flops $name 1
+                lappend elements [list $name flop {*}[domain_of [$inst findITerm CLK]]]
+                set net [[$inst findITerm SCD] getNet]
+            } elseif {[string match sky130_fd_sc_hd__dlxtn_* $cell] && $pin eq "Q"} {
+                if {[dict exists $latches $name]} {
+                    set fault "$name twice"
+                    break
+                }
+                dict set latches $name 1
+                lappend elements [list $name lockup {*}[domain_of [$inst findITerm GATE_N]]]
+                set net [[$inst findITerm D] getNet]
+            } elseif {![llength $elements] && !$gated && [string match sky130_fd_sc_hd__and2_* $cell] &&
+                      [driver_of [[$inst findITerm B] getNet]] eq {port test_mode 0}} {
+                set gated 1
+                set net [[$inst findITerm A] getNet]
+            } else {
+                set fault "passes $name ($cell/$pin)"
+                break
+            }
+        }
+        set elements [lreverse $elements]
+
+        # one domain; a controller's flops first, then a lockup latch on its clock, then the tree
+        set domains [lsort -unique [lmap element $elements {lindex $element 2}]]
+        set codes {flop,controller c flop,tree t lockup,controller L}
+        set shape ""
+        foreach element $elements {
+            lassign $element name kind domain role
+            append shape [expr {[dict exists $codes $kind,$role] ? [dict get $codes $kind,$role] : "x"}]
+        }
+        set flop_count [llength [lsearch -all -index 1 $elements flop]]
+        set latch_count [llength [lsearch -all -index 1 $elements lockup]]
+        if {$fault eq "" && [llength $domains] != 1} { set fault "domains $domains" }
+        if {$fault eq "" && ![regexp {^(c+L)?t+$} $shape]} { set fault "controller flops, lockup latches and tree flops out of order" }
+        if {$fault eq ""} {
+            set last [lindex $elements end 0]
+            foreach pattern $first_stages {
+                if {[string match $pattern $last]} { set fault "ends on the synchroniser first stage $last" }
+            }
+        }
+        if {$fault eq "" && [dict exists $listed $index]} {
+            if {[join $domains] ne [dict get $listed_domains $index]} {
+                set fault "listed in the [dict get $listed_domains $index] domain"
+            }
+            set names [lmap element $elements {string map {\\ {}} [lindex $element 0]}]
+            set file_names [dict get $listed $index]
+            if {$fault eq "" && $names ne $file_names} {
+                for {set at 0} {[lindex $names $at] eq [lindex $file_names $at]} {incr at} {}
+                set fault "differs from the chain file at element $at, [lindex $names $at] against [lindex $file_names $at]"
+            }
+        }
+        set text "chain $index: [join $domains], $flop_count flops"
+        if {$latch_count} { append text " and $latch_count lockup latch" }
+        if {$fault eq ""} {
+            append text " from test_si\[$index\] to test_so\[$index\]"
+            if {$gated} { append text ", gated by test_mode" }
+        } else {
+            append text " back from test_so\[$index\], $fault"
+        }
+        rule chains [expr {$fault eq "" && $flop_count > 0}] $text
+    }
+    set stray [dict keys [dict filter $flops value 0]]
+    rule chains [expr {![llength $stray]}] "[llength $stray] scan flops on no chain"
+    foreach name [lrange $stray 0 4] { puts "        $name" }
 } else {
     puts "NOT RUN chains"
 }

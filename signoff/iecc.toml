@@ -2,10 +2,14 @@ include = "signoff/iecc.limits.toml"
 design = "design.json"
 patience = 4
 
+# -D stage=grt judges an earlier database of the same build while the routed one is made
+[vars]
+stage = "iecc"
+
 [files]
 synth = "build/iecc/synth.v"
-odb = "build/iecc/final.odb"
-gds = "build/iecc/final.gds"
+odb = "build/iecc/$stage.odb"
+gds = "build/iecc/iecc.gds"
 
 [[mode]]
 name = "func"
@@ -98,11 +102,33 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where each clock controller's flops, clocked by sclk ahead of their domain's tree in shift, join the domain's chain"
 
+[[allow]]
+what = "latch"
+names = ["u_mclk_occ.u_*", "u_aclk_occ.u_*"]
+reason = "the clock controllers hold their select, gate enable, shift state and stretched clear in latches on the functional clock, because their flops carry scan data during a shift"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wlast"]
+reason = "the slave ends each write burst by the beat count from AWLEN, so WLAST is not needed"
+
 # crossings, drafted from the synthesized netlist's register names
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_*_fifo.wr_gray", "u_*_fifo.rd_gray"]
 reason = "Gray-coded FIFO pointers, each bit taken through a two-flop synchronizer in the other clock"
+
+# The Gray pointer's top bit equals the binary count's top bit, so synthesis keeps one
+# register for both, and it is synchronized with the other Gray bits.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ar_fifo.rd_binary[3]", "u_ar_fifo.wr_binary[3]", "u_aw_fifo.rd_binary[3]", "u_aw_fifo.wr_binary[3]", "u_b_fifo.rd_binary[3]", "u_b_fifo.wr_binary[3]", "u_r_fifo.rd_binary[4]", "u_r_fifo.wr_binary[4]", "u_w_fifo.rd_binary[4]", "u_w_fifo.wr_binary[4]"]
+reason = "top bit of a Gray-coded FIFO pointer, merged with the binary count's, through a two-flop synchronizer in the other clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.a_cleared", "u_reset_control.a_closed", "u_reset_control.a_flush_pending", "u_reset_control.m_clear", "u_reset_control.m_close"]
+reason = "levels of the FIFO-clear handshake between the aclk and mclk reset controls, each through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
@@ -116,7 +142,7 @@ reason = "request and acknowledge of the ring's four-phase handshake with mclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.*", "u_register_bank.xfer_snapshot"]
+from = ["u_ring_node.*", "u_error_log.snap_*", "u_register_bank.status_init_done", "u_register_bank.status_clear_pending"]
 reason = "the configuration vector and the error snapshot are held while the handshake's request or acknowledge is high"
 
 [[crossing]]

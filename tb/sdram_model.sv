@@ -35,6 +35,10 @@ module sdram_model
   int expect_cas = 2;
   int phy_latency = 2;
   int reset_force = 136;
+  // The first reset after power-up also waits for the clock controller to start, which
+  // takes up to 16 mclk edges from an unknown state.
+  int power_up_start = 16;
+  bit powered_up = 1'b0;
   bit clear_window = 1'b0;
   bit verbose = 1'b0;
 
@@ -387,9 +391,11 @@ module sdram_model
     end else if (!mrst_n) begin
       if (reset_count < 1000000)
         reset_count++;
-    end else
+    end else begin
       reset_count = 0;
-    if (reset_count >= reset_force) begin
+      powered_up = 1'b1;
+    end
+    if (reset_count >= reset_force + (powered_up ? 0 : power_up_start)) begin
       if (!armed || cke)
         reset_state();
       armed = 1'b1;
