@@ -94,6 +94,8 @@ $(BUILD)/final.odb: $(BUILD)/grt.odb $(BUILD)/final.stamp
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log
 
 # slew and load repair on the routed database's extracted wires
+# Left out of the chain to GDS: its reroute left the trunk nets with their non-default rule
+# open (run signoff-2).
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/eco_extract.log
@@ -101,7 +103,7 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 
 # the hand-off database, DEF and netlist
 finish: $(BUILD)/iecc.odb
-$(BUILD)/iecc.odb: $(BUILD)/eco.odb $(BUILD)/iecc.stamp
+$(BUILD)/iecc.odb: $(BUILD)/final.odb $(BUILD)/iecc.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
 
 # the layout streamed with the cells' and SRAMs' GDS

@@ -7,3 +7,6 @@ clock-tree-2,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.06,1.04,3.0
 clock-tree-3,rtl CHIEN_WIDTH 69,cts,,,,,,,723184,50,3.40,0.59,2.93,0.18,clkinv_16 trunks and branches; three roots; typical clock-pin slew 0.158 ns at 12 pins; slack not recorded
 clock-tree-4,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,3.40,0.48,2.92,0.22,drivers sized to the latest sink; setup mclk +0.79 aclk +2.96
 clock-tree-5,rtl CHIEN_WIDTH 69 chains stitched,cts,0.000,0.000,0.000,-0.045,,,847971,51,3.41,0.54,3.00,0.29,leaf gates of 0.038 pF; typical clock-pin slew 0.143 ns; setup mclk +0.09 aclk +2.84 after repair (mclk -0.28 before); hold at ff mclk -0.041 aclk -0.045
+signoff-1,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,0.031,30,0,809336,51,3.507,0.618,3.004,0.296,whole sign-off before the ECO: setup met in all modes and corners; 566 slew and 26 load misses; clock insertion and skew from the clock report on extracted wires
+signoff-3,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,,30,0,809336,51,3.507,0.618,3.004,0.296,routed database of signoff-1 streamed with fill on the kit layers; eco stage (signoff-2) left out after it opened 16 clock trunk nets
+signoff-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.047,0.000,-0.308,-0.168,30,,,,,,,,electrical ECO on signoff-1: slew misses 566 to 152 but 16 clock trunk nets open

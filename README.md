@@ -10,30 +10,40 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![placed layout, cells coloured by unit](runs/layout.png)
+![routed layout of runs signoff-1 and signoff-3, cells coloured by unit](runs/layout.png)
 
-The design is **not signed off**. The table gives the targets against the
-latest measured figures; each figure names the run that made it, and the runs
-are described under [runs/](runs/).
+The design is **not signed off**. It is routed and streamed to GDS, and the
+whole sign-off command has run on it in all three modes at the three corners;
+the misses stand in signoff/pending. The table gives the targets against the
+latest measured figures, each with the run that made it (runs/signoff-1.rst).
+Run signoff-3 judged the routed database of signoff-1 again, with the fill on
+the kit's layers and the corrected power-up check of the bench.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| mclk, functional | 83.3 MHz at ss, 1.60 V, 100 C with 5% OCV | setup slack +0.093 ns after the trial tree (placement parasitics) | clock-tree-5, commit 70cb3e5 |
-| aclk, functional | 75 MHz | setup slack +2.836 ns after the trial tree | clock-tree-5, commit 70cb3e5 |
-| hold, fast corner | not negative | -0.041 ns (mclk), -0.045 ns (aclk), before hold repair | clock-tree-5, commit 70cb3e5 |
-| capture and shift timing | 83.3 / 75 MHz, 25 MHz | not yet reported | |
-| clock insertion, mclk and aclk | at most 3.5 ns | 3.413 ns and 3.002 ns (trial tree, slow corner, late derate) | clock-tree-5, commit 70cb3e5 |
-| skew within mclk and within aclk | at most 0.6 ns | 0.538 ns and 0.289 ns (trial tree) | clock-tree-5, commit 70cb3e5 |
-| clock-pin slew at typical | at most 150 ps | 143 ps | clock-tree-5, commit 70cb3e5 |
+| setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in func, shift and capture at every corner | signoff-1, signoff-3 |
+| hold | no negative slack | worst +0.031 ns (shift, fast corner) | signoff-1 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner | 3.507 ns and 3.004 ns (project's clock report, extracted) | signoff-1 |
+| skew within mclk and within aclk | at most 0.6 ns | 0.618 ns and 0.296 ns | signoff-1 |
+| clock-pin slew at typical | at most 150 ps | 166 ps at 52 of 15,562 pins | signoff-1 |
+| slew and load | within Liberty and the SDC | 566 slew and 26 load misses at the slow corner | signoff-1, signoff-3 |
+| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.043% (0.77 mV), 94.4 mW with the workload | signoff-1 |
+| routing, antennas | clean | no router violation, no antenna | signoff-3 |
+| DRC | clean | clean but for the fill layers | signoff-1 |
+| LVS | clean | clean but for the fill layers | signoff-1 |
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two interleaved streams) | bench `test=workload`, `test=order` |
-| cells | about 38,000 | 60,888 at Chien width 69 | runs/chien-width.rst |
-| die | about 1.6:1 from 45% starting utilization | 2883.3 x 1822.4 um, 51% after placement | clock-tree-5 |
-| macro area | at least 1,722,800 um2 | 1,722,852 um2 | synthesis |
-| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; shift simulation 15560 passed, 0 failed | scan-1, runs/scan.rst |
-| static IR drop | at most 3% per rail | not yet measured | |
-| routing, DRC, LVS | clean | not yet run | |
+| coverage | at least 90% of lines and branches | 98.9% of lines, 97.7% of branches | signoff-1 |
+| cells | about 38,000 | 60,881 at synthesis (Chien width 69), 75,088 placed | signoff-1 |
+| die | about 1.6:1 from 45% starting utilization | 2883.3 x 1822.4 um (5.254 mm2), 51.2% after routing | signoff-1 |
+| macro area | at least 1,722,800 um2 | 1,722,852 um2 | signoff-1 |
+| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; shift simulation of the routed netlist 15560 passed, 0 failed | signoff-1 |
 
-The placed design's slack uses placement parasitics; nothing is routed yet.
+RTL freeze is not yet declared. The crossings check calls for one more RTL
+change, to the reset synchronizer (runs/signoff-1.rst), and the freeze follows
+it. `make signoff` has not yet been run from a clean checkout in one go; the
+routed layout above was built stage by stage in one build folder with the
+committed scripts, and its global route was let through the overflow gate with
+`MAX_OVERFLOW=40` (30 gcells overflowed at the south macros' pin edge).
 
 ## Layout of the repository
 
