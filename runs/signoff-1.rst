@@ -153,3 +153,35 @@ slew and load repair ahead of antenna repair at global routing, where most
 of the misses sit on nets loaded with up to 11 diodes. Until then the eco
 stage is left out of the chain to GDS, and ``make gds`` streams the routed
 database of signoff-1.
+
+Sign-off of signoff-3
+---------------------
+
+The routed database of signoff-1, streamed again with the fill on the kit's
+layers, and judged with the bench's power-up allowance::
+
+    PASS  structure    7 of 7 items passed
+    PASS  slack        84 of 84 items passed
+    PASS  lvs          12 of 12 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    OPEN  crossings    14 of 15 items passed
+    OPEN  clocks       19 of 27 items passed
+    FAIL  electrical   9 of 28 items passed
+    FAIL  gatesim      23 of 24 items passed
+          fail final/test=modes: fails from seed1, seed2, seed3, ones: BENCH FAIL, after: ERROR 121368000
+               sdram: dfi_rddata_en 1, expected 0 (cycle 10114)
+    SIGNOFF FAIL iecc (not signed off): 25 passed; failed: gatesim, electrical; open: crossings, clocks
+
+The electrical rows were added to the pending list after the run had started,
+so that check reads FAIL here and not OPEN. The gate-level failure of
+``test=modes`` on the routed netlist is new. The synthesized netlist passes
+the same run, so the scan chains stitched at layout are the first suspect; it
+has not been traced yet. The project's own checks on this database: unit
+benches, scan shift (15560 passed, 0 failed), four-state (6 passed, 0 failed)
+and floorplan rules pass; the clock report fails on mclk's insertion (3.507 ns)
+and skew (0.618 ns) at the slow corner and on 30 clock pins at 166 ps at the
+typical corner.

@@ -29,8 +29,9 @@ the kit's layers and the corrected power-up check of the bench.
 | slew and load | within Liberty and the SDC | 566 slew and 26 load misses at the slow corner | signoff-1, signoff-3 |
 | static IR drop | at most 3% per rail with 4 mW per SRAM | 0.043% (0.77 mV), 94.4 mW with the workload | signoff-1 |
 | routing, antennas | clean | no router violation, no antenna | signoff-3 |
-| DRC | clean | clean but for the fill layers | signoff-1 |
-| LVS | clean | clean but for the fill layers | signoff-1 |
+| DRC | clean | clean | signoff-3 |
+| LVS | clean | clean (SRAMs as black boxes) | signoff-3 |
+| gate-level simulation | the bench passes on both netlists | synthesized netlist passes; routed netlist fails `test=modes` | signoff-3 |
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two interleaved streams) | bench `test=workload`, `test=order` |
 | coverage | at least 90% of lines and branches | 98.9% of lines, 97.7% of branches | signoff-1 |
 | cells | about 38,000 | 60,881 at synthesis (Chien width 69), 75,088 placed | signoff-1 |
