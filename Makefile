@@ -28,7 +28,7 @@ PARAMS_synth = $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
 INPUTS_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_placed = flow/place.tcl flow/scan_chains.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_cts = flow/cts.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_controller_tree.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_hold = flow/hold.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_grt = flow/global_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_final = flow/detail_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
@@ -93,9 +93,8 @@ $(BUILD)/final.odb: $(BUILD)/grt.odb $(BUILD)/final.stamp
 	python3 scripts/overflow.py $(BUILD)/grt.log $(MAX_OVERFLOW)
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log
 
-# slew and load repair on the routed database's extracted wires
-# Left out of the chain to GDS: its reroute left the trunk nets with their non-default rule
-# open (run signoff-2).
+# slew, load, setup and hold repair on the routed database's extracted wires, with the
+# clock tree untouched and every unchanged cell locked
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/eco_extract.log
@@ -103,7 +102,7 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 
 # the hand-off database, DEF and netlist
 finish: $(BUILD)/iecc.odb
-$(BUILD)/iecc.odb: $(BUILD)/final.odb $(BUILD)/iecc.stamp
+$(BUILD)/iecc.odb: $(BUILD)/eco.odb $(BUILD)/iecc.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
 
 # the layout streamed with the cells' and SRAMs' GDS

@@ -277,8 +277,12 @@ Data flows west to east for writes and east to west for reads.
 * North row, its top 60 um below the core edge: ``u_rrb0``, ``u_rrb1``, a gap
   for the north pins, the mclk pin and its clock controller, then ``u_clb0``
   and ``u_clb1`` near the DFI corner.
-* South row, 60 um above the core edge: ``u_wdb0``, ``u_wdb1``, ``u_mask``,
+* South row, at least 60 um above the core edge: ``u_wdb0``, ``u_wdb1``, ``u_mask``,
   leaving the south-east corner for the merge, encoder and sequencer.
+* The macros' top edges lie 0.8 um above a multiple of the 6.9 um routing cell,
+  except in the flipped south row, whose top edge carries the pins: there it lies
+  5.16 um above, as the north row's pin edges do. At 0.8 um the global router
+  found 30 overflows over the south row's pins (run signoff-1).
 * Middle band: AXI slave and FIFOs in the west, request queue and partial write
   in the centre, encoder in the south-east, syndrome and sequencer in the east,
   Berlekamp-Massey and Chien between the syndrome and the RRB.

@@ -55,6 +55,10 @@ set macro_halo 4
 set north_gap_width 240
 set sram_top_pitch 6.9
 set sram_top_offset 0.8
+# The pin edge of a flipped SRAM (its top) lies 5.16 um above a multiple of 6.9 um, as
+# the upright row's pin edges do: at 0.8 um above, the global router found 30 overflows in
+# the gcells over the pins of the south row (run signoff-1), and none under the north row's.
+set sram_pin_edge_offset 5.16
 
 # power grid
 set supply_nets {VDD VSS}
@@ -75,8 +79,9 @@ set max_routing_layer met4
 # clock tree
 # The tree is built from the output of each domain's clock mux down to the leaf cells.
 # A leaf gate's load, pins and wire at the slow corner, stays within leaf_load_limit (pF),
-# which keeps its output slew near 0.13 ns at the typical corner.
+# which keeps its output slew near 0.13 ns at the typical corner. At 0.038 pF the routed
+# leaves reached 0.154 ns at the flops (run signoff-3), against the limit of 0.150.
 set clock_roots {u_mclk_occ.u_select.u_mux/X u_aclk_occ.u_select.u_mux/X u_rclk_mux.u_mux/X}
 set leaf_gate_cell sky130_fd_sc_hd__sdlclkp_4
-set leaf_load_limit 0.038
+set leaf_load_limit 0.032
 set clock_buffer_cell sky130_fd_sc_hd__clkbuf_16

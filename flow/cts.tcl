@@ -22,6 +22,9 @@ estimate_parasitics -placement
 source flow/clock_balance.tcl
 detailed_placement
 global_connect
+estimate_parasitics -placement
+source flow/clock_controller_tree.tcl
+global_connect
 
 # setup repair against the built tree, which leaves the clock nets alone
 estimate_parasitics -placement

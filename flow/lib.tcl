@@ -52,6 +52,12 @@ proc read_constraints {mode} {
     }
 }
 
+# an instance's centre in database units, with the instance
+proc centre_of {inst} {
+    set box [$inst getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
+}
+
 proc open_stage {stage corners {mode func}} {
     global build
     read_timing $corners

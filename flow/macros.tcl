@@ -22,12 +22,14 @@ proc macro_size {wrapper} {
     list [ord::dbu_to_microns [$master getWidth]] [ord::dbu_to_microns [$master getHeight]]
 }
 
-# top edge on a line 0.8 um above a multiple of 6.9 um, where the macro's pins route
-proc snap_top {top direction} {
+# top edge on a line the offset above a multiple of 6.9 um, where the macro's pins route;
+# 0.8 um unless another is given
+proc snap_top {top direction {offset ""}} {
     global sram_top_pitch sram_top_offset
-    set steps [expr {($top - $sram_top_offset) / $sram_top_pitch}]
+    if {$offset eq ""} { set offset $sram_top_offset }
+    set steps [expr {($top - $offset) / $sram_top_pitch}]
     set steps [expr {$direction eq "down" ? floor($steps) : ceil($steps)}]
-    expr {$steps * $sram_top_pitch + $sram_top_offset}
+    expr {$steps * $sram_top_pitch + $offset}
 }
 
 # x on the site grid, away from the edge that the row starts from
@@ -69,7 +71,7 @@ if {$gap_east - $gap_west < $north_gap_width} {
 set x $macro_edge_clearance
 foreach wrapper {u_wdb0 u_wdb1 u_mask} {
     lassign [macro_size $wrapper] width height
-    put_macro $wrapper $x [snap_top [expr {$macro_edge_clearance + $height}] up] MX east
+    put_macro $wrapper $x [snap_top [expr {$macro_edge_clearance + $height}] up $sram_pin_edge_offset] MX east
     set x [expr {[lindex [dict get $placed $wrapper] 2] + $macro_spacing}]
 }
 

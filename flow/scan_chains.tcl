@@ -32,11 +32,6 @@ proc clock_source {iterm} {
     }
 }
 
-proc centre_of {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst
-}
-
 # flops in bands of the given height, alternately eastward and westward
 proc snake {flops band downward} {
     set rows {}
@@ -303,8 +298,19 @@ while {[llength $loads] > 1} {
     }
     set loads $drivers
 }
-[lindex $loads 0 2] connect $scan_enable
-puts "scan enable tree: $enable_buffers buffers in $level levels"
+# The root takes test_se through an AND with test_mode, so that test_se alone, in
+# functional mode, shifts nothing: the flops then behave as the RTL's, which has no scan
+# multiplexers (gate-level run signoff-3, test=modes, raised test_se before test_mode).
+set qualify [odb::dbInst_create $block $gate_master scan_enable_qualify]
+set qualified [odb::dbNet_create $block scan_enable_qualified]
+[$qualify findITerm A] connect $scan_enable
+[$qualify findITerm B] connect $test_mode
+[$qualify findITerm X] connect $qualified
+[lindex $loads 0 2] connect $qualified
+lassign [lindex $loads 0] x y
+$qualify setLocation $x $y
+$qualify setPlacementStatus PLACED
+puts "scan enable tree: $enable_buffers buffers in $level levels, qualified by test_mode"
 
 set summary {}
 foreach {domain length} $lengths { dict lappend summary $domain $length }

@@ -18,10 +18,8 @@ module reset_sync (
     end
   end
 
-  // The pin's level gates the output as well as clearing the flops, so the
-  // domain enters reset with the pin even when a simulator drops the clear
-  // edge. Verilator does so when a testbench waits on the same pin in the time
-  // step of its fall. In scan test the pin acts alone.
-  assign rst_out_n = rst_in_n & (test_mode | second);
+  // In functional mode the domain's reset comes from the second flop alone, which the pin
+  // clears asynchronously and which releases on the clock. In scan test the pin acts alone.
+  assign rst_out_n = test_mode ? rst_in_n : second;
 
 endmodule

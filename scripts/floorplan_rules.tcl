@@ -73,12 +73,14 @@ if {"keepouts" in $groups} {
     set die_width [um [$die dx]]
     set die_height [um [$die dy]]
     foreach wrapper [dict keys $box] {
-        lassign [dict get $box $wrapper] x1 y1 x2 y2
+        lassign [dict get $box $wrapper] x1 y1 x2 y2 orient
         set edge [expr {min($x1, $y1, $die_width - $x2, $die_height - $y2)}]
         rule keepouts [expr {$edge >= $macro_edge_clearance - 0.5}] [format "%s %.1f um from the die edge" $wrapper $edge]
-        set offset [expr {fmod($y2 - $sram_top_offset, $sram_top_pitch)}]
+        # a flipped macro's top edge is its pin edge
+        set wanted [expr {$orient eq "MX" ? $sram_pin_edge_offset : $sram_top_offset}]
+        set offset [expr {fmod($y2 - $wanted, $sram_top_pitch)}]
         set offset [expr {min($offset, $sram_top_pitch - $offset)}]
-        rule keepouts [expr {$offset < 0.01}] [format "%s top edge at %.2f um, on the %.1f um grid plus %.1f" $wrapper $y2 $sram_top_pitch $sram_top_offset]
+        rule keepouts [expr {$offset < 0.01}] [format "%s top edge at %.2f um, on the %.1f um grid plus %.2f" $wrapper $y2 $sram_top_pitch $wanted]
     }
 
     # channels between macros: wide enough and under a soft blockage

@@ -397,10 +397,16 @@ module iecc_tb;
     mclk_reset_end();
   endtask
 
+  // Processes that follow the aclk reset count its releases. Under Verilator, a process
+  // that waits on arst_n itself in the time step of its fall can cost the block's
+  // reset synchroniser its asynchronous clear.
+  int arst_releases = 0;
+
   task automatic pulse_arst(int cycles);
     arst_n = 1'b0;
     #(real'(cycles) * aclk_period + 0.1);
     arst_n = 1'b1;
+    arst_releases++;
   endtask
 
   task automatic pulse_rrst(int cycles);
@@ -1581,14 +1587,14 @@ module iecc_tb;
         end
       endcase
       begin
+        int released;
+        released = arst_releases;
         if (which == 1)
-          wait (!arst_n);
-        else
+          wait (arst_releases != released);
+        else begin
           wait (!mrst_n);
-        if (which == 1)
-          wait (arst_n);
-        else
           wait (mrst_n);
+        end
         issue(r);
         issue(w);
       end
