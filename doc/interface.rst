@@ -546,6 +546,10 @@ Test modes
      - two mclk or aclk pulses per trigger
      - sclk
 
+While ``test_mode`` is low, ``test_se`` has no effect on the registers: the
+scan enable of every scan flop is ``test_se`` and ``test_mode`` together, so a
+``test_se`` raised before ``test_mode`` shifts nothing.
+
 In capture mode, after ``test_se`` falls, a rising edge of ``test_trigger``
 releases exactly two pulses at the functional rate in the domain that
 ``test_domain`` names, and none in the other. No clock pulse is shorter than

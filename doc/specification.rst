@@ -236,6 +236,13 @@ so the tree is built to a budget:
    * - margin
      - 0.3 ns
 
+Each controller's own flip-flops (its pin synchronisers and mode state) run on
+a second mux of the functional clock and sclk. A chain of clock delay buffers
+(sky130_fd_sc_hd__clkdlybuf4s50_2) drives them, lengthened at the tree stage
+until they arrive within 0.25 ns of the domain's mean sink arrival, so that in
+shift mode they take sclk near the other port registers. Each scan lockup
+latch takes its clock through a small buffer of its own.
+
 aclk's tree is built to the same insertion as mclk's, and the rclk tree and
 the sclk paths are balanced to it, so that in shift mode the chain ends of
 different domains arrive within the sign-off window of each other.
