@@ -16,13 +16,21 @@ foreach {layer adjustment} $layer_adjustments {
 # macros' edge pins in gcells that the macro blocks, with an overflow at each pin.
 global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 
-# setup and hold repair on global-route parasitics
-# Slew and load were repaired at placement. repair_design on global-route parasitics took
-# over half an hour here for few changes, so it is left out.
-# The repair runs outside incremental routing, which would reroute after every move; the
-# moved and new cells are legalised and routed afterwards.
+# repair on global-route parasitics
+# Antenna diodes go in first, so that the slew and load repair sees them: signoff-3 found
+# 566 slew and 26 load misses after routing, many on nets that carried a row of diodes or
+# on SRAM outputs, which the repair at placement could not foresee. The margins (percent)
+# leave room for detours of the detailed router. Setup and hold repair follow, since buffering changes
+# both. The repair runs outside incremental routing, which would reroute after every move;
+# the moved and new cells are legalised and routed afterwards, and a last antenna round
+# covers the new nets.
+set electrical_margin 30
 estimate_parasitics -global_routing
 report_clock_slack grt_before
+repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+estimate_parasitics -global_routing
+puts "before the electrical repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 3
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
@@ -31,6 +39,8 @@ global_connect
 global_route -end_incremental -congestion_report_file $build/reports/congestion_repair.rpt -allow_congestion
 
 repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
+estimate_parasitics -global_routing
+puts "after the repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 check_placement
 check_antennas -report_file $build/reports/grt_antennas.log
 
