@@ -183,11 +183,13 @@ ci: function units ci-flow early
 # sign-off: every stage to GDS from this checkout, the sign-off command in all modes, then
 # the project's own checks of the routed layout. Every check runs; the target fails at the
 # end if one failed, and build/iecc/own_checks.txt lists them.
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run to commit.
 SIGNOFF_OUT ?= build/signoff/iecc
+SIGNOFF_ARGS ?=
 .PHONY: signoff own-checks
 signoff: $(BUILD)/iecc.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) | tee $(BUILD)/signoff.log || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
