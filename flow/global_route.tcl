@@ -17,18 +17,17 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion -verbose
 
 # repair on global-route parasitics
-# Antenna diodes go in first, so that the slew and load repair sees them: signoff-3 found
-# 566 slew and 26 load misses after routing, many on nets that carried a row of diodes or
-# on SRAM outputs, which the repair at placement could not foresee. The margins (percent)
-# leave room for detours of the detailed router. Setup and hold repair follow, since buffering changes
-# both. The repair runs outside incremental routing, which would reroute after every move;
-# the moved and new cells are legalised and routed afterwards, and a last antenna round
-# covers the new nets.
-set electrical_margin 30
+# signoff-3 found 566 slew and 26 load misses after routing, on long nets, on nets that
+# carried a row of antenna diodes and on SRAM outputs, which the repair at placement could
+# not foresee. Slew and load are repaired here with margins (percent) that leave room for
+# the detailed router's detours and the diodes that follow; setup and hold repair come
+# after, since buffering changes both. Antenna repair must come last: run ahead of the
+# repair, it left the parasitics inconsistent (EST-0104). The repair runs outside
+# incremental routing, which would reroute after every move; the moved and new cells are
+# legalised and routed afterwards.
+set electrical_margin 40
 estimate_parasitics -global_routing
 report_clock_slack grt_before
-repair_antennas $diode_cell -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin -allow_congestion
-estimate_parasitics -global_routing
 puts "before the electrical repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -max_passes 3
