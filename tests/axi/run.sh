@@ -8,6 +8,23 @@ rtl=${RTL_DIR:-$root/rtl}
 build=${BUILD_DIR:-/var/cache/iecc-build/axi}
 passed=0
 failed=0
+missed=0
+
+# Verilator skips an asynchronous clear while another process waits on the pin in the same
+# time step (tests/simulator). The test below waits on arst_n so, and with the reset
+# synchroniser's flops between the pin and the AXI side its failure under such a simulator
+# is a listed miss, reported as MISS and not counted as a pass. Any other failure counts.
+listed_miss="readies low from the moment arst_n falls"
+simulator_report=$(BUILD_DIR="$build/simulator" "$root/tests/simulator/run.sh")
+simulator_status=$?
+echo "$simulator_report" | sed 's/^/run.sh: simulator check: /'
+if [ $simulator_status -ne 0 ]; then
+  echo "run.sh: FAIL the simulator check did not run to a sound verdict"
+  failed=$((failed + 1))
+fi
+if ! echo "$simulator_report" | grep -q '^verilator: CLEAR SKIPPED$'; then
+  listed_miss=""
+fi
 
 mkdir -p "$build"
 
@@ -44,9 +61,15 @@ run_bench() {
   local summary
   summary=$(grep -E '^[0-9]+ passed, [0-9]+ failed$' "$log" | tail -1)
   if [ "$expect" = pass ]; then
+    local others
+    others=$(grep -E '^FAIL ' "$log" | grep -vF "FAIL $listed_miss (" | wc -l)
     if [ $status -eq 0 ] && [ -n "$summary" ] && echo "$summary" | grep -q ' 0 failed$'; then
       note "PASS $name ($summary)"
       passed=$((passed + 1))
+    elif [ -n "$listed_miss" ] && [ -n "$summary" ] && [ "$others" -eq 0 ] && grep -qF "FAIL $listed_miss (" "$log"; then
+      note "MISS $name ($summary): only the listed miss '$listed_miss' failed, see $log"
+      grep -E '^ERROR' "$log" | head -3 | sed 's/^/run.sh:   /'
+      missed=$((missed + 1))
     else
       note "FAIL $name (exit $status, ${summary:-no summary}), see $log"
       grep -E '^(ERROR|FAIL)' "$log" | head -10
@@ -93,5 +116,5 @@ if [ $failed -eq 0 ]; then
     +slow=u_old_forward +slow_edges=2
 fi
 
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed, $missed listed misses"
 [ $failed -eq 0 ]
