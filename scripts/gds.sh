@@ -19,7 +19,7 @@ klayout -zz -rd design_name=iecc -rd in_def="$build/iecc.def" -rd in_files="$gds
     -rd seal_file="" -rd out_file="$build/iecc.tmp.gds" -rd tech_file="$build/klayout.lyt" \
     -rd layer_map="" -r "$FLOW_HOME/util/def2stream.py" 2>&1 | tee "$build/gds_merge.log"
 if grep -q "ERROR" "$build/gds_merge.log"; then echo "FAIL: errors in the merge" >&2; exit 1; fi
-klayout -b -r scripts/gds_fill_layers.py -rd gds="$build/iecc.tmp.gds" > "$build/gds_fill.log" 2>&1
+klayout -b -r scripts/gds_fill_layers.py -rd gds="$build/iecc.tmp.gds" -rd def_file="$build/iecc.def" > "$build/gds_fill.log" 2>&1
 cat "$build/gds_fill.log"
 if grep -q "^FAIL" "$build/gds_fill.log" || [ "$(grep -c " fill: " "$build/gds_fill.log")" -ne 5 ]; then
     echo "FAIL: metal fill not moved to the kit's fill layers" >&2
