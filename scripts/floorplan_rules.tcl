@@ -245,8 +245,15 @@ proc driver_of {net {gates 0}} {
     return {}
 }
 
+# on test_se itself, or on the scan-enable root's AND of test_se with test_mode
 proc on_test_se {iterm} {
-    expr {[driver_of [$iterm getNet]] eq {port test_se 0}}
+    set source [driver_of [$iterm getNet]]
+    if {$source eq {port test_se 0}} { return 1 }
+    if {[lindex $source 0] ne "pin" || [lindex $source 2] != 0} { return 0 }
+    set inst [[lindex $source 1] getInst]
+    if {[$inst getName] ne "scan_enable_qualify"} { return 0 }
+    expr {[driver_of [[$inst findITerm A] getNet]] eq {port test_se 0} &&
+          [driver_of [[$inst findITerm B] getNet]] eq {port test_mode 0}}
 }
 
 # scan: scan flops only, clock gates' test enables on test_se, leaf gates within their load
