@@ -12,3 +12,4 @@ signoff-3,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,,30,0,8093
 signoff-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.047,0.000,-0.308,-0.168,30,,,,,,,,electrical ECO on signoff-1: slew misses 566 to 152 but 16 clock trunk nets open
 eco-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.445,0.000,,-0.065,,,,,,,,,ECO round on signoff-1 with the tree untouched and unchanged cells locked: slew misses 439 to 162 but the same 16 trunk nets open; func-only hold repair
 signoff-5,rtl a52a10c,routed,0.000,0.000,0.000,-0.013,0,0,833023,51.6,3.478,0.849,2.922,0.292,repair at global routing: slew misses 27 (all on the sclk pin net); 23 checks pass; hold -0.013 at one shift endpoint (fast); clock figures from the project's report on extracted wires
+signoff-4,rtl a52a10c,routed,0.000,0.000,0.000,-0.013,0,0,833023,51.6,3.478,0.849,2.922,0.292,make signoff from a clean checkout; same sign-off figures as signoff-5

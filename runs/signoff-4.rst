@@ -240,6 +240,12 @@ mclk's skew grew from 0.521 ns at the tree stage (placement parasitics) to
 at global routing resized 2,291 cells and moved cells around the leaf gates,
 and the tree was not balanced again afterwards. This was not traced further.
 
+signoff-4, the clean checkout's run, finished about 30 minutes after
+signoff-5 with the same verdict (23 checks passed; antenna, slack, clocks and
+gatesim failed, electrical open). Its report.json has the same 108 figures as
+signoff-5's, to the last digit, apart from the RTL simulation's run time; the
+runs repeat exactly at 8 threads.
+
 Next: a buffer at each clock pin, a clock buffer at the end of each
 controller's chain, a third antenna round, and a tree balance (or leaf
 useful-skew step) after the repair at global routing, then a run from the

@@ -17,9 +17,10 @@ The design is **not signed off**. It is routed and streamed to GDS by
 at the three corners; the misses stand in signoff/pending. The table gives the
 targets against the latest measured figures, each with the run that made it
 (runs/signoff-4.rst for signoff-4 and signoff-5, runs/signoff-1.rst before).
-signoff-5 is `make signoff` from global routing on, started from the
-hold-repaired database of signoff-4, which is `make signoff` run whole from a
-clean checkout with the same scripts.
+signoff-4 is `make signoff` run from a clean checkout; signoff-5 is the same
+build from global routing on, started from signoff-4's hold-repaired database
+in a second folder so that its figures came sooner. Their sign-off reports
+hold the same figures.
 
 | target | specification | measured | run |
 |---|---|---|---|
