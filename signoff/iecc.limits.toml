@@ -104,3 +104,8 @@ max = 36.0
 [[goal]]
 figure = "macro_area_um2"
 min = 1722800
+
+# outline fixed at RTL freeze: die 2883.3 x 1822.4 um, from 45% starting utilization at about 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 5255000
