@@ -821,27 +821,29 @@ module iecc_tb;
   endtask
 
   // throughput from the first data beat of each group at the dfi
-  task automatic read_figure(output real figure);
+  task automatic group_figure(input longint beat_time[$], input bit [23:0] beat_key[$], input bit skip_refresh,
+                              input string what, output real figure);
     longint group_time[$];
     bit [23:0] group_key[$];
     bit [23:0] key;
     bit quiet;
     real cycles;
     figure = -1.0;
-    foreach (u_sdram.burst_key[i]) begin
-      if (int'(u_sdram.burst_key[i][21:9]) >= DATA_ROWS)
+    foreach (beat_key[i]) begin
+      if (int'(beat_key[i][21:9]) >= DATA_ROWS)
         continue;
-      key = {u_sdram.burst_key[i][23:5], 5'b0};
+      key = {beat_key[i][23:5], 5'b0};
       if (group_key.size() == 0 || group_key[group_key.size() - 1] != key) begin
         group_key.push_back(key);
-        group_time.push_back(u_sdram.burst_time[i]);
+        group_time.push_back(beat_time[i]);
       end
     end
     for (int g = 1; g + 8 < group_time.size(); g++) begin
       quiet = 1'b1;
-      foreach (u_sdram.refresh_log[i])
-        if (u_sdram.refresh_log[i] >= group_time[g] - 40 && u_sdram.refresh_log[i] <= group_time[g + 8])
-          quiet = 1'b0;
+      if (skip_refresh)
+        foreach (u_sdram.refresh_log[i])
+          if (u_sdram.refresh_log[i] >= group_time[g] - 40 && u_sdram.refresh_log[i] <= group_time[g + 8])
+            quiet = 1'b0;
       if (!quiet)
         continue;
       cycles = real'(group_time[g + 8] - group_time[g]) / 8.0;
@@ -849,12 +851,24 @@ module iecc_tb;
         figure = cycles;
     end
     if (figure < 0.0)
-      fail($sformatf("no window of eight groups without refresh among %0d groups", group_time.size()));
+      fail($sformatf("%s: no window of eight groups without refresh among %0d groups", what, group_time.size()));
+  endtask
+
+  task automatic read_figure(output real figure);
+    group_figure(u_sdram.burst_time, u_sdram.burst_key, 1'b1, "reads", figure);
+  endtask
+
+  // Refresh stays in the write windows: eight groups of writes outlast T_REFI, so no
+  // window is free of it, and the writes leave the sequencer room to hide it.
+  task automatic write_figure(output real figure);
+    group_figure(u_sdram.write_beat_time, u_sdram.write_beat_key, 1'b0, "writes", figure);
   endtask
 
   task automatic start_figure();
     u_sdram.burst_time.delete();
     u_sdram.burst_key.delete();
+    u_sdram.write_beat_time.delete();
+    u_sdram.write_beat_key.delete();
     u_sdram.refresh_log.delete();
     u_sdram.fill_count.delete();
     u_sdram.log_bursts = 1'b1;
@@ -863,6 +877,7 @@ module iecc_tb;
   // sustained workload and the throughput figure
   task automatic test_workload();
     real figure;
+    real write_cycles;
     mem_clear(0, 1);
     mem_clear(7281, 7281);
     u_master.gap_max = 2;
@@ -877,8 +892,11 @@ module iecc_tb;
     u_master.wvalid_pct = 100;
     u_master.bready_pct = 100;
     u_master.rready_pct = 100;
+    start_figure();
     write_words(32'h10000, 256, 8);
     wait_idle(200.0, "after sequential writes");
+    u_sdram.log_bursts = 1'b0;
+    write_figure(write_cycles);
     u_master.max_reads = 6;
     start_figure();
     read_words(32'h10000, 256, 16);
@@ -886,6 +904,7 @@ module iecc_tb;
     u_sdram.log_bursts = 1'b0;
     read_figure(figure);
     $display("FIGURE read_cycles_per_8_words %0.2f", figure);
+    $display("FIGURE write_cycles_per_8_words %0.2f", write_cycles);
     u_score.audit();
   endtask
 
@@ -1393,6 +1412,7 @@ module iecc_tb;
     int len;
     int fills;
     real figure;
+    real write_cycles;
     bit [255:0] word;
     entry_t entry;
     mem_clear(0, 0);
@@ -1425,9 +1445,12 @@ module iecc_tb;
     wait_idle(100.0, "R3 read back");
 
     // R4: two streams 1 MB apart, one fill per group
+    start_figure();
     write_words(32'h40000, 128, 8);
     write_words(32'h140000, 128, 8);
     wait_idle(200.0, "writing the streams");
+    u_sdram.log_bursts = 1'b0;
+    write_figure(write_cycles);
     u_master.max_reads = 6;
     start_figure();
     for (int g = 0; g < 16; g++) begin
@@ -1448,6 +1471,7 @@ module iecc_tb;
       fail($sformatf("R4: %0d fills for 32 groups", fills));
     read_figure(figure);
     $display("FIGURE read_cycles_per_8_words %0.2f", figure);
+    $display("FIGURE write_cycles_per_8_words %0.2f", write_cycles);
     u_score.audit();
   endtask
 

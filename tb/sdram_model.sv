@@ -61,6 +61,8 @@ module sdram_model
   bit log_bursts = 1'b0;
   longint burst_time[$];
   bit [23:0] burst_key[$];
+  longint write_beat_time[$];
+  bit [23:0] write_beat_key[$];
   int fill_count[bit [23:0]];
 
   localparam int IDLE_STATE = 0;
@@ -193,6 +195,10 @@ module sdram_model
         value[8 * k +: 8] = wrdata[8 * k +: 8];
     store.poke(key, value);
     writes++;
+    if (log_bursts) begin
+      write_beat_time.push_back(cycle);
+      write_beat_key.push_back(key);
+    end
     if (wrdata_mask == 0 && wrdata == 0)
       clear_writes++;
     if (open_row[b] >= DATA_ROWS) begin
