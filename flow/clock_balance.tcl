@@ -65,6 +65,40 @@ proc output_pin {inst} {
     }
 }
 
+# a clock buffer beside a clock input, and its removal
+proc insert_clock_buffer {input cell name} {
+    set block [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+    set net [odb::dbNet_create $block $name]
+    $net setSigType CLOCK
+    set source [$input getNet]
+    $input disconnect
+    $input connect $net
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm X] connect $net
+    $buffer setLocation {*}[lrange [centre_of [$input getInst]] 0 1]
+    $buffer setPlacementStatus PLACED
+    est::estimate_parasitic_net [sta::find_net $name]
+    est::estimate_parasitic_net [sta::find_net [$source getName]]
+    return $buffer
+}
+
+proc remove_clock_buffer {buffer} {
+    set source [[$buffer findITerm A] getNet]
+    set net [[$buffer findITerm X] getNet]
+    set loads [lmap iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set iterm
+    }]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $source
+    }
+    odb::dbNet_destroy $net
+    est::estimate_parasitic_net [sta::find_net [$source getName]]
+}
+
 set smaller {
     sky130_fd_sc_hd__clkinv_16 sky130_fd_sc_hd__clkinv_8
     sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_4
@@ -76,6 +110,9 @@ set smaller {
 
 # levels from the top, with the output slew limit of each in ns at the slow corner
 set balance_levels {trunk 0.5 branch 0.5 tap 0.4 leaf 0.22}
+set pad_cell sky130_fd_sc_hd__clkbuf_2
+set pad_gap 0.2
+set pad_most 3
 
 foreach clock {mclk aclk rclk} {
     if {$clock ni [lmap item [all_clocks] {get_name $item}]} continue
@@ -118,4 +155,27 @@ foreach clock {mclk aclk rclk} {
         }
     }
     puts [format "%s: %d drivers taken smaller to match the latest sink at %.3f ns" $clock $resized $target]
+
+    # buffers ahead of early leaf gates
+    # A leaf gate on a light tap and branch stays early at its smallest size. Those sinks
+    # arrived 0.52 ns ahead of the latest at the tree stage and 0.85 ns on the routed layout
+    # (run signoff-5). Each leaf still pad_gap ahead of the target gets small clock buffers at
+    # its clock input, one at a time, and a buffer that would make it the latest is taken out
+    # again. A delay cell there (clkdlybuf4s25_1, 0.61 ns) overshot the target by 0.3 ns.
+    set padded 0
+    foreach inst [dict get $levels leaf] {
+        if {![regexp {__(clkbuf|sdlclkp)_} [[$inst getMaster] getName]]} continue
+        set sinks [sinks_below $inst]
+        if {![llength $sinks]} continue
+        set input [$inst findITerm [expr {[string match *sdlclkp* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+        for {set count 1} {$count <= $pad_most && $target - [latest_below $sinks $clock] > $pad_gap} {incr count} {
+            set buffer [insert_clock_buffer $input $pad_cell [$inst getName]_pad_$count]
+            if {[latest_below $sinks $clock] > $target} {
+                remove_clock_buffer $buffer
+                break
+            }
+            incr padded
+        }
+    }
+    puts [format "%s: %d buffers ahead of early leaf gates" $clock $padded]
 }

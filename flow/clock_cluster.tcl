@@ -156,3 +156,41 @@ proc free_point {x y} {
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [ord::microns_to_dbu 3])}]
     list $x $y
 }
+
+# A clock gate whose flops exceed the load is cloned, and its flops are shared out by
+# location. Returns the number of clones.
+proc split_gate {gate limit most suffix} {
+    global wire_cap
+    set block [ord::get_db_block]
+    set output [[$gate findITerm GCLK] getNet]
+    if {$output eq "NULL"} { return 0 }
+    set sinks [lmap iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        load_point $iterm
+    }]
+    if {![llength $sinks]} { return 0 }
+    set groups [cluster_loads $sinks $limit $wire_cap {} $most]
+    lassign [centre [lindex $groups 0]] x y
+    $gate setLocation $x $y
+    set index 0
+    foreach group [lrange $groups 1 end] {
+        incr index
+        set name [$gate getName]${suffix}_$index
+        set clone [odb::dbInst_create $block [$gate getMaster] $name]
+        foreach pin {CLK GATE SCE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block [$output getName]${suffix}_$index]
+        $net setSigType CLOCK
+        [$clone findITerm GCLK] connect $net
+        foreach sink $group {
+            set iterm [lindex $sink 3]
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign [centre $group] x y
+        $clone setLocation $x $y
+        $clone setPlacementStatus PLACED
+    }
+    return $index
+}

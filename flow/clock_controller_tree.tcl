@@ -2,13 +2,16 @@
 # Each controller's flops (pin synchronisers and mode state) run on the output of its
 # controller-clock mux, the functional clock or sclk. Straight from the mux they took the
 # clock at the pin, 2.08 ns ahead of the tree's mean in shift mode at the slow corner, and
-# sign-off found no tree between the pin and them (run signoff-3). A chain of clock
-# buffers now drives them, at least one, lengthened one buffer at a time until they arrive
-# within controller_lead_limit of the mean arrival at the domain's tree sinks.
+# sign-off found no tree between the pin and them (run signoff-3). A clock buffer beside
+# the flops now drives them, and delay buffers ahead of it are added one at a time until
+# the flops arrive within controller_lead_limit of the mean arrival at the domain's tree
+# sinks. A chain that ended in a delay buffer gave 259.5 ps of clock-pin slew at the
+# typical corner (run signoff-5).
 # Sourced by flow/cts.tcl after the tree is balanced, with the clocks propagated.
 
-set controller_clock_cell sky130_fd_sc_hd__clkdlybuf4s50_2
-set controller_lead_limit 0.25
+set controller_clock_cell sky130_fd_sc_hd__clkbuf_4
+set controller_delay_cell sky130_fd_sc_hd__clkdlybuf4s25_2
+set controller_lead_limit 0.2
 set controller_chain_max 8
 
 proc mean_arrival {pins clock} {
@@ -24,8 +27,6 @@ proc mean_arrival {pins clock} {
     return [expr {$sum / $count}]
 }
 
-set chain_master [[ord::get_db] findMaster $controller_clock_cell]
-if {$chain_master eq "NULL"} { error "no $controller_clock_cell" }
 foreach {domain clock} {mclk mclk aclk aclk} {
     set mux [$block findInst u_${domain}_occ.u_occ_select.u_mux]
     if {$mux eq "NULL"} { error "no controller clock mux in u_${domain}_occ" }
@@ -44,27 +45,37 @@ foreach {domain clock} {mclk mclk aclk aclk} {
     set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
     set sink_pins [lmap iterm $flops {sta::find_pin [$iterm getName]}]
 
-    # each new buffer goes between the chain's last net and the flops
-    set count 0
-    set arrival [mean_arrival $sink_pins $clock]
-    while {$count == 0 || ($target - $arrival > $controller_lead_limit && $count < $controller_chain_max)} {
-        incr count
-        set buffer [odb::dbInst_create $block $chain_master controller_clock_${domain}_$count]
-        set net [odb::dbNet_create $block controller_clock_${domain}_$count]
-        $net setSigType CLOCK
-        foreach iterm $flops {
-            $iterm disconnect
-            $iterm connect $net
-        }
-        [$buffer findITerm A] connect $source_net
-        [$buffer findITerm X] connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-        set source_net $net
-        detailed_placement
-        estimate_parasitics -placement
-        set arrival [mean_arrival $sink_pins $clock]
+    # the clock buffer at the flops, then each delay buffer between the mux and the chain
+    set master [[ord::get_db] findMaster $controller_clock_cell]
+    set head [odb::dbInst_create $block $master controller_clock_${domain}_1]
+    set net [odb::dbNet_create $block controller_clock_${domain}_1]
+    $net setSigType CLOCK
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $net
     }
+    [$head findITerm A] connect $source_net
+    [$head findITerm X] connect $net
+    $head setLocation $x $y
+    $head setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set count 1
+    set gap [expr {$target - [mean_arrival $sink_pins $clock]}]
+    while {$gap > $controller_lead_limit && $count < $controller_chain_max} {
+        incr count
+        set buffer [insert_clock_buffer [$head findITerm A] $controller_delay_cell controller_clock_${domain}_$count]
+        set next [expr {$target - [mean_arrival $sink_pins $clock]}]
+        if {abs($next) > abs($gap)} {
+            remove_clock_buffer $buffer
+            incr count -1
+            break
+        }
+        set head $buffer
+        set gap $next
+    }
+    detailed_placement
+    estimate_parasitics -placement
+    set arrival [mean_arrival $sink_pins $clock]
     puts [format "%s controller clock: %d buffers, flops at %.3f ns against the tree's mean %.3f ns" \
         $domain $count $arrival $target]
     if {$target - $arrival > $controller_lead_limit} {

@@ -17,38 +17,7 @@ set gates [lmap inst [$block getInsts] {
 }]
 set cloned 0
 foreach gate $gates {
-    set output [[$gate findITerm GCLK] getNet]
-    if {$output eq "NULL"} continue
-    set sinks [lmap iterm [$output getITerms] {
-        if {[$iterm isOutputSignal]} continue
-        load_point $iterm
-    }]
-    if {![llength $sinks]} continue
-    set groups [cluster_loads $sinks $leaf_load_limit $wire_cap {} $clock_gate_max_sinks]
-
-    lassign [centre [lindex $groups 0]] x y
-    $gate setLocation $x $y
-    set index 0
-    foreach group [lrange $groups 1 end] {
-        incr index
-        set name [$gate getName]_$index
-        set clone [odb::dbInst_create $block [$gate getMaster] $name]
-        foreach pin {CLK GATE SCE} {
-            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-        }
-        set net [odb::dbNet_create $block [$output getName]_$index]
-        $net setSigType CLOCK
-        [$clone findITerm GCLK] connect $net
-        foreach sink $group {
-            set iterm [lindex $sink 3]
-            $iterm disconnect
-            $iterm connect $net
-        }
-        lassign [centre $group] x y
-        $clone setLocation $x $y
-        $clone setPlacementStatus PLACED
-        incr cloned
-    }
+    incr cloned [split_gate $gate $leaf_load_limit $clock_gate_max_sinks {}]
 }
 puts "clock gates: [llength $gates] from synthesis, $cloned clones"
 

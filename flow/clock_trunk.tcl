@@ -45,6 +45,29 @@ foreach controller {u_mclk_occ u_aclk_occ} {
     $mux setPlacementStatus PLACED
 }
 
+# leaf gates that placement left over their load
+# The gates are cut to leaf_load_limit at global placement, and the placement after it can
+# take a flop far from its gate: u_rrb0.g2 then drove a flop 240 um away on 0.07 pF, with
+# 0.197 ns of clock-pin slew at the typical corner (run clock-entry-6). Such a gate is cut
+# again here.
+set resplit 0
+foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__sdlclkp_* [[$inst getMaster] getName]]} continue
+    if {[string match u_?clk_occ.* [$inst getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sinks [lmap iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        load_point $iterm
+    }]
+    if {![llength $sinks]} continue
+    set load [group_load $sinks $wire_cap [lrange [load_point [$inst findITerm GCLK]] 0 1]]
+    if {$load <= 1.25 * $leaf_load_limit} continue
+    incr resplit [split_gate $inst $leaf_load_limit $clock_gate_max_sinks _cut]
+}
+detailed_placement
+puts "leaf gates cut again over their load: $resplit clones"
+
 # one driver for each group, at the group's centre or at the given point
 proc drive_groups {net groups prefix cell {at {}}} {
     global wire_cap

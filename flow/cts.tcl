@@ -2,6 +2,7 @@ source flow/lib.tcl
 open_stage placed [list $slow_corner]
 set_dont_use $dont_use_cells
 
+source flow/clock_pins.tcl
 source flow/clock_trunk.tcl
 
 # trunk wires at twice the width and spacing on met3 and met4
@@ -24,6 +25,7 @@ detailed_placement
 global_connect
 estimate_parasitics -placement
 source flow/clock_controller_tree.tcl
+source flow/clock_scan.tcl
 global_connect
 
 # setup repair against the built tree, which leaves the clock nets alone
