@@ -15,7 +15,10 @@ set route_args [list -verbose 1]
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 {*}$route_args
 
 # A diode found missing now needs room, so the fill is taken out around the repair.
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+# Each reroute can break the rule again on a long net: two rounds left one net at a ratio
+# of 433 against 400 (run signoff-5), so a third is allowed.
+set antenna_rounds 3
+for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin
     filler_placement $filler_cells

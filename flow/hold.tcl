@@ -15,7 +15,7 @@ report_clock_slack $::env(TO)_before
 puts "hold before repair, $mode:"
 report_worst_slack -min -digits 3
 
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+repair_timing -hold -hold_margin [dict get $hold_margins $mode] -setup_margin $setup_margin
 detailed_placement
 global_connect
 check_placement

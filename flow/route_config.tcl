@@ -1,7 +1,11 @@
 # settings of the stages after the clock tree, apart from flow/config.tcl so that a change
 # here reruns only those stages
 # hold repair, at the fast corner against the slow one's setup
+# Shift mode takes a wider margin. Its worst hold slack fell from +0.050 ns after the repair
+# on placement parasitics to -0.013 ns on the routed layout (an input path at the fast
+# corner, run signoff-5), and at 40 ns the margin costs shift nothing in setup.
 set hold_margin 0.05
+set hold_margins {func 0.05 shift 0.15 capture 0.05}
 set setup_margin 0.0
 
 # routing
