@@ -475,14 +475,19 @@ Data flows west to east for writes and east to west for reads.
 * North row, its top 60 um below the core edge: ``u_rrb0``, ``u_rrb1``, a gap
   for the north pins, the mclk pin and its clock controller, then ``u_clb0``
   and ``u_clb1`` near the DFI corner.
-* South row, at least 60 um above the core edge: ``u_wdb0``, ``u_wdb1``, ``u_mask``,
-  leaving the south-east corner for the merge, encoder and sequencer.
+* South row, at least 60 um above the core edge: ``u_wdb0``, ``u_wdb1``, ``u_mask``
+  from the west edge. The corner east of ``u_mask`` is left free, and the placer
+  does not use it: the encoder takes its words from the request queue in the
+  centre and hands them to the sequencer beside the DFI pins, so both sit in the
+  middle band (encoder cells centred at 1995, 733 um and sequencer cells at
+  2225, 1024 um in run signoff-4). Of the 38,959 cells east of 2150 um and below
+  600 um, all but 16 are filler, decap or tap cells.
 * The macros' top edges lie 0.8 um above a multiple of the 6.9 um routing cell,
   except in the flipped south row, whose top edge carries the pins: there it lies
   5.16 um above, as the north row's pin edges do. At 0.8 um the global router
   found 30 overflows over the south row's pins (run signoff-1).
 * Middle band: AXI slave and FIFOs in the west, request queue and partial write
-  in the centre, encoder in the south-east, syndrome and sequencer in the east,
+  in the centre, encoder south-east of the centre, syndrome and sequencer in the east,
   Berlekamp-Massey and Chien between the syndrome and the RRB.
 * AXI pins in the middle of the west edge, DFI pins in the middle of the east
   edge, ring, test and clock pins in the north gap, aclk on the west edge.

@@ -1,7 +1,9 @@
 # macro rows
 # North row, west to east: read return buffer, the gap for the north pins and the mclk
 # clock controller, then the check-line buffer at the DFI corner. South row: write data
-# and byte masks, leaving the south-east corner to merge, encoder and sequencer.
+# and byte masks from the west. The placer puts the encoder and sequencer in the middle
+# band, between the request queue and the DFI pins, so the south-east corner beyond the
+# mask macro holds only filler (run signoff-4).
 # Port 0 (write) data pins are on the macro's bottom edge and are the busier side, so the
 # north row stands upright and the south row is mirrored to face the middle band.
 
