@@ -1,15 +1,22 @@
-run,netlist,stage,mclk_wns_ns,aclk_wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,mclk_insertion_ns,mclk_skew_ns,aclk_insertion_ns,aclk_skew_ns,note
-placement-1,rtl CHIEN_WIDTH 72,cts,0.000,0.000,0.000,,,,678538,49,6.61,1.58,4.27,0.37,stock tree over flops and gates; placed slack mclk +0.62 aclk +3.71
-placement-2,rtl CHIEN_WIDTH 72,cts,0.000,0.000,0.000,,,,709537,49,4.86,0.74,3.58,0.50,leaf gates of 32 flops and 150 um; tree over leaf cells only; placed slack mclk +2.16 aclk +3.45
-scan-1,rtl CHIEN_WIDTH 69,placed,0.000,0.000,0.000,,,,847271,51,,,,,16 chains stitched after global placement; test_se tree of 1365 buffers; placed slack mclk +0.99 aclk +3.79; scan-sim 15560 passed 0 failed
-clock-tree-1,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.78,0.69,3.62,0.58,stock builder over leaf gates of 32 flops; typical clock-pin slew 0.40 ns; setup mclk +0.50 aclk +3.02
-clock-tree-2,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.06,1.04,3.09,0.31,clkbuf_16 trunks from one hub; far trunk 0.94 ns on 0.41 pF; root net estimated as a signal net
-clock-tree-3,rtl CHIEN_WIDTH 69,cts,,,,,,,723184,50,3.40,0.59,2.93,0.18,clkinv_16 trunks and branches; three roots; typical clock-pin slew 0.158 ns at 12 pins; slack not recorded
-clock-tree-4,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,3.40,0.48,2.92,0.22,drivers sized to the latest sink; setup mclk +0.79 aclk +2.96
-clock-tree-5,rtl CHIEN_WIDTH 69 chains stitched,cts,0.000,0.000,0.000,-0.045,,,847971,51,3.41,0.54,3.00,0.29,leaf gates of 0.038 pF; typical clock-pin slew 0.143 ns; setup mclk +0.09 aclk +2.84 after repair (mclk -0.28 before); hold at ff mclk -0.041 aclk -0.045
-signoff-1,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,0.031,30,0,809336,51,3.507,0.618,3.004,0.296,whole sign-off before the ECO: setup met in all modes and corners; 566 slew and 26 load misses; clock insertion and skew from the clock report on extracted wires
-signoff-3,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,,30,0,809336,51,3.507,0.618,3.004,0.296,routed database of signoff-1 streamed with fill on the kit layers; eco stage (signoff-2) left out after it opened 16 clock trunk nets
-signoff-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.047,0.000,-0.308,-0.168,30,,,,,,,,electrical ECO on signoff-1: slew misses 566 to 152 but 16 clock trunk nets open
-eco-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.445,0.000,,-0.065,,,,,,,,,ECO round on signoff-1 with the tree untouched and unchanged cells locked: slew misses 439 to 162 but the same 16 trunk nets open; func-only hold repair
-signoff-5,rtl a52a10c,routed,0.000,0.000,0.000,-0.013,0,0,833023,51.6,3.478,0.849,2.922,0.292,repair at global routing: slew misses 27 (all on the sclk pin net); 23 checks pass; hold -0.013 at one shift endpoint (fast); clock figures from the project's report on extracted wires
-signoff-4,rtl a52a10c,routed,0.000,0.000,0.000,-0.013,0,0,833023,51.6,3.478,0.849,2.922,0.292,make signoff from a clean checkout; same sign-off figures as signoff-5
+run,netlist,stage,mclk_wns_ns,aclk_wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct,mclk_insertion_ns,mclk_skew_ns,aclk_insertion_ns,aclk_skew_ns,mclk_setup_worst_ns,aclk_setup_worst_ns,note
+placement-1,rtl CHIEN_WIDTH 72,cts,0.000,0.000,0.000,,,,678538,49,6.61,1.58,4.27,0.37,,,stock tree over flops and gates; placed slack mclk +0.62 aclk +3.71
+placement-2,rtl CHIEN_WIDTH 72,cts,0.000,0.000,0.000,,,,709537,49,4.86,0.74,3.58,0.50,,,leaf gates of 32 flops and 150 um; tree over leaf cells only; placed slack mclk +2.16 aclk +3.45
+scan-1,rtl CHIEN_WIDTH 69,placed,0.000,0.000,0.000,,,,847271,51,,,,,,,16 chains stitched after global placement; test_se tree of 1365 buffers; placed slack mclk +0.99 aclk +3.79; scan-sim 15560 passed 0 failed
+clock-tree-1,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.78,0.69,3.62,0.58,,,stock builder over leaf gates of 32 flops; typical clock-pin slew 0.40 ns; setup mclk +0.50 aclk +3.02
+clock-tree-2,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,4.06,1.04,3.09,0.31,,,clkbuf_16 trunks from one hub; far trunk 0.94 ns on 0.41 pF; root net estimated as a signal net
+clock-tree-3,rtl CHIEN_WIDTH 69,cts,,,,,,,723184,50,3.40,0.59,2.93,0.18,,,clkinv_16 trunks and branches; three roots; typical clock-pin slew 0.158 ns at 12 pins; slack not recorded
+clock-tree-4,rtl CHIEN_WIDTH 69,cts,0.000,0.000,0.000,,,,723184,50,3.40,0.48,2.92,0.22,,,drivers sized to the latest sink; setup mclk +0.79 aclk +2.96
+clock-tree-5,rtl CHIEN_WIDTH 69 chains stitched,cts,0.000,0.000,0.000,-0.045,,,847971,51,3.41,0.54,3.00,0.29,,,leaf gates of 0.038 pF; typical clock-pin slew 0.143 ns; setup mclk +0.09 aclk +2.84 after repair (mclk -0.28 before); hold at ff mclk -0.041 aclk -0.045
+signoff-1,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,0.031,30,0,809336,51,3.507,0.618,3.004,0.296,,,whole sign-off before the ECO: setup met in all modes and corners; 566 slew and 26 load misses; clock insertion and skew from the clock report on extracted wires
+signoff-3,rtl CHIEN_WIDTH 69 chains stitched,routed,0.000,0.000,0.000,,30,0,809336,51,3.507,0.618,3.004,0.296,,,routed database of signoff-1 streamed with fill on the kit layers; eco stage (signoff-2) left out after it opened 16 clock trunk nets
+signoff-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.047,0.000,-0.308,-0.168,30,,,,,,,,,,electrical ECO on signoff-1: slew misses 566 to 152 but 16 clock trunk nets open
+eco-2,rtl CHIEN_WIDTH 69 chains stitched,eco,-0.445,0.000,,-0.065,,,,,,,,,,,ECO round on signoff-1 with the tree untouched and unchanged cells locked: slew misses 439 to 162 but the same 16 trunk nets open; func-only hold repair
+signoff-5,rtl a52a10c,routed,0.000,0.000,0.000,-0.013,0,0,833023,51.6,3.478,0.849,2.922,0.292,,,repair at global routing: slew misses 27 (all on the sclk pin net); 23 checks pass; hold -0.013 at one shift endpoint (fast); clock figures from the project's report on extracted wires
+signoff-4,rtl a52a10c,routed,0.000,0.000,0.000,-0.013,0,0,833023,51.6,3.478,0.849,2.922,0.292,,,make signoff from a clean checkout; same sign-off figures as signoff-5
+clock-entry-1,rtl a52a10c,cts,,,,,,,,,3.585,,,,,,"pin buffers, sclk tree, controller chain ending in clkbuf_4; latest mclk sink at the balance step"
+clock-entry-2,rtl a52a10c,cts,,,,,,,,,3.715,,,,,,trunk loads 0.12/0.22/0.30 pF and five roots: 32 trunk inverters load the roots to 0.43 pF
+clock-entry-3,rtl a52a10c,cts,,,,,,,,,3.828,,,,,,"no tap level, branch load 0.30 pF: roots at 0.61 pF; stopped after the balance step"
+clock-entry-4,rtl a52a10c,cts,,,,,,,,,3.772,,,,,,"no tap level, branch load 0.25 pF, four roots; stopped after the balance step"
+clock-entry-5,rtl a52a10c,grt,0.000,0.000,0.000,0.104,0,,,52,3.882,0.573,,,0.098,,"delay cells at early leaves overshoot; global route of it: setup mclk -0.335 before repair, +0.098 after"
+clock-entry-6,rtl a52a10c,cts,0.000,0.000,0.000,,,,,,3.606,0.283,3.002,0.214,0.162,2.892,"clkbuf_2 at early leaves, removed where it overshoots; 0.197 ns typical slew at u_rrb0.g2"
+clock-entry-7,rtl a52a10c,cts,0.000,0.000,0.000,,,,,,3.670,0.283,3.002,0.214,0.185,2.892,leaf gates over their load cut again; typical clock-pin slew 0.142 ns; the tree of the closing run
