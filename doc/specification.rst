@@ -410,33 +410,61 @@ Clock tree
 The insertion delay from the clock pin to every register and SRAM clock pin,
 clock controller included, is at most 3.5 ns at the slow corner with the late
 derate, and the skew within mclk and within aclk is at most 0.6 ns, port
-registers included. The farthest mclk sink lies about 3.1 mm from the mclk pin,
-so the tree is built to a budget:
+registers included. The farthest mclk sink lies about 3.1 mm from the mclk pin.
+
+Every clock pin drives its logic through one ``clkbuf_16`` at the pin. Behind
+the controller's gate and select, three root buffers drive the wire to a hub in
+the middle of the domain's sinks, where trunk inverters drive the long wires out
+to branch inverters, taps and the leaf clock gates. The stages below are those
+of the latest mclk sink at the tree stage of run clock-entry-7, on placement
+parasitics:
 
 .. list-table::
    :header-rows: 1
 
    * - stage
-     - budget
-   * - pin buffer, clock gate and mux of the controller
-     - 0.8 ns
-   * - trunk of clkbuf_16 on met3 and met4 with a non-default rule, about 3 mm
-     - 1.4 ns
-   * - leaf clock gate (at most about 32 flip-flops) and leaf buffers
-     - 1.0 ns
-   * - margin
-     - 0.3 ns
+     - cells
+     - measured
+   * - pin, pin buffer, clock gate and select
+     - clkbuf_16, sdlclkp_4, mux2_8
+     - 0.97 ns
+   * - root, trunk and branch, about 3 mm on met3 and met4
+     - clkbuf_16, clkinv_16, clkinv_8 or 16
+     - 1.48 ns
+   * - tap, balance buffer and leaf clock gate (at most 32 flip-flops)
+     - clkbuf_8 or 16, clkbuf_2, sdlclkp
+     - 1.22 ns
+   * - total
+     -
+     - 3.67 ns
+
+The tree misses the 3.5 ns limit by about 0.17 ns. The pin buffer costs 0.14 ns,
+and each stage of the trunk carries 0.2 to 0.45 pF, which takes 0.43 to 0.57 ns
+a stage at the slow corner. Lighter trunk loads, a tree without taps, an
+inverting select and a select that drives the trunk directly were each slower
+(runs clock-entry-2 to -4, record of the clock-entry runs). The insertion
+therefore stands as a listed miss.
+
+Branches with a light load arrive early. The tree stage first takes their
+drivers to smaller sizes, then puts ``clkbuf_2`` cells in front of any leaf gate
+still more than 0.2 ns ahead of the latest sink, and takes out any that would
+make its leaf the latest. A leaf gate whose flip-flops placement has spread
+beyond 1.25 times the leaf load limit is cut again before the tree is built.
 
 Each controller's own flip-flops (its pin synchronisers and mode state) run on
-a second mux of the functional clock and sclk. A chain of clock delay buffers
-(sky130_fd_sc_hd__clkdlybuf4s50_2) drives them, lengthened at the tree stage
-until they arrive within 0.25 ns of the domain's mean sink arrival, so that in
-shift mode they take sclk near the other port registers. Each scan lockup
-latch takes its clock through a small buffer of its own.
+a second mux of the functional clock and sclk. A ``clkbuf_4`` beside them
+drives them, behind ``clkdlybuf4s25_2`` delay buffers added until they arrive
+within 0.2 ns of the domain's mean sink arrival, so that in shift mode they take
+sclk near the other port registers. Each scan lockup latch takes its clock
+through a small buffer of its own.
 
-aclk's tree is built to the same insertion as mclk's, and the rclk tree and
-the sclk paths are balanced to it, so that in shift mode the chain ends of
-different domains arrive within the sign-off window of each other.
+sclk reaches the three selects (both controllers and the ring's mux) from its
+pin buffer through one ``clkbuf_16`` at each, with a repeater every 700 um on
+the 2.5 mm to the aclk controller. In shift mode every register runs on sclk,
+and sign-off holds the port registers to 2% of the 40 ns period (0.8 ns) or
+300 ps of their mean arrival. Delay buffers in front of the earlier selects bring each
+domain's mean arrival within 0.25 ns of the latest domain's, which leaves most
+of that window to the skew within each domain.
 
 Floorplan
 ---------
