@@ -193,7 +193,7 @@ signoff: $(BUILD)/iecc.gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS = units scan-final fourstate clock-final rules-final
+OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate
 own-checks: $(BUILD)/iecc.gds
 	@rm -f $(BUILD)/own_checks.txt; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -226,6 +226,8 @@ clock-final: $(BUILD)/iecc.odb
 
 rules-final:
 	$(MAKE) floorplan-rules CHECK_STAGE=iecc RULES="$(RULES) chains"
+
+include tests/occ_gate/occ_gate.mk
 
 clean:
 	rm -rf $(BUILD)
