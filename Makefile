@@ -94,10 +94,8 @@ $(BUILD)/final.odb: $(BUILD)/grt.odb $(BUILD)/final.stamp
 	$(OPENROAD) flow/detail_route.tcl > $(BUILD)/route.log
 
 # slew, load, setup and hold repair on the routed database's extracted wires, with the
-# clock tree's buffers untouched and every unchanged cell locked
-# Left out of the chain to GDS: on the routed database of signoff-1 it cut the slow corner's
-# slew misses from 439 to 162, but left 16 clock trunk nets open again and cost setup
-# (-0.445 ns) and hold (-0.065 ns) (run eco-2). The repair now runs at global routing.
+# clock tree's buffers untouched and every unchanged cell locked; the stage fails on any
+# open net
 eco: $(BUILD)/eco.odb
 $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/eco_extract.log
@@ -105,7 +103,7 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 
 # the hand-off database, DEF and netlist
 finish: $(BUILD)/iecc.odb
-$(BUILD)/iecc.odb: $(BUILD)/final.odb $(BUILD)/iecc.stamp
+$(BUILD)/iecc.odb: $(BUILD)/eco.odb $(BUILD)/iecc.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
 
 # the layout streamed with the cells' and SRAMs' GDS

@@ -1,6 +1,6 @@
-# the block's hand-off database, DEF and netlist from the routed one
+# the block's hand-off database, DEF and netlist from the routed one after the ECO round
 source flow/lib.tcl
-open_stage final [list $slow_corner]
+open_stage eco [list $slow_corner]
 global_connect
 
 # Verilog keeps nets and instances in one name space, and the tree's drivers share their
