@@ -191,7 +191,7 @@ signoff: $(BUILD)/iecc.gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate
+OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate handoff-check
 own-checks: $(BUILD)/iecc.gds
 	@rm -f $(BUILD)/own_checks.txt; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -226,6 +226,7 @@ rules-final:
 	$(MAKE) floorplan-rules CHECK_STAGE=iecc RULES="$(RULES) chains"
 
 include tests/occ_gate/occ_gate.mk
+include flow/handoff.mk
 
 clean:
 	rm -rf $(BUILD)
