@@ -1,7 +1,7 @@
 # pin plan
 # AXI in the middle of the west edge, DFI in the middle of the east edge, both clear of the
 # macro rows; ring, test, clock and reset pins on the north edge inside the gap of the north
-# row, where the mclk clock controller sits; aclk and arst_n among the AXI pins.
+# row, where the mclk clock controller sits; aclk among the AXI pins.
 
 proc ports_like {patterns} {
     set names {}
