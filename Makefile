@@ -191,7 +191,7 @@ signoff: $(BUILD)/iecc.gds
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 
-OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate handoff-check
+OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate handoff-check setup-report
 own-checks: $(BUILD)/iecc.gds
 	@rm -f $(BUILD)/own_checks.txt; failed=0; \
 	for check in $(OWN_CHECKS); do \
@@ -201,7 +201,11 @@ own-checks: $(BUILD)/iecc.gds
 	echo "own checks: $$failed failed" | tee -a $(BUILD)/own_checks.txt; \
 	test $$failed -eq 0
 
-.PHONY: scan-final fourstate clock-final rules-final
+.PHONY: scan-final fourstate clock-final rules-final setup-report
+# worst setup slack of each clock, mode and corner from sign-off's path reports, latch ends apart
+setup-report:
+	python3 scripts/setup_slack.py $(SIGNOFF_OUT) --csv $(BUILD)/setup_slack.csv
+
 scan-final:
 	$(MAKE) scan-sim SCAN_STAGE=iecc
 
