@@ -7,7 +7,7 @@
 source flow/lib.tcl
 source flow/route_config.tcl
 set ::clock_tree_built 1
-open_stage final [list $slow_corner $fast_corner]
+open_stage eco_input [list $slow_corner $fast_corner]
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
@@ -21,6 +21,120 @@ report_clock_slack eco_before
 report_worst_slack -min -digits 3
 
 set block [ord::get_db_block]
+
+# cells before the change
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# clock tree on the extracted wires
+# The tree is sized on placement estimates, and its nets route heavier: in run signoff-6 a
+# tap net estimated at 0.15 pF routed to 0.20 pF, the latest mclk sink went from 3.56 to
+# 3.82 ns, the skew to 0.67 ns, and 34 clock pins slewed past 0.150 ns at the typical
+# corner. Clock drivers are taken a size larger here: first each driver of a clock pin whose
+# slew at the slow corner exceeds clock_pin_slew, then, a few rounds, the nearest driver
+# that can grow above each sink later than clock_skew_target after its domain's earliest.
+set clock_pin_slew 0.24
+set clock_skew_target 0.5
+set clock_rounds 4
+set larger {}
+foreach {small big} {clkinv_4 clkinv_8 clkinv_8 clkinv_16 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
+                     sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4} {
+    dict set larger sky130_fd_sc_hd__$small sky130_fd_sc_hd__$big
+}
+
+# drivers from a clock pin up to the first cell that is not a clock buffer, inverter or gate
+proc clock_drivers {iterm} {
+    set drivers {}
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} break
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {![regexp {__(clkbuf|clkinv|sdlclkp)_} $cell] || [string match u_?clk_occ.* [$inst getName]]} break
+        lappend drivers $inst
+        set input [$inst findITerm [expr {[string match *sdlclkp* $cell] ? "CLK" : "A"}]]
+        set net [$input getNet]
+    }
+    return $drivers
+}
+
+# late arrival of the clock's rising edge at a pin, in ns; the pin's own arrival property
+# also carries the falling edge through the controllers' latches (as clock_arrival in
+# flow/clock_balance.tcl, which runs the balance when sourced)
+proc rise_arrival {pin clock} {
+    get_property $pin arrival_max_rise
+    set latest ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
+        set time [expr {[$path arrival] * 1e9}]
+        if {$latest eq "" || $time > $latest} { set latest $time }
+    }
+    $paths finish
+    return $latest
+}
+
+proc grow {inst} {
+    global larger
+    set cell [[$inst getMaster] getName]
+    if {![dict exists $larger $cell]} { return 0 }
+    replace_cell [get_cells [$inst getName]] [dict get $larger $cell]
+    return 1
+}
+
+# flip-flop and SRAM clock pins of each domain, the controllers' own flops and latches apart
+set clock_pins {}
+foreach clock {mclk aclk rclk} {
+    dict set clock_pins $clock [lmap pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
+        set cell [get_cells -of_objects $pin]
+        if {![regexp {__s?df|^sky130_sram_} [get_property $cell ref_name]]} continue
+        if {[string match u_?clk_occ.* [get_full_name $cell]]} continue
+        set pin
+    }]
+}
+set grown 0
+dict for {clock pins} $clock_pins {
+    set drivers {}
+    foreach pin $pins {
+        if {[get_property $pin slew_max] <= $clock_pin_slew} continue
+        set first [lindex [clock_drivers [sta::sta_to_db_pin $pin]] 0]
+        if {$first ne ""} { dict set drivers [$first getName] $first }
+    }
+    foreach inst [dict values $drivers] { incr grown [grow $inst] }
+}
+puts "clock drivers grown for slew: $grown"
+foreach clock {mclk aclk} {
+    for {set round 0} {$round < $clock_rounds} {incr round} {
+        set arrivals [lsort -real -index 1 [lmap pin [dict get $clock_pins $clock] {
+            set time [rise_arrival $pin $clock]
+            if {$time eq ""} continue
+            list $pin $time
+        }]]
+        set limit [expr {[lindex $arrivals 0 1] + $clock_skew_target}]
+        set drivers {}
+        foreach item $arrivals {
+            lassign $item pin time
+            if {$time <= $limit} continue
+            foreach inst [clock_drivers [sta::sta_to_db_pin $pin]] {
+                if {[dict exists $larger [[$inst getMaster] getName]]} {
+                    dict set drivers [$inst getName] $inst
+                    break
+                }
+            }
+        }
+        set count 0
+        foreach inst [dict values $drivers] { incr count [grow $inst] }
+        puts [format "%s round %d: earliest %.3f ns, latest %.3f ns, %d drivers grown" $clock $round \
+            [lindex $arrivals 0 1] [lindex $arrivals end 1] $count]
+        if {!$count} break
+        incr grown $count
+    }
+}
+puts "clock drivers grown: $grown"
 
 # the clock tree: nets marked as clock by the tree builder or carrying a non-default rule,
 # and the buffers and inverters that drive them. Clock gates and the controllers' muxes stay
@@ -56,12 +170,6 @@ puts "untouched: $clock_nets clock nets and $clock_cells tree cells"
 
 foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 remove_fillers
-
-# cells before the change
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
 
 global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
