@@ -214,7 +214,10 @@ global_route -end_incremental -congestion_report_file $build/reports/congestion_
 # spacing error of the non-default rule, rips the trunks up and leaves most of them open
 # without a message (run eco-3). Their wires are destroyed, so that they are routed from
 # their guides with the rule, as in the first route.
-foreach net $trunk_nets { odb::dbWire_destroy [$net getWire] }
+foreach net $trunk_nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
 puts "trunk nets routed again: [llength $trunk_nets]"
 
 filler_placement $filler_cells
