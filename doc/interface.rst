@@ -570,6 +570,7 @@ half its period at any mode change, provided that sclk is held low for at
 least 120 ns (three sclk periods) across every edge of ``test_mode`` and
 ``test_se``, mclk and aclk run during every mode change, and ``test_trigger``
 is low when ``test_se`` falls. The select of a domain moves to sclk only after
-its gate has been closed for two functional cycles, up to about 80 ns after
-the edge. There are 16 scan chains, ``test_si[i]`` to ``test_so[i]``,
+its gate has been closed for two functional cycles, 79.7 ns after the edge in
+the RTL bench and at most 84.3 ns on the routed netlist of run signoff-4 (aclk,
+slow corner, ``make occ-gate``). There are 16 scan chains, ``test_si[i]`` to ``test_so[i]``,
 each inside one clock domain.

@@ -352,8 +352,9 @@ Clocks and modes
 
 Each clock controller is a library clock gate on the functional clock followed
 by a clock mux to sclk. Clock gating inside the domains uses
-sky130_fd_sc_hd__sdlclkp with its test enable on ``test_se``, inserted at
-synthesis. Every flip-flop is a scan flip-flop on one of 16 chains, each chain
+sky130_fd_sc_hd__sdlclkp with its test enable on ``test_se`` qualified by
+``test_mode`` (their AND), inserted at synthesis. The controllers' own gates have
+the test enable tied low. Every flip-flop is a scan flip-flop on one of 16 chains, each chain
 inside one clock domain.
 
 The crossings are the five FIFOs (Gray pointers), the ring-to-mclk

@@ -41,7 +41,7 @@ chain therefore lie at its north end, towards the test pins in the north gap.
      - 1
      - 292
 
-The 15 flops of each clock controller (counted in the table) head the chain of their domain that
+The 14 flops of each clock controller (counted in the table) head the chain of their domain that
 starts nearest to them (chain 10 for mclk, chain 0 for aclk), followed by a
 lockup latch (``scan_lockup_mclk``, ``scan_lockup_aclk``, dlxtn_1 on the
 controller's own clock). These are the only two latches added. No chain ends on
