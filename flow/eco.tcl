@@ -172,7 +172,13 @@ foreach fill [$block getFills] { odb::dbFill_destroy $fill }
 remove_fillers
 
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
+# Slew and load are repaired only where the extracted wires break a limit. On signoff-6's
+# database, with no miss at the limits, the margins of 20% still inserted a clkbuf_1
+# (wire18831) whose net routed to 122 fF against its 81 fF, with 2.2 ns of slew (run
+# signoff-7).
+if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design -slew_margin 20 -cap_margin 20
+}
 repair_timing -setup -setup_margin $setup_margin -max_passes 3
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
