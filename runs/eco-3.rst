@@ -46,15 +46,15 @@ two nets were destroyed, and fillers and the detailed route followed. Opens
 were counted over every net by the shape check. The four runs differ only in
 the handling of the 19 trunk nets:
 
-=====================================  ==========  ==========  =====  ======  =====
-trunk nets                             violations  violations  trunk  trunk   time
-                                       (first)     (last)      open   width   (min)
-=====================================  ==========  ==========  =====  ======  =====
-kept with the rule                     700         0           14     0.6 um  12.7
-rule taken off (``setNonDefaultRule``) 26          0           1      0.3 um  11.3
-wires destroyed, routed from guides    173         0           0      0.6 um  10.1
-held as special wires                  23          0           0      0.6 um  10.9
-=====================================  ==========  ==========  =====  ======  =====
+=========================================  ==========  ==========  =====  ======  =====
+trunk nets                                 violations  violations  trunk  trunk   time
+                                           (first)     (last)      open   width   (min)
+=========================================  ==========  ==========  =====  ======  =====
+kept with the rule                         700         0           14     0.6 um  12.7
+rule taken off (``setNonDefaultRule``)     26          0           1      0.3 um  11.3
+wires destroyed, routed from guides        173         0           0      0.6 um  10.1
+held as special wires                      23          0           0      0.6 um  10.9
+=========================================  ==========  ==========  =====  ======  =====
 
 No net other than a trunk was open in any of them. With the rule taken off,
 the router wrote every trunk back at the LEF width, and

@@ -34,16 +34,16 @@ Commit f8497e6 runs the electrical repair only where a limit is broken
 select and gate latches, whose gate comes from the controller's ``or3_1``
 (``u_hold_or``), a cell the ECO's clock step does not size.
 
-=====================================  =========  =========
-figure (project's clock report, ss)    signoff-6  signoff-7
-=====================================  =========  =========
-mclk insertion                         3.816 ns   3.622 ns
-mclk skew                              0.669 ns   0.476 ns
-mclk clock-pin slew at tt              0.177 ns   0.157 ns
-pins over 0.150 ns at tt (mclk, aclk)  34, 11     20, 7
-sign-off clock-pin slew at tt          176.6 ps   163.7 ps
-sign-off pins over 150 ps              56         38
-aclk insertion / skew                  3.037 / 0.246 ns  3.038 / 0.246 ns
-=====================================  =========  =========
+=====================================  =================  =================
+figure (project's clock report, ss)    signoff-6          signoff-7
+=====================================  =================  =================
+mclk insertion                         3.816 ns           3.622 ns
+mclk skew                              0.669 ns           0.476 ns
+mclk clock-pin slew at tt              0.177 ns           0.157 ns
+pins over 0.150 ns at tt (mclk, aclk)  34, 11             20, 7
+sign-off clock-pin slew at tt          176.6 ps           163.7 ps
+sign-off pins over 150 ps              56                 38
+aclk insertion / skew                  3.037 / 0.246 ns   3.038 / 0.246 ns
+=====================================  =================  =================
 
 Setup and hold met at every corner in every mode (``slack`` 84 of 84 items).
