@@ -23,3 +23,4 @@ clock-entry-7,rtl a52a10c,cts,0.000,0.000,0.000,,,,,,3.670,0.283,3.002,0.214,0.1
 eco-3,rtl a52a10c,eco,0.000,0.000,0.000,0.062,,0,,,3.479,0.852,,,0.316,3.788,"ECO round on signoff-4 routed database with trunk wires routed again from guides: no open net (19 trunk nets closed at 0.6 um); 2 resized, 1 hold buffer; 26.5 min at 4 threads"
 signoff-6,rtl a52a10c,routed,0.000,0.000,0.000,0.053,0,0,844420,51.8,3.816,0.669,3.037,0.246,0.058,3.283,"make signoff from a fresh clone of c312162 beside the lock; SIGNOFF FAIL: clock-pin slew 176.6 ps at 56 pins under an open row, four stale pending rows; hold shift +0.060; no antenna, slew or load miss"
 signoff-7,rtl a52a10c,eco,0.000,0.000,0.000,,0,,,,3.622,0.476,3.038,0.246,,,"signoff-6 resumed with the ECO round (run at 6 threads in a scratch folder): clock-pin slew 163.7 ps at 38 pins; the margin repair inserted a clkbuf_1 over its load (122 fF, 2.2 ns); sign-off stopped after 23 checks"
+signoff-8,rtl a52a10c,eco,0.000,0.000,0.000,0.053,0,0,844464,51.8,3.623,0.477,3.037,0.246,0.044,3.283,"signoff-6 routed database through the ECO round of f8497e6 (scratch folder, 6 threads), then finish, GDS, sign-off and own checks: SIGNOFF OPEN, 28 passed, clock-pin slew 163.7 ps at 38 pins open; release 1.0 database"
