@@ -95,9 +95,9 @@ this commit build the same stages; commits after c312162 changed the ECO, the
 finish step, the hand-off targets and the documents, and no later commit
 changes a stage before the ECO. A `make signoff` from a fresh clone of this
 commit, which the release calls for, was not run; signoff-6, the same flow up
-to the ECO, took 2 h 20 min. `signoff run --release` ran on signoff-8's build: SIGNOFF FAIL, 29 checks passed
-and clocks failed, since the release bars allow nothing open
-(runs/release-1.0.rst).
+to the ECO, took 2 h 20 min. `signoff run --release` ran on signoff-8's build
+and gave SIGNOFF FAIL, with 29 checks passed and clocks failed, since the
+release bars allow nothing open (runs/release-1.0.rst).
 
 Known misses:
 
@@ -113,11 +113,12 @@ Known misses:
   pins in shift (0.157 ns).
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-8):
+routed database, and read back by `make handoff-check` (120 passed, 0 failed
+on signoff-8):
 
 | view | files |
 |---|---|
-| GDS | `iecc.gds`, the signed-off stream with fill |
+| GDS | `iecc.gds`, the stream with fill as DRC and LVS read it |
 | LEF | `iecc.lef`: outline, pins on their layers, obstructions on met1 to met4, met5 straps as power pins |
 | Liberty | `iecc_MODE_CORNER.lib` for func, shift and capture at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, each written in a session of its own |
 | netlist | `iecc.v` (logic only) and `iecc_physical.v` (with fill, tap, decap and diodes) |
