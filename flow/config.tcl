@@ -12,6 +12,7 @@ set srams {
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
 set slow_corner ss_100C_1v60
 set fast_corner ff_n40C_1v95
+set typical_corner tt_025C_1v80
 set site unithd
 
 # wire rc of each corner against the flow's correlated values

@@ -7,12 +7,13 @@
 source flow/lib.tcl
 source flow/route_config.tcl
 set ::clock_tree_built 1
-open_stage eco_input [list $slow_corner $fast_corner]
+# The typical corner is read as well: the clock-pin slew limit is set there.
+open_stage eco_input [list $slow_corner $typical_corner $fast_corner]
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 # one extraction serves both corners; the cell views differ
-foreach corner [list $slow_corner $fast_corner] {
+foreach corner [list $slow_corner $typical_corner $fast_corner] {
     read_spef -corner $corner $build/final.spef
 }
 report_check_types -max_slew -max_capacitance -violators -format end > $build/reports/eco_before.electrical
@@ -32,15 +33,27 @@ foreach inst [$block getInsts] {
 # The tree is sized on placement estimates, and its nets route heavier: in run signoff-6 a
 # tap net estimated at 0.15 pF routed to 0.20 pF, the latest mclk sink went from 3.56 to
 # 3.82 ns, the skew to 0.67 ns, and 34 clock pins slewed past 0.150 ns at the typical
-# corner. Clock drivers are taken a size larger here: first each driver of a clock pin whose
-# slew at the slow corner exceeds clock_pin_slew, then, a few rounds, the nearest driver
-# that can grow above each sink later than clock_skew_target after its domain's earliest.
-set clock_pin_slew 0.24
+# corner. Clock drivers are taken a size larger here, in two steps.
+# 1. Slew. The driver of each clock pin whose slew at the typical corner, where the
+#    specification sets the limit, exceeds clock_pin_slew grows, whatever kind of cell it
+#    is. Run signoff-8 took this limit at the slow corner (0.24 ns) and for flops and SRAMs
+#    only; 38 pins stayed between 0.150 and 0.164 ns at the typical corner: behind leaf gates
+#    sdlclkp_1 and _2 (slow to typical ratio 1.51, so under 0.24 at the slow corner), behind
+#    the controllers' clkbuf_4 with 15 loads, and the controllers' latches behind the or3_1
+#    u_hold_or, which no step sized.
+# 2. Skew. A few rounds, the nearest driver that can grow above each sink later than
+#    clock_skew_target after its domain's earliest. The insertion is not taken on here: on
+#    signoff-6's database 3354 of 11760 mclk sinks arrive later than 3.34 ns in this stage's
+#    terms (3.45 ns in the project's clock report), and a trial that grew, above each of
+#    them, the driver with the slowest output grew 511 drivers and moved the latest sink
+#    from 3.657 to 3.547 ns only, against 3.508 ns with the skew rounds alone (run eco-4).
+# The 10 ps under the slew limit leave room for the route of the resized cells.
+set clock_pin_slew 0.140
 set clock_skew_target 0.5
 set clock_rounds 4
 set larger {}
 foreach {small big} {clkinv_4 clkinv_8 clkinv_8 clkinv_16 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16
-                     sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4} {
+                     sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4 or3_1 or3_2 or3_2 or3_4} {
     dict set larger sky130_fd_sc_hd__$small sky130_fd_sc_hd__$big
 }
 
@@ -78,6 +91,13 @@ proc rise_arrival {pin clock} {
     return $latest
 }
 
+# slew of a pin at one corner, the larger of rise and fall, in ns
+proc corner_slew {pin corner} {
+    set vertex [lindex [$pin vertices] 0]
+    set scene [list [sta::find_scene $corner]]
+    return [expr {max([$vertex slew_scenes_string rise $scene max 0 5], [$vertex slew_scenes_string fall $scene max 0 5])}]
+}
+
 proc grow {inst} {
     global larger
     set cell [[$inst getMaster] getName]
@@ -86,7 +106,28 @@ proc grow {inst} {
     return 1
 }
 
-# flip-flop and SRAM clock pins of each domain, the controllers' own flops and latches apart
+# step 1: every clock pin of a flop, latch or SRAM, in every domain
+set grown 0
+for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    set over 0
+    foreach pin [get_pins [all_registers -clock_pins]] {
+        if {[get_property $pin slew_max] * 1e9 <= $clock_pin_slew} continue
+        if {[corner_slew $pin $typical_corner] <= $clock_pin_slew} continue
+        incr over
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
+    }
+    set count 0
+    foreach inst [dict values $drivers] { incr count [grow $inst] }
+    puts [format "slew round %d: %d clock pins over %.3f ns at the typical corner, %d drivers, %d grown" \
+        $round $over $clock_pin_slew [dict size $drivers] $count]
+    incr grown $count
+    if {!$count} break
+}
+puts "clock drivers grown for slew: $grown"
+
+# step 2: flop and SRAM clock pins of each domain, the controllers' own flops and latches apart
 set clock_pins {}
 foreach clock {mclk aclk rclk} {
     dict set clock_pins $clock [lmap pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
@@ -96,24 +137,20 @@ foreach clock {mclk aclk rclk} {
         set pin
     }]
 }
-set grown 0
-dict for {clock pins} $clock_pins {
-    set drivers {}
-    foreach pin $pins {
-        if {[get_property $pin slew_max] <= $clock_pin_slew} continue
-        set first [lindex [clock_drivers [sta::sta_to_db_pin $pin]] 0]
-        if {$first ne ""} { dict set drivers [$first getName] $first }
-    }
-    foreach inst [dict values $drivers] { incr grown [grow $inst] }
-}
-puts "clock drivers grown for slew: $grown"
 foreach clock {mclk aclk} {
+    set previous ""
     for {set round 0} {$round < $clock_rounds} {incr round} {
         set arrivals [lsort -real -index 1 [lmap pin [dict get $clock_pins $clock] {
             set time [rise_arrival $pin $clock]
             if {$time eq ""} continue
             list $pin $time
         }]]
+        set latest [lindex $arrivals end 1]
+        if {$previous ne "" && $latest >= $previous} {
+            puts [format "%s round %d: latest %.3f ns, no gain on the round before; stopped" $clock $round $latest]
+            break
+        }
+        set previous $latest
         set limit [expr {[lindex $arrivals 0 1] + $clock_skew_target}]
         set drivers {}
         foreach item $arrivals {
@@ -129,7 +166,7 @@ foreach clock {mclk aclk} {
         set count 0
         foreach inst [dict values $drivers] { incr count [grow $inst] }
         puts [format "%s round %d: earliest %.3f ns, latest %.3f ns, %d drivers grown" $clock $round \
-            [lindex $arrivals 0 1] [lindex $arrivals end 1] $count]
+            [lindex $arrivals 0 1] $latest $count]
         if {!$count} break
         incr grown $count
     }
@@ -181,6 +218,17 @@ if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
 }
 repair_timing -setup -setup_margin $setup_margin -max_passes 3
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+
+# The clock network is free again for the antenna repair: a diode on a leaf gate's net,
+# which the route of resized gates can leave over the ratio, stopped a trial with "Attempt
+# to connect iterm to dont_touch net" (run eco-4).
+foreach name [dict keys $clock_net_names] {
+    set net [$block findNet $name]
+    unset_dont_touch [get_nets -quiet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { unset_dont_touch [get_cells -quiet [[$iterm getInst] getName]] }
+    }
+}
 
 # unchanged cells are locked while the new and resized ones are legalised
 set locked {}
@@ -361,7 +409,7 @@ write_verilog $build/eco.v
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
 write_spef $build/eco.spef
-foreach corner [list $slow_corner $fast_corner] {
+foreach corner [list $slow_corner $typical_corner $fast_corner] {
     read_spef -corner $corner $build/eco.spef
 }
 report_check_types -max_slew -max_capacitance -violators -format end > $build/reports/eco_after.electrical
