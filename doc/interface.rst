@@ -571,6 +571,6 @@ least 120 ns (three sclk periods) across every edge of ``test_mode`` and
 ``test_se``, mclk and aclk run during every mode change, and ``test_trigger``
 is low when ``test_se`` falls. The select of a domain moves to sclk only after
 its gate has been closed for two functional cycles, 79.7 ns after the edge in
-the RTL bench and at most 84.9 ns on the routed netlist of run signoff-8 (aclk,
+the RTL bench and at most 84.8 ns on the routed netlist of run signoff-9 (aclk,
 slow corner, ``make occ-gate``). There are 16 scan chains, ``test_si[i]`` to ``test_so[i]``,
 each inside one clock domain.

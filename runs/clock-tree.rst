@@ -18,7 +18,7 @@ the latest sink of its domain. The picture, drawn by
 ``scripts/clock_tree_picture.tcl`` and ``scripts/clock_tree_picture.py`` in
 klayout, shows the roots and their nets in red, trunks in magenta, branches in
 cyan, taps in yellow and leaf gates in green, each net as lines from its driver
-to its loads. The picture is now that of the release database (run signoff-8),
+to its loads. The picture is now that of the release database (run signoff-9),
 with the pin buffers and the sclk tree of the clock-entry runs, drawn from its
 routed database.
 

@@ -1,5 +1,5 @@
 Run eco-4: the ECO clock step at the typical corner, and a trial on the insertion
-==============================================================================
+=================================================================================
 
 A trial of the ECO stage (``flow/eco.tcl``) on the routed database of signoff-6
 (``eco_input.odb`` and ``final.spef`` from that run's ``eco_extract.tcl``), in a
@@ -18,17 +18,29 @@ between 0.150 and 0.164 ns at the typical corner, sign-off's lines::
 Read on signoff-8's database at the typical corner, with its extraction, the pins
 over 0.150 ns and their drivers are:
 
-===============================================  ==================  =====  ========
-pins                                             driver              load   slew
-                                                                     (fF)   (ns)
-===============================================  ==================  =====  ========
-``u_aclk_occ.u_gate_hold/GATE_N`` and
-``u_select_hold/GATE_N``                         ``or3_1 u_hold_or``  17.5   0.166
-15 flops of each controller and its lockup
-buffer                                           ``clkbuf_4``         50     0.156
-``u_dfi_sequencer.wr_count[12..15]``             ``sdlclkp_1``        15     0.157
-``u_read_buffer.first[97]``, ``count[80]``, ...  ``sdlclkp_1``, ``_2``  15     0.152
-===============================================  ==================  =====  ========
+.. list-table::
+   :header-rows: 1
+
+   * - pins
+     - driver
+     - load (fF)
+     - slew (ns)
+   * - ``u_aclk_occ.u_gate_hold/GATE_N`` and ``u_select_hold/GATE_N``
+     - ``or3_1 u_hold_or``
+     - 17.5
+     - 0.166
+   * - 15 flops of each controller and its lockup buffer
+     - ``clkbuf_4``
+     - 50
+     - 0.156
+   * - ``u_dfi_sequencer.wr_count[12..15]``
+     - ``sdlclkp_1``
+     - 15
+     - 0.157
+   * - ``u_read_buffer.first[97]``, ``count[80]`` and others
+     - ``sdlclkp_1`` and ``_2``
+     - 15
+     - 0.152
 
 The ECO's clock step judged slew at the slow corner against 0.24 ns and on flop
 and SRAM pins only, with the controllers apart. A leaf gate's slow-to-typical

@@ -1,51 +1,55 @@
 Release 1.0
 ===========
 
-Release 1.0 is the database of run signoff-8 (runs/signoff-8.rst): every stage to
-detailed routing from the fresh clone of c312162 (signoff-6), the ECO round of
-f8497e6, finish and GDS. The release commit carries the same flow, with the
-records and documents of these runs. A ``make signoff`` from a fresh clone of
-the release commit was not run.
+Release 1.0 is commit d6b9ba8 and the database of run signoff-9
+(runs/signoff-9.rst): ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh
+clone of that commit, in a folder whose parent holds the shared lock, with
+build/ empty at the start. It built every stage from synthesis to GDS, ran the
+whole sign-off command (SIGNOFF PASS, 29 checks passed) and then the project's
+own checks. The commits after d6b9ba8 add run records, pictures and documents
+only.
 
 Sign-off with the release bars
 ------------------------------
 
 ``signoff run signoff/iecc.toml --release -j 6 --out build/signoff/release`` ran
-on signoff-8's build, beside the run without the bars::
+on signoff-9's build, after the run without the bars::
 
+    PASS  clocks       27 of 27 items passed, 1537 s
+    PASS  drc          3 of 3 items passed, 2328 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS iecc: 30 passed; not applicable: frozen, rebuilt, levels, faults
 
-    FAIL  clocks       24 of 27 items passed, 1481 s
-        fail slew/func/tt_025C_1v80: 163.71 ps (at most 150), u_aclk_occ.u_gate_hold/GATE_N; 38 of 15562 pins over
-    SIGNOFF FAIL iecc (not signed off): 29 passed; failed: clocks; not applicable: frozen, rebuilt, levels, faults
-
-With the release bars nothing may stay open, so the clock-pin slew under its
-pending row fails the run. The 29 other checks passed, the record check among
-them.
+With the release bars nothing may be open, and nothing was. The record check,
+not applicable in the run that writes runs/signoff.csv, compared 17 figures of
+the build with the record and passed. The run shared the machine with the own
+checks of signoff-9, so its times are longer than the first run's.
 
 Hand-off views
 --------------
 
-``make handoff`` built the views under build/iecc/handoff/ from signoff-8's
-routed database, and ``make handoff-check`` read them back::
+``make handoff`` built the views under build/iecc/handoff/ from signoff-9's
+routed database, and ``make handoff-check`` read them back, as the last but one
+of the own checks of the run::
 
     handoff check: 120 passed, 0 failed
 
 ========================================  ===========
 file                                      bytes
 ========================================  ===========
-iecc.gds                                  209,012,120
+iecc.gds                                  209,224,624
 iecc.lef                                  83,406
-iecc.v                                    14,834,251
-iecc_physical.v                           47,065,527
-iecc_ss_100C_1v60.spef                    105,020,440
-iecc_tt_025C_1v80.spef                    103,903,058
-iecc_ff_n40C_1v95.spef                    103,143,716
-iecc_func.sdc                             225,460
-iecc_shift.sdc                            239,160
-iecc_capture.sdc                          225,712
-iecc_func_{ss,tt,ff}.lib                  361,082 to 361,142
-iecc_shift_{ss,tt,ff}.lib                 379,660 to 379,666
-iecc_capture_{ss,tt,ff}.lib               375,839 to 375,885
+iecc.v                                    14,847,594
+iecc_physical.v                           47,099,509
+iecc_ss_100C_1v60.spef                    104,773,070
+iecc_tt_025C_1v80.spef                    103,666,192
+iecc_ff_n40C_1v95.spef                    102,930,889
+iecc_func.sdc                             219,878
+iecc_shift.sdc                            224,550
+iecc_capture.sdc                          220,130
+iecc_func_{ss,tt,ff}.lib                  361,087 to 361,136
+iecc_shift_{ss,tt,ff}.lib                 379,659 to 379,662
+iecc_capture_{ss,tt,ff}.lib               375,844 to 375,880
 iecc_scan.json                            794,142
 ========================================  ===========
 
@@ -64,13 +68,14 @@ simulation flushes. On a LEF with the aclk pin moved by 10 um it fails::
 Clock controllers on the routed netlist
 ---------------------------------------
 
-``make occ-gate`` ran the clock controllers' bench on signoff-8's routed netlist
-with SDF written by OpenSTA at the slow and fast corners::
+``make occ-gate`` ran the clock controllers' bench on signoff-9's routed netlist
+with SDF written by OpenSTA at the slow and fast corners, as one of the run's own
+checks::
 
     ss_100C_1v60: 0 SDF errors, 48 SDF warnings
-    mclk_core: narrowest high 6.290 ns and low 5.710 ns, functional 6.290 and 5.710 ns, half period 6.000 ns
-    aclk_core: narrowest high 6.953 ns and low 6.381 ns, functional 6.953 and 6.381 ns, half period 6.667 ns
-    latest select change after a pin edge: mclk 76.721 ns, aclk 84.878 ns
+    mclk_core: narrowest high 6.287 ns and low 5.713 ns, functional 6.287 and 5.713 ns, half period 6.000 ns
+    aclk_core: narrowest high 6.954 ns and low 6.380 ns, functional 6.954 and 6.380 ns, half period 6.667 ns
+    latest select change after a pin edge: mclk 76.712 ns, aclk 84.845 ns
     PASS ss_100C_1v60: 2530 passed, 0 failed
     PASS ff_n40C_1v95: 2530 passed, 0 failed
 
@@ -78,7 +83,7 @@ Every capture gave exactly two pulses in the named domain and none in the other.
 Icarus runs no timing checks (the 48 SDF warnings a corner are the TIMINGCHECK
 entries it skips), only the controllers' cone carries SDF delays, and the
 typical corner was not run. The low phase at the controllers' outputs is
-shorter than half a period (5.710 ns against 6.000 for mclk at the slow corner),
+shorter than half a period (5.713 ns against 6.000 for mclk at the slow corner),
 by the difference of the rise and fall delays of the path; the free-running
 clock has the same phase, and no capture pulse was narrower, so the requirement
 is read as no pulse narrower than the functional clock's (test chapter).
@@ -86,7 +91,8 @@ is read as no pulse narrower than the functional clock's (test chapter).
 Open
 ----
 
-The design is not signed off. The miss under an open row is clock-pin slew at
-the typical corner (163.7 ps against 150 at 38 pins); the project's clock report
-also fails on mclk insertion (3.623 ns against 3.5) and on clock-pin slew at 20
-mclk and 7 aclk register pins (0.157 and 0.151 ns).
+Sign-off has nothing open. The project's clock report fails on mclk insertion,
+3.560 ns at the slow corner with the late derate against the specification's
+3.5 ns (skew 0.448 ns, within 0.6), which stays in signoff/pending as the
+project's own row ``clock-final``. The AXI unit bench keeps its listed miss
+under Verilator (README).

@@ -26,3 +26,4 @@ signoff-7,rtl a52a10c,eco,0.000,0.000,0.000,,0,,,,3.622,0.476,3.038,0.246,,,"sig
 signoff-8,rtl a52a10c,eco,0.000,0.000,0.000,0.053,0,0,844464,51.8,3.623,0.477,3.037,0.246,0.044,3.283,"signoff-6 routed database through the ECO round of f8497e6 (scratch folder, 6 threads), then finish, GDS, sign-off and own checks: SIGNOFF OPEN, 28 passed, clock-pin slew 163.7 ps at 38 pins open; release 1.0 database"
 eco-4,rtl a52a10c,eco,,,,,,,,,,,,,,,"ECO trial on signoff-6 routed database (scratch, 8 threads): clock-pin slew step at the typical corner grew 86 drivers, 0 pins over 0.140 ns before the route; an insertion step grew 511 more drivers and moved the latest mclk sink from 3.657 to 3.547 ns in the stage's terms only; stopped by ODB-0373 (antenna diode on a dont-touch clock net)"
 eco-5,rtl a52a10c,eco,0.000,0.000,0.000,0.061,,0,,,3.624,0.478,3.032,0.233,,,"ECO of d6b9ba8 on signoff-6 routed database (scratch, 8 threads): 90 cells resized, 3 antenna nets closed with 9 diodes, no open net; clock-pin slew at typical 0.141 ns worst, 0 pins over 0.150 in func and shift (project's clock report); sign-off not run"
+signoff-9,rtl a52a10c,eco,0.000,0.000,0.000,0.058,0,0,844576,51.9,3.560,0.448,3.142,0.247,0.175,2.623,"release run: make signoff from a fresh clone of d6b9ba8 beside the lock, build empty, 3 h 36 min; SIGNOFF PASS, 29 passed (30 with --release); own checks pass but clock-final (mclk insertion 3.560); clock-pin slew 141.5 ps; ECO grew 75 clock drivers, 14 diodes, no open net"

@@ -10,53 +10,47 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of run signoff-8, cells coloured by unit](runs/layout.png)
+![routed layout of run signoff-9, cells coloured by unit](runs/layout.png)
 
-The design is **not signed off**. Release 1.0 (below) is the best routed
-database, signoff-8, with its misses listed. Two runs carry the figures:
+Release 1.0 is run **signoff-9**: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+on a fresh clone of commit d6b9ba8, in a folder beside the shared lock (the lock
+check ran and passed), with build/ empty at the start. It built every stage from
+synthesis to GDS, the ECO round on the routed database included, ran the whole
+sign-off command and then the project's own checks (runs/signoff-9.rst). Every
+figure below is from that run.
 
-- **signoff-6** is the closing run: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-  on a fresh clone of commit c312162, beside the shared lock (the lock check ran
-  and passed), with build/ empty at the start. It rebuilt every stage from
-  synthesis. Verdict SIGNOFF FAIL: clock-pin slew of 176.6 ps at 56 mclk pins
-  under its open row, and four pending rows with nothing left under them, which
-  commit 79c0f9a removes (runs/signoff-6.rst).
-- **signoff-8** is signoff-6's routed database taken through the ECO round of
-  commit f8497e6 and then through finish, GDS, the sign-off command and the
-  project's own checks. The ECO stage ran in a scratch folder at 6 threads on
-  signoff-6's `final.odb` and its outputs were placed in a second build folder
-  that links signoff-6's earlier stages, with stamps made by `make`; the own
-  checks ran beside the sign-off command rather than after it. It is not a
-  clean-checkout run (runs/signoff-8.rst). signoff-7, the same with the ECO of
-  79c0f9a, broke a load limit in the ECO's margin repair (runs/signoff-7.rst).
+The sign-off verdict is **SIGNOFF PASS**: 29 checks passed, none open, none
+failed. `signoff run --release`, with the release bars,
+ran on the same build and gave SIGNOFF PASS with 30 checks passed.
+The project's own checks pass (unit benches, scan shift and four-state reset on
+the routed netlist, floorplan rules, the controller bench with SDF, the hand-off
+view check and the setup report) except the clock report, which fails on mclk
+insertion: 3.560 ns against the specification's 3.5 ns. The design is signed off
+by the sign-off command; that one figure of the specification is not met.
 
-signoff-8's verdict is **SIGNOFF OPEN**: 28 checks pass, and the one left open
-is clock-pin slew at the typical corner, under its pending row. The project's
-own checks pass except the clock report (mclk insertion and clock-pin slew).
-
-| target | specification | signoff-6 (closing run) | signoff-8 (release 1.0) |
-|---|---|---|---|
-| setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; mclk +0.058 ns at ss | met in every mode and corner; mclk +0.044 ns at ss |
-| hold | no negative slack | worst +0.053 ns (func, ff); shift +0.060, capture +0.056 at ff | worst +0.053 ns; func +0.053, shift +0.082, capture +0.056 at ff |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.816 and 3.037 ns (project's clock report, extracted) | **3.623** and 3.037 ns |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.669 and 0.246 ns | 0.477 and 0.246 ns |
-| port skew (sign-off) | registers on port paths near the mean | 0.401 ns, pass | 0.397 ns, pass |
-| clock-pin slew at typical | at most 150 ps | 176.6 ps at 56 of 15,562 pins | **163.7 ps** at 38 pins, worst at the aclk controller's gate latch |
-| clock tree from every pin | a built tree, a buffer at each clock pin | pass | pass |
-| slew, load and fanout | within Liberty and the SDC | no miss | no miss |
-| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 99.1 mW | 0.040% (0.72 mV) at 99.1 mW |
-| routing, antennas | clean | no router violation, no antenna net | no router violation, no antenna net |
-| global route | no overflow | no overflow | no overflow (signoff-6's route) |
-| DRC, LVS | clean | clean (SRAMs as black boxes) | clean (SRAMs as black boxes) |
-| gate-level simulation, equivalence, crossings | pass | pass | pass |
-| sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two streams) | 36.00 (36.50 for two streams) |
-| sequential full-word writes | stated (interface, Throughput) | 88.88 mclk cycles per 8 words | 88.88 mclk cycles per 8 words |
-| coverage | at least 90% of lines and branches | 98.9% of lines, 97.7% of branches | 98.9% of lines, 97.7% of branches |
-| mutants | sign-off's bars | 86.7% | 86.7% |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,883 at synthesis, 76,886 placed | 60,883 at synthesis, 76,889 placed |
-| die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 51.8% utilization | 2883.3 x 1822.4 um (5.254 mm2), 51.8% utilization |
-| macro area | at least 1,722,800 um2 | 1,722,852 um2 | 1,722,852 um2 |
-| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; shift simulation of the routed netlist passes | the same; the scan description matches the chains that it flushes |
+| target | specification | signoff-9 (release 1.0) |
+|---|---|---|
+| setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; mclk +0.175 ns at ss |
+| hold | no negative slack | worst +0.058 ns (func, ff); shift and capture +0.104 ns at ff; at ss func +0.210, shift and capture +0.431 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | **3.560** and 3.142 ns (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.448 and 0.247 ns |
+| port skew (sign-off) | registers on port paths near the mean | 0.576 ns, pass |
+| clock-pin slew at typical | at most 150 ps | 141.5 ps at the worst of 15,562 pins |
+| clock tree from every pin | a built tree, a buffer at each clock pin | pass |
+| slew, load and fanout | within Liberty and the SDC | no miss |
+| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 98.7 mW |
+| routing, antennas | clean | no router violation, no antenna net |
+| global route | no overflow | no overflow |
+| DRC, LVS | clean | clean (SRAMs as black boxes; density not checked) |
+| gate-level simulation, equivalence, crossings | pass | pass |
+| sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two streams) |
+| sequential full-word writes | stated (interface, Throughput) | 88.88 mclk cycles per 8 words |
+| coverage | at least 90% of lines and branches | 98.9% of lines, 97.7% of branches |
+| mutants | sign-off's bars | 86.7% (six survivors listed by sign-off) |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,883 at synthesis, 76,945 placed |
+| die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 51.9% utilization |
+| macro area | at least 1,722,800 um2 | 1,722,852 um2 |
+| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; the shift simulation of the routed netlist passes |
 
 Setup slack of each clock as measured, the worst path to a register or macro
 with the controllers' latch ends set apart (`make setup-report`; sign-off's
@@ -64,22 +58,22 @@ own figure stops at 0.000 on those latches), in ns:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.044 | +3.283 | +17.279 | - |
-| func | tt_025C_1v80 | +2.446 | +5.098 | +19.030 | - |
-| func | ff_n40C_1v95 | +2.944 | +5.558 | +19.668 | - |
-| capture | ss_100C_1v60 | +0.044 | +3.283 | - | +17.097 |
-| capture | tt_025C_1v80 | +2.446 | +5.098 | - | +18.932 |
-| capture | ff_n40C_1v95 | +2.944 | +5.558 | - | +19.605 |
-| shift | ss_100C_1v60 | +3.414 | +3.779 | - | +13.830 |
-| shift | tt_025C_1v80 | +4.605 | +5.098 | - | +15.901 |
-| shift | ff_n40C_1v95 | +5.009 | +5.558 | - | +16.793 |
+| func | ss_100C_1v60 | +0.175 | +2.623 | +17.015 | - |
+| func | tt_025C_1v80 | +2.384 | +4.984 | +18.894 | - |
+| func | ff_n40C_1v95 | +2.902 | +5.496 | +19.597 | - |
+| capture | ss_100C_1v60 | +0.175 | +2.623 | - | +16.789 |
+| capture | tt_025C_1v80 | +2.384 | +4.984 | - | +18.774 |
+| capture | ff_n40C_1v95 | +2.902 | +5.496 | - | +19.518 |
+| shift | ss_100C_1v60 | +3.284 | +3.493 | - | +13.751 |
+| shift | tt_025C_1v80 | +4.540 | +4.984 | - | +15.845 |
+| shift | ff_n40C_1v95 | +4.970 | +5.496 | - | +16.760 |
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
 low from the moment arst_n falls" fails under Verilator 5.046, which skips an
 asynchronous clear while another process waits on the pin; tests/simulator
 shows the fault in 20 lines (Icarus clears the flop), and the unit bench
 reports that test as MISS while the fault stands. The project's clock report
-fails on mclk insertion and on clock-pin slew, as in the table.
+fails on mclk insertion, 3.560 ns against the specification's 3.5 ns.
 
 **RTL freeze** is declared at commit a52a10c, the last RTL change (the reset
 synchroniser gives its second flop's output in functional mode, which the
@@ -88,33 +82,30 @@ needs a reason from a report, a review or a failing test, named in its commit.
 
 ## Release 1.0
 
-Version 1.0 is this commit. Its database is signoff-8's: the RTL of the freeze
-(a52a10c), every stage to detailed routing from the fresh clone of c312162
-(signoff-6), the ECO round of f8497e6, then finish and GDS. The flow scripts of
-this commit build the same stages; commits after c312162 changed the ECO, the
-finish step, the hand-off targets and the documents, and no later commit
-changes a stage before the ECO. A `make signoff` from a fresh clone of this
-commit, which the release calls for, was not run; signoff-6, the same flow up
-to the ECO, took 2 h 20 min. `signoff run --release` ran on signoff-8's build
-and gave SIGNOFF FAIL, with 29 checks passed and clocks failed, since the
-release bars allow nothing open (runs/release-1.0.rst).
+Version 1.0 is commit d6b9ba8, the commit that run signoff-9 built from a fresh
+clone; the commits after it add only run records, pictures and documents. The
+release database is signoff-9's: SIGNOFF PASS from the sign-off command
+(runs/signoff-9.rst, runs/release-1.0.rst).
 
 Known misses:
 
-- clock-pin slew at the typical corner, 163.7 ps against 150 at 38 of 15,562
-  pins, worst at the aclk controller's gate latch behind its `or3_1`
-  (signoff/pending, open);
-- mclk insertion 3.623 ns against the specification's 3.5 ns (the project's
-  clock report, slow corner with the late derate); the tree misses it by
-  0.17 ns already at the tree stage, and three other trunk designs were slower
-  (runs/clock-entry.rst);
-- the project's clock report also counts clock-pin slew over 0.150 ns at the
-  typical corner at 20 mclk pins (0.157 ns), 7 aclk pins (0.151 ns) and 27 sclk
-  pins in shift (0.157 ns).
+- mclk insertion 3.560 ns against the specification's 3.5 ns (the project's
+  clock report, slow corner with the late derate; the sign-off command has no
+  insertion limit and passes its clock checks). The tree misses it already at
+  the tree stage; three other trunk designs were slower (runs/clock-entry.rst),
+  and growing the routed tree's drivers above the late sinks in the ECO round
+  did not move it (runs/eco-4.rst). It stays in signoff/pending as the project's
+  own row `clock-final`.
+- the AXI unit bench's listed miss under Verilator (above).
+
+Two runs of the same flow from fresh clones give different layouts: the
+synthesized netlist names and orders its nets differently from run to run, and
+placement follows (runs/signoff-9.rst). Figures of one run do not carry over to
+a rebuild exactly.
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed
-on signoff-8):
+routed database, and read back by `make handoff-check` (120 passed, 0 failed on
+signoff-9):
 
 | view | files |
 |---|---|
