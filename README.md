@@ -25,8 +25,11 @@ ran on the same build and gave SIGNOFF PASS with 30 checks passed.
 The project's own checks pass (unit benches, scan shift and four-state reset on
 the routed netlist, floorplan rules, the controller bench with SDF, the hand-off
 view check and the setup report) except the clock report, which fails on mclk
-insertion: 3.560 ns against the specification's 3.5 ns. The design is signed off
-by the sign-off command; that one figure of the specification is not met.
+insertion: 3.560 ns against the specification's 3.5 ns. The sign-off command
+signs the design off. The specification's insertion delay (Clocks: 3.5 ns on
+mclk and aclk, controller included) is not among the locked limits, so sign-off
+does not judge it; the project's clock report does, and the block misses it by
+0.06 ns. That miss is listed below and in signoff/pending.
 
 | target | specification | signoff-9 (release 1.0) |
 |---|---|---|
