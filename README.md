@@ -26,7 +26,7 @@ The project's own checks pass (unit benches, scan shift and four-state reset on
 the routed netlist, floorplan rules, the controller bench with SDF, the hand-off
 view check and the setup report) except the clock report, which fails on mclk
 insertion: 3.560 ns against the specification's 3.5 ns. The sign-off command
-signs the design off. The specification's insertion delay (Clocks: 3.5 ns on
+signs the design off. The specification's insertion delay (Targets: 3.5 ns on
 mclk and aclk, controller included) is not among the locked limits, so sign-off
 does not judge it; the project's clock report does, and the block misses it by
 0.06 ns. That miss is listed below and in signoff/pending.
