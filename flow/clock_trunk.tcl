@@ -26,7 +26,7 @@ proc mark_clock_nets {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set cell [[[$iterm getInst] getMaster] getName]
-        if {![regexp {__(clkbuf|clkinv|sdlclkp|mux2)_} $cell]} continue
+        if {![regexp {__(buf|clkbuf|clkinv|sdlclkp|mux2)_} $cell]} continue
         if {[[$iterm getMTerm] getName] ni {A A0 A1 CLK}} continue
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal]} { mark_clock_nets [$output getNet] }
@@ -101,8 +101,12 @@ proc drive_groups {net groups prefix cell {at {}}} {
 }
 
 # tap, branch and trunk loads, and the number of roots
+# mclk's mux sits at the north edge, 660 um from its hub. That wire is most of a root's load,
+# so six roots of one or two trunk inverters each (0.19 to 0.24 pF) left the latest sink
+# 0.09 ns earlier at the tree stage than three roots of four (0.28 to 0.32 pF), although the
+# mux then takes 0.06 ns more; eight roots were slower again (run clock-entry-8).
 set trunk_plan {
-    mclk_core {0.15 0.30 0.45 3}
+    mclk_core {0.15 0.30 0.45 6}
     aclk_core {0.15 0.30 0.45 1}
     rclk_core {0.15 0.30 0.45 1}
 }
