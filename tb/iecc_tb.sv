@@ -1091,6 +1091,16 @@ module iecc_tb;
     ring_read(REG_CORRECTED, snap[3]);
     if (snap[3] != 0)
       fail($sformatf("CORRECTED %0d after clearing", snap[3]));
+
+    // DECERR from every read buffer entry
+    // The wrapping read is served in two visits and leaves its OKAY held for the closing
+    // one. The 128 single-beat reads that follow take each of the 128 entries once.
+    u_master.max_reads = 16;
+    issue(maker.make(1'b0, 32'h408, 3, 3, 2));
+    wait_idle(20.0, "wrapping read");
+    for (int i = 0; i < 128; i++)
+      issue(maker.make(1'b0, DATA_LIMIT + 32 * i, 0, 3, 1));
+    wait_idle(100.0, "reads outside the data region");
   endtask
 
   // partial writes and requests that meet
@@ -2019,6 +2029,25 @@ module iecc_tb;
       fail($sformatf("STATUS %04h shows no clear 2 us into a clear of 2 rows", value));
     u_score.clear_begin(7290, 7291);
     clear_wait(7290, 7291);
+
+    // one clear per CMD write, with the ring quiet after it
+    // CMD's bits stay on the transfer to mclk until the next ring write. Reads issued behind
+    // the clear must complete once it has written each column exactly once.
+    ring_write_wait(REG_CLEAR_FIRST, 16'd7000);
+    ring_write_wait(REG_CLEAR_LAST, 16'd7000);
+    u_score.clear_begin(7000, 7000);
+    u_sdram.clear_window = 1'b1;
+    prior = u_sdram.clear_writes;
+    ring_write_wait(REG_CMD, 16'h1);
+    read_words(32'h0, 8, 8);
+    wait_idle(100.0, "reads behind a clear with the ring quiet");
+    wait_mclk(100);
+    if (u_sdram.clear_writes - prior != 2048)
+      fail($sformatf("memory clear of row 7000 with no later ring write wrote %0d columns, expected 2048",
+                     u_sdram.clear_writes - prior));
+    u_sdram.end_clear();
+    u_sdram.clear_window = 1'b0;
+    u_score.clear_end();
   endtask
 
   // test modes
