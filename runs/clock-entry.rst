@@ -97,3 +97,103 @@ global route of clock-entry-5 (hold repair in the three modes, then the repair a
 global routing) had no overflow and ended at mclk setup +0.098 ns and hold
 +0.104 ns in functional mode. The routed figures are in the record of the
 closing run.
+
+Clock entry again (run clock-entry-8)
+-------------------------------------
+
+signoff-9 closed every sign-off check but left mclk's insertion at 3.560 ns on
+the routed layout (3.536 ns at the tree stage), over the 3.5 ns of the
+specification's targets. These trials rebuilt the trunks from signoff-9's
+placed database (``placed.odb`` of that run, commit d6b9ba8) with 4
+threads, stopped before the balance step, and read every mclk flop and SRAM
+clock pin at the slow corner with the late derate on placement parasitics. The
+balance step only slows early sinks down, so the latest sink before it is the
+insertion that the tree stage ends with.
+
+The latest path of signoff-9, routed, stage by stage::
+
+     9    0.034    0.086    0.257    0.314 ^ mclk_pin_buffer/X (sky130_fd_sc_hd__clkbuf_16)
+     1    0.008    0.083    0.322    0.637 ^ u_mclk_occ.u_gate.u_icg/GCLK (sky130_fd_sc_hd__sdlclkp_4)
+     3    0.027    0.118    0.341    0.979 ^ u_mclk_occ.u_select.u_mux/X (sky130_fd_sc_hd__mux2_8)
+     4    0.271    0.422    0.516    1.496 ^ root_mclk_core_2/X (sky130_fd_sc_hd__clkbuf_16)
+     3    0.326    0.372    0.461    2.002 v clock_mclk_trunk_9/Y (sky130_fd_sc_hd__clkinv_16)
+
+The mux sits at the north edge beside the mclk pin, 660 um above the hub. Each
+of the three roots drove that wire to four trunk inverters (0.28 to 0.32 pF,
+0.43 ns of slew at the trunks' inputs), and root and trunk were the two slowest
+stages (0.55 and 0.54 ns on average over all sinks). The pin buffer drives only
+0.035 pF, where the library's ``buf_16`` takes 0.196 ns against 0.246 ns for
+``clkbuf_16`` at the slow corner.
+
+=====  ==================================================  ======  ======  ======
+trial  change on the tree of d6b9ba8                       p50     p99     latest
+=====  ==================================================  ======  ======  ======
+E0     none                                                3.343   3.518   3.536
+E1     buf_16 at the four clock pins                       3.334   3.498   3.516
+E2     six mclk roots                                      3.289   3.451   3.469
+E3     buf_16 roots                                        3.337   3.513   3.531
+E5     E1 and E2                                           3.269   3.431   3.449
+E10    E5, roots moved to the hub                          3.405   3.568   3.586
+E11    E1, eight roots                                     3.284   3.484   3.503
+E12    E1, three roots moved to the hub                    3.469   3.646   3.664
+E13    E5, controller gate sdlclkp_1                       3.273   3.435   3.453
+E14    E5, trunk load 0.35 pF (17 trunks)                  3.234   3.397   3.477
+E15    E5, branch load 0.25 pF (31 branches)               3.277   3.435   3.475
+=====  ==================================================  ======  ======  ======
+
+Six roots carry one or two trunk inverters each (0.19 to 0.24 pF), and the
+trunks then take 0.47 ns on average. The mux drives six root inputs and takes
+0.40 ns against 0.34. With the roots at the hub the mux drives the long wire
+itself and takes 0.63 ns. Eight roots slow the mux further. Lighter trunk or
+branch loads tighten the spread below the 99th percentile, but the latest sink
+then hangs from a single long trunk to the DFI flops at the east edge (E14) or
+from a heavier trunk (E15). Commit b46423a takes E5: ``buf_16`` at the clock
+pins and six mclk roots, 0.087 ns off the latest sink before balancing. The
+routed figures are in the record of the release run.
+
+Relief of the latest sinks (run clock-entry-9)
+----------------------------------------------
+
+Run signoff-10, a release run of b46423a from a fresh clone, stopped at global
+routing. Its synthesis named and ordered the nets differently from signoff-9's,
+so its placement differs. It built the tree of clock-entry-8 and reached the balance step
+with the latest mclk sink at 3.537 ns, no better than signoff-9. On its placement
+the trunks of b46423a, read as in clock-entry-8, gave::
+
+    n 11760 min 3.015 p50 3.286 p90 3.45 p99 3.518 max 3.537
+
+The latest sinks hung from ``clock_mclk_trunk_8``, which carried 1,739 of the
+2,414 sinks over 3.4 ns, and from ``clock_mclk_branch_26`` (0.535 ns against a
+median of 0.414 ns for the branches). The plan cuts each level to a load, so
+the heaviest or longest trunk and branch of a placement set the insertion, and
+the balance step then slows every other sink to it.
+
+``flow/clock_relief.tcl`` runs before the balance. It takes the driver on the
+latest sink's path whose delay is furthest over the median of its level, splits
+it in two with its loads halved by location, and undoes the split where the
+latest sink gains less than 2 ps. Its lines on that placement::
+
+    mclk relief 0: splitting clock_mclk_branch_26 gains nothing (3.614 ns), undone
+    mclk relief 1: clock_mclk_trunk_8 split, latest sink 3.537 to 3.512 ns
+    mclk relief 2: clock_mclk_branch_11 split, latest sink 3.512 to 3.471 ns
+    mclk relief 3: splitting clock_mclk_branch_27 gains nothing (3.511 ns), undone
+    mclk relief 4: clock_mclk_trunk_10 split, latest sink 3.471 to 3.442 ns
+    mclk relief 5: splitting clock_mclk_trunk_4 gains nothing (3.500 ns), undone
+    mclk relief 6: splitting clock_mclk_tap_76 gains nothing (3.582 ns), undone
+    mclk: 3 drivers split, latest sink 3.537 to 3.442 ns
+
+==========================  ==========  ==========  ==========
+placement, trunks           p50         p99         latest
+==========================  ==========  ==========  ==========
+signoff-9, b46423a          3.269       3.432       3.449
+signoff-9, no split kept    -           -           3.450
+signoff-10, b46423a         3.286       3.518       3.537
+signoff-10, relief          3.293       3.411       3.442
+==========================  ==========  ==========  ==========
+
+The figures after relief were read again in a fresh session on the saved
+database. A split branch or tap moves both halves to the middle of their loads
+and adds a clkinv_16 input to the trunk above; where that slows the trunk's
+other branches more than it helps, the split is undone. The relief stops at the
+latest sink once every driver on its path has been tried, 0.04 ns above its goal
+of 3.40 ns.

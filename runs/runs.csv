@@ -27,3 +27,7 @@ signoff-8,rtl a52a10c,eco,0.000,0.000,0.000,0.053,0,0,844464,51.8,3.623,0.477,3.
 eco-4,rtl a52a10c,eco,,,,,,,,,,,,,,,"ECO trial on signoff-6 routed database (scratch, 8 threads): clock-pin slew step at the typical corner grew 86 drivers, 0 pins over 0.140 ns before the route; an insertion step grew 511 more drivers and moved the latest mclk sink from 3.657 to 3.547 ns in the stage's terms only; stopped by ODB-0373 (antenna diode on a dont-touch clock net)"
 eco-5,rtl a52a10c,eco,0.000,0.000,0.000,0.061,,0,,,3.624,0.478,3.032,0.233,,,"ECO of d6b9ba8 on signoff-6 routed database (scratch, 8 threads): 90 cells resized, 3 antenna nets closed with 9 diodes, no open net; clock-pin slew at typical 0.141 ns worst, 0 pins over 0.150 in func and shift (project's clock report); sign-off not run"
 signoff-9,rtl a52a10c,eco,0.000,0.000,0.000,0.058,0,0,844576,51.9,3.560,0.448,3.142,0.247,0.175,2.623,"release run: make signoff from a fresh clone of d6b9ba8 beside the lock, build empty, 3 h 36 min; SIGNOFF PASS, 29 passed (30 with --release); own checks pass but clock-final (mclk insertion 3.560); clock-pin slew 141.5 ps; ECO grew 75 clock drivers, 14 diodes, no open net"
+clock-entry-8,rtl a52a10c,cts,,,,,,,,,3.449,,,,,,"tree trials on signoff-9's placement, stopped before the balance: buf_16 at the clock pins and six mclk roots take the latest mclk sink from 3.536 to 3.449 ns; roots at the hub 3.586, eight roots 3.503"
+signoff-10,rtl a52a10c,cts,,,,,,,,,3.537,,,,,,"release run of b46423a from a fresh clone, stopped at global routing: its placement left the latest mclk sink at 3.537 ns before the balance"
+clock-entry-9,rtl a52a10c,cts,,,,,,,,,3.442,,,,,,"relief before the balance on signoff-10's placement: three drivers split, latest mclk sink 3.537 to 3.442 ns; on signoff-9's placement no split gained (3.450)"
+eco-6,rtl a52a10c,eco,0.000,0.000,0.000,0.051,,,,,3.532,0.422,3.142,0.247,,,"ECO of 49c81ce on signoff-9's routed database (scratch, 4 threads): 117 balance buffers taken out above late mclk sinks, no open net, no antenna, 0 slew misses"
