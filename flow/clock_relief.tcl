@@ -1,8 +1,8 @@
 # relief of the latest sinks
 # The trunk plan cuts every level to a load, so the latest sink hangs from whichever trunk or
 # branch the placement left heaviest or longest. Before balancing, the latest mclk sink was
-# at 3.449 ns on the placement of signoff-9 and at 3.537 ns on the placement of a later run
-# of the same flow (run clock-entry-9). Before the balance step, the driver on the latest
+# at 3.449 ns on the placement of signoff-9 and at 3.537 ns on that of signoff-10, the same
+# flow from another clone (run clock-entry-9). Before the balance step, the driver on the latest
 # sink's path whose delay most exceeds the median of its level is split in two, its loads
 # halved by location. A split that does not bring the latest sink forward is undone.
 # Sourced by flow/cts.tcl with placement parasitics and the functional constraints loaded.
@@ -85,14 +85,10 @@ proc split_driver {inst} {
         $iterm connect $net
     }
 
-    # trunk inverters stay at the hub, the others go to the middle of their loads
+    # The clone stands beside the driver. Moved to the middle of their halves, split branches
+    # lengthened the trunk's wire and were slower on every trial (run clock-entry-10).
     lassign [$inst getLocation] x y
-    if {[string match *_trunk_* [$inst getName]]} {
-        $clone setLocation {*}[free_point $x [expr {$y + [ord::microns_to_dbu 2.72]}]]
-    } else {
-        $inst setLocation {*}[free_point {*}[centre $first]]
-        $clone setLocation {*}[free_point {*}[centre $second]]
-    }
+    $clone setLocation {*}[free_point $x [expr {$y + [ord::microns_to_dbu 2.72]}]]
     $clone setPlacementStatus PLACED
     estimate_nets [list [[$inst findITerm A] getNet] $output $net]
     return $clone

@@ -1,6 +1,7 @@
 # clock trunks
 # Each domain's clock mux drives root buffers beside it. The roots drive the first wire to a
-# hub near the middle of the domain's sinks, where trunk inverters drive the long wires out
+# hub near the middle of the domain's sinks (for mclk, the gate, mux and roots stand at the
+# hub, and the pin buffer drives that wire), where trunk inverters drive the long wires out
 # to the branch inverters. Each branch inverter drives a group of taps, and each tap a group
 # of leaf gates, so that every sink lies below its mux through one root, two inverters, one
 # tap and one leaf gate. The long wires are driven by clkinv_16, which takes about 0.45 ns
@@ -101,10 +102,11 @@ proc drive_groups {net groups prefix cell {at {}}} {
 }
 
 # tap, branch and trunk loads, and the number of roots
-# mclk's mux sits at the north edge, 660 um from its hub. That wire is most of a root's load,
-# so six roots of one or two trunk inverters each (0.19 to 0.24 pF) left the latest sink
-# 0.09 ns earlier at the tree stage than three roots of four (0.28 to 0.32 pF), although the
-# mux then takes 0.06 ns more; eight roots were slower again (run clock-entry-8).
+# mclk's pin is on the north edge, about 660 um from its hub. With the mux at the pin, that
+# wire was most of a root's load, and six roots of one or two trunk inverters each left the
+# latest sink 0.09 ns earlier at the tree stage than three roots of four, although the mux
+# took 0.06 ns more; eight roots were slower again (run clock-entry-8).
+set entry_at_hub {mclk}
 set trunk_plan {
     mclk_core {0.15 0.30 0.45 6}
     aclk_core {0.15 0.30 0.45 1}
@@ -156,6 +158,24 @@ dict for {root plan} $trunk_plan {
         $buffer setLocation $x [expr {$y - $index * [ord::microns_to_dbu 2.72]}]
         $buffer setPlacementStatus PLACED
         lappend root_nets $output
+    }
+
+    # gate, select and roots beside the hub
+    # The pin buffer then drives the long wire from the pin, and the roots only the short
+    # wires to the trunk inverters. On two placements the latest mclk sink came 0.04 ns
+    # earlier, although the pin buffer and the gate take 0.24 ns more on that wire (run
+    # clock-entry-10).
+    if {$domain in $entry_at_hub} {
+        lassign $hub hub_x hub_y
+        set movers [list [$block findInst u_${domain}_occ.u_gate.u_icg] [$block findInst u_${domain}_occ.u_select.u_mux]]
+        lappend movers {*}[lmap root_net $root_nets {[$root_net getFirstOutput] getInst}]
+        set row -4
+        foreach inst $movers {
+            $inst setPlacementStatus PLACED
+            $inst setLocation {*}[free_point [expr {$hub_x + [ord::microns_to_dbu 12]}] [expr {$hub_y + $row * [ord::microns_to_dbu 2.72]}]]
+            $inst setPlacementStatus FIRM
+            incr row
+        }
     }
     foreach root_net $root_nets {
         set loads [lmap iterm [$root_net getITerms] {

@@ -197,3 +197,50 @@ and adds a clkinv_16 input to the trunk above; where that slows the trunk's
 other branches more than it helps, the split is undone. The relief stops at the
 latest sink once every driver on its path has been tried, 0.04 ns above its goal
 of 3.40 ns.
+
+Entry at the hub, clones in place (run clock-entry-10)
+------------------------------------------------------
+
+Run signoff-11, a release run of 49c81ce from a fresh clone, was stopped during
+detailed routing. Its placement put the hub at 1389, 1239 um and the latest
+mclk sinks at the DFI write-data flops by the east edge (``u_dfi_port.g0``
+under ``clock_mclk_branch_16``). The relief split one trunk (3.560 to 3.533 ns),
+and the balance step then matched the tree to 3.557 ns::
+
+    mclk relief 0: splitting clock_mclk_branch_16 gains nothing (3.691 ns), undone
+    mclk relief 1: clock_mclk_trunk_7 split, latest sink 3.560 to 3.533 ns
+    mclk relief 2: splitting clock_mclk_tap_145 gains nothing (3.542 ns), undone
+    mclk: 2981 drivers taken smaller to match the latest sink at 3.557 ns
+
+Two changes were tried on the placements of signoff-9 and signoff-11, read as
+in clock-entry-8:
+
+- mclk's gate, select and six roots moved beside the hub at the tree stage, so
+  that the pin buffer drives the 660 um from the pin and the roots drive only
+  the short wires to the trunk inverters;
+- a split driver's clone placed beside it, where the relief of clock-entry-9
+  moved both halves to the middle of their loads.
+
+=================================  ==========  =====  =====  =====  =====  ======
+trial                              placement   pin    gate   root   trunk  latest
+=================================  ==========  =====  =====  =====  =====  ======
+E5, mux at the pin                 signoff-9   0.290  0.318  0.502  0.471  3.449
+E16, entry at the hub              signoff-9   0.401  0.425  0.369  0.362  3.410
+H0, mux at the pin                 signoff-11  0.293  0.320  0.508  0.479  3.560
+H1, entry at the hub               signoff-11  0.423  0.436  0.352  0.361  3.517
+H2, H1 and relief, halves moved    signoff-11  -      -      -      -      3.483
+H3, H1 and relief, clone in place  signoff-11  -      -      -      -      3.458
+=================================  ==========  =====  =====  =====  =====  ======
+
+Stage figures are means over all sinks in ns. The long wire costs the pin
+buffer and the gate 0.24 ns together, mostly through the slew at the gate's
+input, and saves the roots and trunks 0.25 ns. With its clone in place, a split
+tap or branch adds a clkinv_16 or clkbuf_16 input on its driver's net without
+lengthening that net, and more splits are kept: H3 split two trunks and two taps::
+
+    mclk relief 1: clock_mclk_trunk_7 split, latest sink 3.517 to 3.483 ns
+    mclk relief 2: clock_mclk_tap_145 split, latest sink 3.483 to 3.476 ns
+    mclk relief 3: clock_mclk_tap_140 split, latest sink 3.476 to 3.464 ns
+    mclk relief 6: clock_mclk_trunk_1 split, latest sink 3.464 to 3.458 ns
+
+Both changes went into the flow for the next release run.
