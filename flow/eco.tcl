@@ -173,49 +173,6 @@ foreach clock {mclk aclk} {
 }
 puts "clock drivers grown: $grown"
 
-# step 3: balance buffers above the latest sinks
-# The tree stage puts clkbuf_2 cells ahead of leaf gates that arrive early on placement
-# parasitics. On the routed layout some of those leaves are among the latest: in signoff-9,
-# 50 of the 174 mclk sinks over 3.5 ns sat behind one. Such a buffer is taken out where its
-# sinks arrive later than clock_insertion_goal, unless they would then arrive ahead of the
-# domain's earliest sink. Its leaf gate joins the tap's net. The goal is in this stage's terms,
-# on unscaled extraction, which reads about 3% under the clock report at the slow corner.
-set clock_insertion_goal 3.35
-set clock_pad_delay 0.25
-set rewired {}
-foreach clock {mclk aclk} {
-    set arrivals [lmap pin [dict get $clock_pins $clock] {
-        set time [rise_arrival $pin $clock]
-        if {$time eq ""} continue
-        list $pin $time
-    }]
-    set earliest [tcl::mathfunc::min {*}[lmap item $arrivals {lindex $item 1}]]
-    set pads {}
-    foreach item $arrivals {
-        lassign $item pin time
-        if {$time <= $clock_insertion_goal || $time - $clock_pad_delay < $earliest} continue
-        foreach inst [clock_drivers [sta::sta_to_db_pin $pin]] {
-            if {[string match *_pad_* [$inst getName]]} { dict set pads [$inst getName] $inst }
-        }
-    }
-    foreach inst [dict values $pads] {
-        set source [[$inst findITerm A] getNet]
-        set output [[$inst findITerm X] getNet]
-        set loads [lmap iterm [$output getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set iterm
-        }]
-        odb::dbInst_destroy $inst
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $source
-        }
-        odb::dbNet_destroy $output
-        dict set rewired [$source getName] 1
-    }
-    puts [format "%s: %d balance buffers taken out above sinks later than %.2f ns" $clock [dict size $pads] $clock_insertion_goal]
-}
-
 # the clock tree: nets marked as clock by the tree builder or carrying a non-default rule,
 # and the buffers and inverters that drive them. Clock gates and the controllers' muxes stay
 # free, since their enable and select pins are data loads that repair may need to buffer.
@@ -303,10 +260,6 @@ foreach inst [$block getInsts] {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     }
-}
-foreach name [dict keys $rewired] {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 puts "cells added, moved or resized: $changed, locked around legalisation: [llength $locked]"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt -allow_congestion

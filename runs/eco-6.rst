@@ -62,6 +62,12 @@ worst hold (ns, ECO)        0.051        0.051
 ==========================  ===========  =====
 
 The latest sink is now behind no balance buffer, so step 3 has done what it
-can on this database; the rest of the insertion is the tree's. Step 3 went
-into the flow with the relief of the tree stage (run clock-entry-9). The trial
+can on this database; the rest of the insertion is the tree's. The trial
 stopped at the ECO stage: no finish, stream or sign-off ran on it.
+
+Step 3 was taken out of the flow again before any release run. The ECO times
+and repairs hold in functional mode only, while the scan shift mode's hold was
+repaired before routing. Without its buffer a leaf's flops take the clock up to
+0.1 ns earlier at the fast corner, and signoff-9's worst shift hold there was
++0.104 ns, so a chain hop out of such a leaf can miss hold with nothing to
+repair it. This trial did not time the shift mode.

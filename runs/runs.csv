@@ -30,6 +30,6 @@ signoff-9,rtl a52a10c,eco,0.000,0.000,0.000,0.058,0,0,844576,51.9,3.560,0.448,3.
 clock-entry-8,rtl a52a10c,cts,,,,,,,,,3.449,,,,,,"tree trials on signoff-9's placement, stopped before the balance: buf_16 at the clock pins and six mclk roots take the latest mclk sink from 3.536 to 3.449 ns; roots at the hub 3.586, eight roots 3.503"
 signoff-10,rtl a52a10c,cts,,,,,,,,,3.537,,,,,,"release run of b46423a from a fresh clone, stopped at global routing: its placement left the latest mclk sink at 3.537 ns before the balance"
 clock-entry-9,rtl a52a10c,cts,,,,,,,,,3.442,,,,,,"relief before the balance on signoff-10's placement: three drivers split, latest mclk sink 3.537 to 3.442 ns; on signoff-9's placement no split gained (3.450)"
-eco-6,rtl a52a10c,eco,0.000,0.000,0.000,0.051,,,,,3.532,0.422,3.142,0.247,,,"ECO of 49c81ce on signoff-9's routed database (scratch, 4 threads): 117 balance buffers taken out above late mclk sinks, no open net, no antenna, 0 slew misses"
+eco-6,rtl a52a10c,eco,0.000,0.000,0.000,0.051,,,,,3.532,0.422,3.142,0.247,,,"ECO of 49c81ce on signoff-9's routed database (scratch, 4 threads): 117 balance buffers taken out above late mclk sinks, no open net, no antenna, 0 slew misses; step taken out again (shift hold not timed in the ECO)"
 signoff-11,rtl a52a10c,route,,,,,,,,,3.557,,,,,,"release run of 49c81ce from a fresh clone, stopped during detailed routing: the relief split one trunk (3.560 to 3.533 ns) and the balance matched the tree to 3.557 ns at the tree stage"
 clock-entry-10,rtl a52a10c,cts,,,,,,,,,3.458,,,,,,"mclk gate, select and roots at the hub, clones of split drivers in place: 3.410 on signoff-9's placement (no relief), 3.458 on signoff-11's and 3.414 on signoff-10's with relief"
