@@ -243,4 +243,25 @@ lengthening that net, and more splits are kept: H3 split two trunks and two taps
     mclk relief 3: clock_mclk_tap_140 split, latest sink 3.476 to 3.464 ns
     mclk relief 6: clock_mclk_trunk_1 split, latest sink 3.464 to 3.458 ns
 
-Both changes went into the flow for the next release run.
+Both changes went into commit e3bb888, and its release run (signoff-12) was
+stopped during global placement: a review of the change showed that the
+controller's six latches, its ``or3`` and its second mux, which share the pin
+buffer's net, would take their clock through the 660 um wire, about 0.13 pF at
+the typical corner, where ``buf_16``'s table gives 0.149 to 0.180 ns of slew
+against the 0.150 ns limit at their pins, and that no ECO step can grow a
+``buf_16``. Two cures were read on signoff-11's placement with the relief:
+
+==========================================================  ======  ======
+trial                                                       before  after
+                                                            relief  relief
+==========================================================  ======  ======
+H3, pin buffer drives the wire and the controller           3.517   3.458
+H5, second ``buf_16`` on the pin drives the wire            3.541   3.483
+H6, ``clkbuf_8`` beside the pin drives the controller       3.475   3.416
+==========================================================  ======  ======
+
+In H6 the pin buffer drives only the wire and the new buffer, and the eight
+controller pins behind the ``clkbuf_8`` slew at 0.108 ns at the slow corner.
+H5 puts a second buffer input on the port net and slows both buffers. Commit
+b5e6693 takes H6, gives the pin buffer's net the trunks' non-default rule, and
+starts release run signoff-13.
