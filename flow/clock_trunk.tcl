@@ -185,7 +185,7 @@ dict for {root plan} $trunk_plan {
         [$local findITerm X] connect $local_net
         lassign [$pin_buffer getLocation] pin_x pin_y
         $local setLocation {*}[free_point $pin_x [expr {$pin_y - [ord::microns_to_dbu 2.72]}]]
-        $local setPlacementStatus FIRM
+        $local setPlacementStatus PLACED
         lappend trunk_nets [$pin_net getName]
 
         lassign $hub hub_x hub_y
@@ -195,7 +195,6 @@ dict for {root plan} $trunk_plan {
         foreach inst $movers {
             $inst setPlacementStatus PLACED
             $inst setLocation {*}[free_point [expr {$hub_x + [ord::microns_to_dbu 12]}] [expr {$hub_y + $row * [ord::microns_to_dbu 2.72]}]]
-            $inst setPlacementStatus FIRM
             incr row
         }
     }
