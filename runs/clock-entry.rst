@@ -263,5 +263,12 @@ H6, ``clkbuf_8`` beside the pin drives the controller       3.475   3.416
 In H6 the pin buffer drives only the wire and the new buffer, and the eight
 controller pins behind the ``clkbuf_8`` slew at 0.108 ns at the slow corner.
 H5 puts a second buffer input on the port net and slows both buffers. Commit
-b5e6693 takes H6, gives the pin buffer's net the trunks' non-default rule, and
-starts release run signoff-13.
+b5e6693 takes H6 and gives the pin buffer's net the trunks' non-default rule.
+Its release run, signoff-13, stopped at the tree stage on the legaliser's check::
+
+    [WARNING DPL-0006] Site aligned check failed (8).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The gate, the select and the six roots had been held FIRM at the points where
+they were put, off the site grid, so the legaliser left them there. Commit
+2858043 leaves them PLACED, and the release run of that commit is signoff-14.
