@@ -73,11 +73,9 @@ named.
      - The stock clock tree to ``u_wdb0`` reaches about 3.9 ns with the late
        derate against 3.5 ns.
      - high
-     - A stage budget for the tree, small leaf gates and a designed trunk,
-       with mclk's gate and select at the trunk's hub and the drivers that
-       hold back the latest sink split before balancing.
+     - A stage budget for the tree, small leaf gates and a designed trunk.
      - the project's clock report on every routed layout (``make
-       clock-final``), and the tree trials of runs clock-entry-1 to -10
+       clock-final``), and the tree trials of runs clock-entry-1 to -11
    * - R10
      - The north macro row covered the die's centre, where the north pins and
        the mclk controller go.

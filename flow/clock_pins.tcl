@@ -1,13 +1,10 @@
 # clock pin buffers
-# Each clock pin meets its controller, latches and muxes through one buffer placed at the
-# pin, so that the port sees a single small load and the pin net stays short. mclk's pin
-# buffer later drives the wire to its gate at the hub instead (flow/clock_trunk.tcl).
+# Each clock pin meets its controller, latches and muxes through one clock buffer placed at
+# the pin, so that the port sees a single small load and the pin net stays short.
 # Sourced by flow/cts.tcl before the trunks are built.
-# The buffer drives about 0.035 pF. There a buf_16 takes 0.05 ns less than a clkbuf_16 at the
-# slow corner, with a like output slew (run clock-entry-8).
 
 source flow/clock_cluster.tcl
-set pin_buffer_cell sky130_fd_sc_hd__buf_16
+set pin_buffer_cell sky130_fd_sc_hd__clkbuf_16
 
 proc buffer_pin {port cell} {
     set block [ord::get_db_block]

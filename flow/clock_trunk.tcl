@@ -1,7 +1,6 @@
 # clock trunks
 # Each domain's clock mux drives root buffers beside it. The roots drive the first wire to a
-# hub near the middle of the domain's sinks (for mclk, the gate, mux and roots stand at the
-# hub, and the pin buffer drives that wire), where trunk inverters drive the long wires out
+# hub near the middle of the domain's sinks, where trunk inverters drive the long wires out
 # to the branch inverters. Each branch inverter drives a group of taps, and each tap a group
 # of leaf gates, so that every sink lies below its mux through one root, two inverters, one
 # tap and one leaf gate. The long wires are driven by clkinv_16, which takes about 0.45 ns
@@ -27,7 +26,7 @@ proc mark_clock_nets {net} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         set cell [[[$iterm getInst] getMaster] getName]
-        if {![regexp {__(buf|clkbuf|clkinv|sdlclkp|mux2)_} $cell]} continue
+        if {![regexp {__(clkbuf|clkinv|sdlclkp|mux2)_} $cell]} continue
         if {[[$iterm getMTerm] getName] ni {A A0 A1 CLK}} continue
         foreach output [[$iterm getInst] getITerms] {
             if {[$output isOutputSignal]} { mark_clock_nets [$output getNet] }
@@ -102,14 +101,8 @@ proc drive_groups {net groups prefix cell {at {}}} {
 }
 
 # tap, branch and trunk loads, and the number of roots
-# mclk's pin is on the north edge, about 660 um from its hub. With the mux at the pin, that
-# wire was most of a root's load, and six roots of one or two trunk inverters each left the
-# latest sink 0.09 ns earlier at the tree stage than three roots of four, although the mux
-# took 0.06 ns more; eight roots were slower again (run clock-entry-8).
-set entry_at_hub {mclk}
-set controller_buffer_cell sky130_fd_sc_hd__clkbuf_8
 set trunk_plan {
-    mclk_core {0.15 0.30 0.45 6}
+    mclk_core {0.15 0.30 0.45 3}
     aclk_core {0.15 0.30 0.45 1}
     rclk_core {0.15 0.30 0.45 1}
 }
@@ -159,44 +152,6 @@ dict for {root plan} $trunk_plan {
         $buffer setLocation $x [expr {$y - $index * [ord::microns_to_dbu 2.72]}]
         $buffer setPlacementStatus PLACED
         lappend root_nets $output
-    }
-
-    # gate, select and roots beside the hub
-    # The pin buffer then drives the long wire to the gate, and the roots only the short wires
-    # to the trunk inverters. On two placements the latest mclk sink came 0.04 ns earlier,
-    # although the pin buffer and the gate take 0.24 ns more on that wire (run
-    # clock-entry-10). The controller's latches, its second mux and its or gate move to a
-    # buffer of their own beside the pin, since on the long wire their clock pins would slew
-    # past 0.150 ns at the typical corner. A second buffer on the pin itself for the long wire
-    # left the latest sink 0.025 ns later.
-    if {$domain in $entry_at_hub} {
-        set pin_buffer [$block findInst ${domain}_pin_buffer]
-        set pin_net [[$pin_buffer findITerm X] getNet]
-        set gate_clock [[$block findInst u_${domain}_occ.u_gate.u_icg] findITerm CLK]
-        set local [odb::dbInst_create $block [$db findMaster $controller_buffer_cell] ${domain}_pin_local]
-        set local_net [odb::dbNet_create $block ${domain}_pin_local]
-        $local_net setSigType CLOCK
-        foreach iterm [$pin_net getITerms] {
-            if {[$iterm isOutputSignal] || $iterm eq $gate_clock} continue
-            $iterm disconnect
-            $iterm connect $local_net
-        }
-        [$local findITerm A] connect $pin_net
-        [$local findITerm X] connect $local_net
-        lassign [$pin_buffer getLocation] pin_x pin_y
-        $local setLocation {*}[free_point $pin_x [expr {$pin_y - [ord::microns_to_dbu 2.72]}]]
-        $local setPlacementStatus PLACED
-        lappend trunk_nets [$pin_net getName]
-
-        lassign $hub hub_x hub_y
-        set movers [list [$block findInst u_${domain}_occ.u_gate.u_icg] [$block findInst u_${domain}_occ.u_select.u_mux]]
-        lappend movers {*}[lmap root_net $root_nets {[$root_net getFirstOutput] getInst}]
-        set row -4
-        foreach inst $movers {
-            $inst setPlacementStatus PLACED
-            $inst setLocation {*}[free_point [expr {$hub_x + [ord::microns_to_dbu 12]}] [expr {$hub_y + $row * [ord::microns_to_dbu 2.72]}]]
-            incr row
-        }
     }
     foreach root_net $root_nets {
         set loads [lmap iterm [$root_net getITerms] {

@@ -20,7 +20,6 @@ set ::clock_tree_built 1
 read_constraints func
 
 estimate_parasitics -placement
-source flow/clock_relief.tcl
 source flow/clock_balance.tcl
 detailed_placement
 global_connect

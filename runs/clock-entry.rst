@@ -272,3 +272,41 @@ Its release run, signoff-13, stopped at the tree stage on the legaliser's check:
 The gate, the select and the six roots had been held FIRM at the points where
 they were put, off the site grid, so the legaliser left them there. Commit
 2858043 leaves them PLACED, and the release run of that commit is signoff-14.
+
+Stale estimates after the relief (run clock-entry-11)
+-----------------------------------------------------
+
+In the release run signoff-14 (commit 2858043) the relief brought the latest
+mclk sink from 3.444 to 3.407 ns, and the balance step, which runs next in the
+same session, then read the latest sink at 3.479 ns and matched the tree to it::
+
+    mclk relief 1: clock_mclk_trunk_9 split, latest sink 3.444 to 3.407 ns
+    mclk relief 4: splitting clock_mclk_trunk_11 gains nothing (3.407 ns), undone
+    mclk: 1 drivers split, latest sink 3.444 to 3.407 ns
+    mclk: 2975 drivers taken smaller to match the latest sink at 3.479 ns
+
+The tree stage was run again on signoff-14's placement with 2 threads, up to
+the end of the relief, and the latest sink was read twice::
+
+    in session after relief: 3.479
+    after a full estimate: 3.407
+
+The relief estimates only the nets of the driver that it splits or joins
+again, and a later split or undo leaves a net on parasitics that no longer
+match it. A full ``estimate_parasitics -placement`` after the relief gives the
+figure that the relief reported, so the balance step should start from one.
+The same gap was smaller in signoff-11 (3.533 against 3.557 ns) and in the tree
+stage run again on signoff-11's placement (3.484 against 3.493 ns). The fix was
+found while signoff-14 was routing and is not in its commit: signoff-14 keeps
+a tree balanced to 3.479 ns instead of 3.407 ns.
+
+Outcome
+-------
+
+The release run of the new entry, signoff-14 (runs/signoff-14.rst), routed to
+a latest mclk sink of 3.581 ns (earliest 3.000 ns), later than signoff-9's
+3.560 ns, and failed sign-off's slew limit on one net loaded with antenna
+diodes. The tree stage's gain of about 0.1 ns before balancing did not survive
+the balance step's stale estimates (clock-entry-11), routing and the ECO round.
+The flow was therefore put back to that of release 1.0 (commit d6b9ba8), and
+these trials stand as records only.
