@@ -443,8 +443,12 @@ The tree misses the 3.5 ns limit by about 0.17 ns. The pin buffer costs 0.14 ns,
 and each stage of the trunk carries 0.2 to 0.45 pF, which takes 0.43 to 0.57 ns
 a stage at the slow corner. Lighter trunk loads, a tree without taps, an
 inverting select and a select that drives the trunk directly were each slower
-(runs clock-entry-2 to -4, record of the clock-entry runs). The insertion
-therefore stands as a listed miss.
+(runs clock-entry-2 to -4, record of the clock-entry runs). The controller's
+gate and select at the hub, with six roots and the slowest drivers split before
+the balance, took the latest sink about 0.1 ns earlier at the tree stage, but
+its release run routed to 3.581 ns and was put back (runs clock-entry-8 to -11
+and signoff-14). The insertion therefore stands as a listed miss, 3.560 ns in
+release 1.0.
 
 Branches with a light load arrive early. The tree stage first takes their
 drivers to smaller sizes, then puts ``clkbuf_2`` cells in front of any leaf gate

@@ -96,3 +96,15 @@ Sign-off has nothing open. The project's clock report fails on mclk insertion,
 3.5 ns (skew 0.448 ns, within 0.6), which stays in signoff/pending as the
 project's own row ``clock-final``. The AXI unit bench keeps its listed miss
 under Verilator (README).
+
+After the release
+-----------------
+
+Commit 17ade58 adds two checks to the testbench, which catch mutants 13 and 95
+(runs/mutants.rst). The testbench passed with them in
+``signoff run signoff/iecc.toml --only lock,design,bench`` (18 of 18 items) and
+in the sign-off run of signoff-14, whose mutants check reported 90% of all
+mutants and 95% of the control mutants caught. The flow was changed for a new
+clock entry and put back to d6b9ba8's after its release run, signoff-14,
+failed sign-off on slew and routed to a later mclk insertion than signoff-9
+(runs/signoff-14.rst). Release 1.0 is still signoff-9.

@@ -35,3 +35,4 @@ signoff-11,rtl a52a10c,route,,,,,,,,,3.557,,,,,,"release run of 49c81ce from a f
 clock-entry-10,rtl a52a10c,cts,,,,,,,,,3.458,,,,,,"mclk gate, select and roots at the hub, clones of split drivers in place: 3.410 on signoff-9's placement (no relief), 3.458 on signoff-11's and 3.414 on signoff-10's with relief"
 signoff-12,rtl a52a10c,global,,,,,,,,,,,,,,,"release run of e3bb888 from a fresh clone, stopped during global placement: its controller latches would take their clock through the 660 um wire to the gate at the hub"
 signoff-13,rtl a52a10c,cts,,,,,,,,,,,,,,,"release run of b5e6693 from a fresh clone (12 threads), stopped at the tree stage: check_placement failed on 8 cells moved to the hub and held FIRM off the site grid (DPL-0033)"
+signoff-14,rtl a52a10c,routed,0.000,0.000,0.000,,0,,,,3.581,0.581,,,,,"release run of 2858043 from a fresh clone (12 threads): SIGNOFF FAIL on slew (12 pins of one antenna-loaded net at 1.022 ns, ss); mclk 3.581 ns routed after a tree balanced to 3.479; the flow was put back to d6b9ba8"

@@ -17,7 +17,8 @@ on a fresh clone of commit d6b9ba8, in a folder beside the shared lock (the lock
 check ran and passed), with build/ empty at the start. It built every stage from
 synthesis to GDS, the ECO round on the routed database included, ran the whole
 sign-off command and then the project's own checks (runs/signoff-9.rst). Every
-figure below is from that run.
+figure below is from that run. The commits after d6b9ba8 add tests,
+run records and documents; the flow and the RTL are those of d6b9ba8.
 
 The sign-off verdict is **SIGNOFF PASS**: 29 checks passed, none open, none
 failed. `signoff run --release`, with the release bars,
@@ -29,7 +30,9 @@ insertion: 3.560 ns against the specification's 3.5 ns. The sign-off command
 signs the design off. The specification's insertion delay (Targets: 3.5 ns on
 mclk and aclk, controller included) is not among the locked limits, so sign-off
 does not judge it; the project's clock report does, and the block misses it by
-0.06 ns. That miss is listed below and in signoff/pending.
+0.06 ns. That miss is listed below and in signoff/pending. The design is
+therefore not signed off against the specification as a whole: SIGNOFF PASS
+covers the locked limits, and the insertion target stays open.
 
 | target | specification | signoff-9 (release 1.0) |
 |---|---|---|
@@ -49,7 +52,7 @@ does not judge it; the project's clock report does, and the block misses it by
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two streams) |
 | sequential full-word writes | stated (interface, Throughput) | 88.88 mclk cycles per 8 words |
 | coverage | at least 90% of lines and branches | 98.9% of lines, 97.7% of branches |
-| mutants | sign-off's bars | 86.7% (six survivors listed by sign-off) |
+| mutants | sign-off's bars | 86.7% (six survivors); 90.0% with the testbench of 17ade58 (four survivors, none of which reaches a port; runs/mutants.rst) |
 | cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,883 at synthesis, 76,945 placed |
 | die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 51.9% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
@@ -86,9 +89,10 @@ needs a reason from a report, a review or a failing test, named in its commit.
 ## Release 1.0
 
 Version 1.0 is commit d6b9ba8, the commit that run signoff-9 built from a fresh
-clone; the commits after it add only run records, pictures and documents. The
-release database is signoff-9's: SIGNOFF PASS from the sign-off command
-(runs/signoff-9.rst, runs/release-1.0.rst).
+clone; the commits after it add tests, run records, pictures and documents,
+and leave the flow and the RTL as they were. The release database is
+signoff-9's: SIGNOFF PASS from the sign-off command (runs/signoff-9.rst,
+runs/release-1.0.rst).
 
 Known misses:
 
@@ -96,15 +100,34 @@ Known misses:
   clock report, slow corner with the late derate; the sign-off command has no
   insertion limit and passes its clock checks). The tree misses it already at
   the tree stage; three other trunk designs were slower (runs/clock-entry.rst),
-  and growing the routed tree's drivers above the late sinks in the ECO round
-  did not move it (runs/eco-4.rst). It stays in signoff/pending as the project's
-  own row `clock-final`.
+  growing the routed tree's drivers above the late sinks in the ECO round
+  did not move it (runs/eco-4.rst), and a clock entry at the tree's hub with a
+  relief step before the balance routed to 3.581 ns in its own release run
+  (runs/clock-entry.rst, runs/signoff-14.rst). It stays in signoff/pending as the
+  project's own row `clock-final`.
 - the AXI unit bench's listed miss under Verilator (above).
 
 Two runs of the same flow from fresh clones give different layouts: the
 synthesized netlist names and orders its nets differently from run to run, and
-placement follows (runs/signoff-9.rst). Figures of one run do not carry over to
-a rebuild exactly.
+placement follows (runs/signoff-9.rst). Two syntheses of the same inputs in one
+folder differ too, with address randomisation off, and from one saved
+elaborated design read by two separate processes, so the cause lies in Yosys's
+passes after elaboration; it was not traced further. Figures of one run do not
+carry over to a rebuild exactly: the latest mclk sink before balancing was
+3.449, 3.537 and 3.560 ns on three placements of one flow (runs/clock-entry.rst).
+
+Open in the flow, found in the trials after release 1.0 and not applied, since
+the trial flow was put back and no later release run was made:
+
+- the tree stage's relief step estimates only the nets it touches, and the
+  balance after it read the latest sink 0.07 ns late (run clock-entry-11); a full
+  estimate after it is the fix.
+- the ECO's skew rounds stop on a round that gains nothing but keep that
+  round's growth (signoff-14: 3.419 to 3.457 ns in the stage's terms).
+- the ECO reads one unscaled extraction at every corner, so a net at 1.022 ns of
+  slew at the slow corner with maximum RC passed its check (signoff-14).
+- the clock's late-arrival procedure stands in three copies
+  (flow/clock_balance.tcl, flow/eco.tcl and scripts/clock_tree_report.tcl).
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
 routed database, and read back by `make handoff-check` (120 passed, 0 failed on
