@@ -46,7 +46,11 @@ opt -purge
 clockgate -pos $clock_gate_cell GATE:CLK:GCLK -tie_lo SCE -min_net_size $clock_gate_min_flops
 
 # flip-flops keep their register names
+# splitnets adds the new wires in the order of their pointers, which differs from process
+# to process; sort puts every module's wires and cells in name order, so that the numbering
+# below and the netlist written at the end are the same in every run.
 splitnets
+sort
 yosys rename -wire t:*DFF*
 
 set dont_use_args {}
@@ -76,6 +80,7 @@ set inserted [llength [selected */a:inserted_gate]]
 if {!$inserted} { error "clockgate inserted no clock gate" }
 
 # unit names on every cell and net, then one flat module
+sort
 yosys rename -enumerate -pattern g% */c:\$*
 yosys rename -enumerate -pattern n% */w:\$*
 setattr -mod -unset keep_hierarchy
@@ -92,6 +97,7 @@ log "clock gates: $inserted inserted, $joined joined to test_se after unused one
 if {!$joined} { error "no inserted clock gate is left" }
 
 splitnets
+sort
 opt_clean -purge
 hilomap -singleton -hicell $tie_cell HI -locell $tie_cell LO
 insbuf -buf $buffer_cell A X
@@ -100,4 +106,5 @@ tee -o $build/synth_check.txt check -assert -mapped
 set stat_args {}
 foreach lib [concat $slow_lib $sram_libs] { lappend stat_args -liberty $lib }
 tee -o $build/synth_stat.txt stat {*}$stat_args
+sort
 write_verilog -noattr -noexpr -nohex -nodec $build/synth.v
