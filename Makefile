@@ -28,7 +28,7 @@ PARAMS_synth = $(if $(CHIEN_WIDTH),CHIEN_WIDTH=$(CHIEN_WIDTH))
 INPUTS_floorplan = flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_global = flow/global_place.tcl flow/scan.tcl flow/clock_gates.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_placed = flow/place.tcl flow/scan_chains.tcl flow/lib.tcl flow/config.tcl $(SDC)
-INPUTS_cts = flow/cts.tcl flow/clock_pins.tcl flow/clock_scan.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_controller_tree.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_cts = flow/cts.tcl flow/clock_sinks.tcl flow/clock_relief.tcl flow/clock_pins.tcl flow/clock_scan.tcl flow/clock_trunk.tcl flow/clock_balance.tcl flow/clock_controller_tree.tcl flow/clock_cluster.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_hold = flow/hold.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_grt = flow/global_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_final = flow/detail_route.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
@@ -184,12 +184,18 @@ ci: function units ci-flow early
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run to commit.
 SIGNOFF_OUT ?= build/signoff/iecc
 SIGNOFF_ARGS ?=
-.PHONY: signoff own-checks
+.PHONY: signoff own-checks checksums
 signoff: $(BUILD)/iecc.gds
+	$(MAKE) --no-print-directory checksums
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
+
+# SHA-256 of the netlist and of each stage's database that exists, to compare two builds
+CHECKSUMS = synth.v floorplan.odb global.odb placed.odb cts.odb hold.odb grt.odb final.odb final.def eco.odb eco.def iecc.odb iecc.def iecc.v iecc.gds
+checksums:
+	cd $(BUILD) && for file in $(CHECKSUMS); do if [ -f $$file ]; then sha256sum $$file; fi; done | tee checksums.txt
 
 OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate handoff-check setup-report
 own-checks: $(BUILD)/iecc.gds

@@ -102,7 +102,7 @@ proc drive_groups {net groups prefix cell {at {}}} {
 
 # tap, branch and trunk loads, and the number of roots
 set trunk_plan {
-    mclk_core {0.15 0.30 0.45 3}
+    mclk_core {0.15 0.30 0.35 5}
     aclk_core {0.15 0.30 0.45 1}
     rclk_core {0.15 0.30 0.45 1}
 }
@@ -122,11 +122,15 @@ dict for {root plan} $trunk_plan {
     set taps [drive_groups $net [cluster_loads $leaves $tap_load $wire_cap] clock_${domain}_tap $clock_buffer_cell]
     set branches [drive_groups $net [cluster_loads $taps $branch_load $wire_cap] clock_${domain}_branch $clock_inverter_cell]
 
-    # the hub is the middle of the branch inverters' extent
+    # hub halfway from the middle of the branch inverters' extent to the mux
+    # At the middle, the root wires ran 760 um south from the mclk pin and the trunks as far
+    # again to the DFI pins, so those sinks were the latest by 0.1 ns (run tree-1).
     set xs [lmap load $branches {lindex $load 0}]
     set ys [lmap load $branches {lindex $load 1}]
-    set hub [free_point [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
-        [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+    lassign [[[$net getFirstOutput] getInst] getLocation] mux_x mux_y
+    set middle_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set middle_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    set hub [free_point [expr {round(($middle_x + $mux_x) / 2.0)}] [expr {round(($middle_y + $mux_y) / 2.0)}]]
     set trunks [drive_groups $net [cluster_loads $branches $trunk_load $wire_cap $hub] clock_${domain}_trunk \
         $clock_inverter_cell $hub]
 

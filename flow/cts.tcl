@@ -20,6 +20,10 @@ set ::clock_tree_built 1
 read_constraints func
 
 estimate_parasitics -placement
+source flow/clock_sinks.tcl
+report_clock_sinks mclk 20 $build/reports/cts_sinks.txt
+source flow/clock_relief.tcl
+report_clock_sinks mclk 20 $build/reports/cts_sinks_relieved.txt
 source flow/clock_balance.tcl
 detailed_placement
 global_connect

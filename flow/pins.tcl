@@ -56,8 +56,9 @@ set east [ports_like {dfi_rddata_valid dfi_rddata[[]* dfi_rddata_en dfi_cs_n dfi
     dfi_cke dfi_bank* dfi_address* dfi_wrdata_en dfi_wrdata_mask* dfi_wrdata[[]*}]
 spread_pins $east east [expr {$band_top - $margin}] [expr {$band_bottom + $margin}]
 
-# north, west to east: ring, clocks and resets with mclk in the middle, then test
-set north [ports_like {ring_* rclk rrst_n mclk mrst_n sclk test_*}]
+# north, west to east: mclk at the end nearest the middle of its sinks, then ring, clocks,
+# resets and test
+set north [ports_like {mclk mrst_n ring_* rclk rrst_n sclk test_*}]
 spread_pins $north north [expr {$gap_west + $margin}] [expr {$gap_east - $margin}]
 
 set unplaced [lmap bterm [$block getBTerms] {
