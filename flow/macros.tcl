@@ -69,14 +69,8 @@ if {$gap_east - $gap_west < $north_gap_width} {
     error [format "north gap %.1f um, %.1f um needed" [expr {$gap_east - $gap_west}] $north_gap_width]
 }
 
-# south row, mirrored, bottoms at least the clearance above the die edge, centred on the die
-# The write buffer's mclk writers sit at u_wdb0's write port. With the row from the west
-# edge they were the latest mclk sinks once the hub moved towards the mclk pin.
-set south_width [expr {2 * $macro_spacing}]
-foreach wrapper {u_wdb0 u_wdb1 u_mask} {
-    set south_width [expr {$south_width + [lindex [macro_size $wrapper] 0]}]
-}
-set x [expr {max($macro_edge_clearance, ($die_right - $south_width) / 2)}]
+# south row, mirrored, bottoms at least the clearance above the die edge
+set x $macro_edge_clearance
 foreach wrapper {u_wdb0 u_wdb1 u_mask} {
     lassign [macro_size $wrapper] width height
     put_macro $wrapper $x [snap_top [expr {$macro_edge_clearance + $height}] up $sram_pin_edge_offset] MX east
@@ -122,7 +116,7 @@ foreach row {{u_rrb0 u_rrb1} {u_clb0 u_clb1} {u_wdb0 u_wdb1 u_mask}} {
 }
 foreach wrapper {u_rrb0 u_wdb0} {
     lassign [dict get $placed $wrapper] x1 y1 x2 y2
-    if {$x1 - $core_left < 2 * $macro_edge_clearance} { soft_blockage $core_left $y1 $x1 $y2 }
+    soft_blockage $core_left $y1 $x1 $y2
 }
 lassign [dict get $placed u_clb1] x1 y1 x2 y2
 soft_blockage $x2 $y1 $core_right $y2
