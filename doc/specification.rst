@@ -411,14 +411,50 @@ Clock tree
 The insertion delay from the clock pin to every register and SRAM clock pin,
 clock controller included, is at most 3.5 ns at the slow corner with the late
 derate, and the skew within mclk and within aclk is at most 0.6 ns, port
-registers included. The farthest mclk sink lies about 3.1 mm from the mclk pin.
+registers included. The tree aims at 3.35 ns once routed and extracted, which
+leaves 0.15 ns under the limit. The figures below are taken with the late derate
+of 5%, like the target.
 
 Every clock pin drives its logic through one ``clkbuf_16`` at the pin. Behind
-the controller's gate and select, three root buffers drive the wire to a hub in
-the middle of the domain's sinks, where trunk inverters drive the long wires out
-to branch inverters, taps and the leaf clock gates. The stages below are those
-of the latest mclk sink at the tree stage of run clock-entry-7, on placement
-parasitics:
+the controller's gate and select, root buffers drive the wire to a hub, where
+trunk inverters drive the long wires out to branch inverters, taps and the leaf
+clock gates. Each level is cut to a load at the slow corner, pins and wire:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - load per driver
+   * - root (mclk: five, aclk and rclk: one)
+     - clkbuf_16
+     - a fifth of the trunks, west to east
+   * - trunk, at the hub
+     - clkinv_16
+     - 0.35 pF on mclk, 0.45 pF on aclk and rclk
+   * - branch
+     - clkinv_16
+     - 0.30 pF
+   * - tap
+     - clkbuf_16
+     - 0.15 pF
+   * - leaf clock gate
+     - sdlclkp
+     - 0.032 pF, at most 32 flip-flops
+
+The hub lies halfway between the middle of the branch inverters' extent and the
+select mux. The mclk pin stands at the west end of the north gap, the point of
+the gap nearest the middle of its sinks, so its root wires run about 350 um
+south to the hub. The mclk sinks span the whole die from the RRB and write
+buffer in the west to the DFI flip-flops in the east, so the trunks run up to
+1.4 mm.
+
+Before the balance, the driver on the latest sink's path that is slowest against
+the median of its level is split in two, its loads halved by location, and a
+split that does not bring the latest sink of the whole domain forward by 2 ps is
+undone, so that a split which delays a sibling under the same parent is not kept. The stages of the
+latest mclk sink at the tree stage of run tree-11, after that relief, on
+placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -428,27 +464,25 @@ parasitics:
      - measured
    * - pin, pin buffer, clock gate and select
      - clkbuf_16, sdlclkp_4, mux2_8
-     - 0.97 ns
-   * - root, trunk and branch, about 3 mm on met3 and met4
-     - clkbuf_16, clkinv_16, clkinv_8 or 16
-     - 1.48 ns
-   * - tap, balance buffer and leaf clock gate (at most 32 flip-flops)
-     - clkbuf_8 or 16, clkbuf_2, sdlclkp
-     - 1.22 ns
+     - 1.02 ns
+   * - root and trunk, 1.7 mm on met3 and met4
+     - clkbuf_16, clkinv_16
+     - 1.12 ns
+   * - branch, tap and leaf clock gate
+     - clkinv_16, clkbuf_16, sdlclkp_4
+     - 1.24 ns
    * - total
      -
-     - 3.67 ns
+     - 3.38 ns
 
-The tree misses the 3.5 ns limit by about 0.17 ns. The pin buffer costs 0.14 ns,
-and each stage of the trunk carries 0.2 to 0.45 pF, which takes 0.43 to 0.57 ns
-a stage at the slow corner. Lighter trunk loads, a tree without taps, an
-inverting select and a select that drives the trunk directly were each slower
-(runs clock-entry-2 to -4, record of the clock-entry runs). The controller's
-gate and select at the hub, with six roots and the slowest drivers split before
-the balance, took the latest sink about 0.1 ns earlier at the tree stage, but
-its release run routed to 3.581 ns and was put back (runs clock-entry-8 to -11
-and signoff-14). The insertion therefore stands as a listed miss, 3.560 ns in
-release 1.0.
+aclk has one root, and its latest sink arrived at 2.90 ns at the same stage, so
+its trunks stay at 0.45 pF. The routed figures of both clocks are in the
+README and the release run's record.
+
+Before this plan, three roots and trunks of 0.45 pF at the middle of the extent
+gave 3.69 ns on the same placement (run tree-1). The 20 latest sinks then hung
+from one trunk that ran 1.26 mm east from the hub to the DFI flip-flops, after
+760 um of root wire (record of the tree runs).
 
 Branches with a light load arrive early. The tree stage first takes their
 drivers to smaller sizes, then puts ``clkbuf_2`` cells in front of any leaf gate
@@ -474,10 +508,11 @@ of that window to the skew within each domain.
 Floorplan
 ---------
 
-The outline follows from the synthesized area at 45% starting utilization,
+The outline was sized from the synthesized area at 45% starting utilization,
 counted as standard cells plus macros over the core, and an aspect ratio of
-1.6:1. ``flow/floorplan.tcl`` computes it from the netlist at every run. The
-figures below are from the synthesis of run signoff-1.
+1.6:1, and is fixed since the RTL freeze: ``flow/floorplan.tcl`` sets it and
+reports the utilization of the netlist at hand. The figures below are from the
+synthesis of run signoff-1.
 
 .. list-table::
    :header-rows: 1
@@ -497,17 +532,17 @@ figures below are from the synthesis of run signoff-1.
    * - Die, core plus a 20 um margin on each side
      - 2883.3 x 1822.4 um (5.255 mm2, 1.58:1)
 
-The north row needs 2767.8 um of core width: two 512x32 macros (683.1 um
+The north row needs 2805.8 um of the die's width: two 512x32 macros (683.1 um
 each), two 256x32 macros (479.8 um each), 60 um from each die edge, two 60 um
 channels and the 240 um gap for the north pins. The width is therefore set by
-the area and not by the row. The die aspect ratio is slightly below 1.6 because the
+the area and not by the row, and the gap comes out 317.7 um wide. The die aspect ratio is slightly below 1.6 because the
 margin adds the same 40 um to both sides.
 
 Data flows west to east for writes and east to west for reads.
 
 * North row, its top 60 um below the core edge: ``u_rrb0``, ``u_rrb1``, a gap
-  for the north pins, the mclk pin and its clock controller, then ``u_clb0``
-  and ``u_clb1`` near the DFI corner.
+  for the north pins, the mclk pin at the gap's west end with its clock
+  controller, then ``u_clb0`` and ``u_clb1`` near the DFI corner.
 * South row, at least 60 um above the core edge: ``u_wdb0``, ``u_wdb1``, ``u_mask``
   from the west edge. The corner east of ``u_mask`` is left free, and the placer
   does not use it: the encoder takes its words from the request queue in the
@@ -524,6 +559,8 @@ Data flows west to east for writes and east to west for reads.
   Berlekamp-Massey and Chien between the syndrome and the RRB.
 * AXI pins in the middle of the west edge, DFI pins in the middle of the east
   edge, ring, test and clock pins in the north gap, aclk on the west edge.
+  From west to east the north gap holds mclk, mrst_n, the ring pins, rclk,
+  rrst_n, sclk and the test pins.
 * Macros at least 60 um apart, with soft blockages over the channels, and each
   row turned so that its busier data port faces the middle band.
 * Power: met1 rails, met4 straps, and met5 straps at the SoC grid's pitch as

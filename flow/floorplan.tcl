@@ -5,8 +5,20 @@ read_verilog $build/synth.v
 link_design iecc
 read_constraints func
 
-# outline from the synthesized area
-# Utilization counts standard cells and macros over the core.
+# outline, fixed at the RTL freeze
+# The core was sized once, from the synthesized area at 45% starting utilization and an
+# aspect ratio of 1.6. Synthesis may map the logic a little differently from one release to
+# the next, and the outline must not follow it.
+set core_width 2842.8
+set core_height 1778.88
+set site_width 0.46
+set row_height 2.72
+set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
+set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+
+# starting utilization counts standard cells and macros over the core
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -19,30 +31,14 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization * 1e6}]
-set core_width [expr {sqrt($core_area * $aspect_ratio)}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height / 1e6)}]
 
-# The north row holds four macros, the gap for the north pins and the channels.
-set north_row [expr {2 * [ord::dbu_to_microns [[[$block findInst u_rrb0.u_sram] getMaster] getWidth]] \
-    + 2 * [ord::dbu_to_microns [[[$block findInst u_clb0.u_sram] getMaster] getWidth]] \
-    + 2 * $macro_edge_clearance + 2 * $macro_spacing + $north_gap_width - 2 * $core_margin + 2}]
-set core_width [expr {max($core_width, $north_row)}]
-set core_height [expr {$core_area / $core_width}]
-
-set site_width 0.46
-set row_height 2.72
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
-set margin_x [expr {ceil($core_margin / $site_width) * $site_width}]
-set margin_y [expr {ceil($core_margin / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 make_tracks
-puts [format "outline: cells %.3f mm2, macros %.3f mm2, core %.1f x %.1f um, die %.1f x %.1f um" \
-    $cell_area $macro_area $core_width $core_height $die_width $die_height]
+puts [format "outline: cells %.3f mm2, macros %.3f mm2, core %.1f x %.1f um, die %.1f x %.1f um, utilization %.1f%%" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {100 * $utilization}]]
 
 source flow/macros.tcl
 source flow/pins.tcl

@@ -36,3 +36,18 @@ clock-entry-10,rtl a52a10c,cts,,,,,,,,,3.458,,,,,,"mclk gate, select and roots a
 signoff-12,rtl a52a10c,global,,,,,,,,,,,,,,,"release run of e3bb888 from a fresh clone, stopped during global placement: its controller latches would take their clock through the 660 um wire to the gate at the hub"
 signoff-13,rtl a52a10c,cts,,,,,,,,,,,,,,,"release run of b5e6693 from a fresh clone (12 threads), stopped at the tree stage: check_placement failed on 8 cells moved to the hub and held FIRM off the site grid (DPL-0033)"
 signoff-14,rtl a52a10c,routed,0.000,0.000,0.000,,0,,,,3.581,0.581,,,,,"release run of 2858043 from a fresh clone (12 threads): SIGNOFF FAIL on slew (12 pins of one antenna-loaded net at 1.022 ns, ss); mclk 3.581 ns routed after a tree balanced to 3.479; the flow was put back to d6b9ba8"
+det-1,rtl a52a10c,synth,,,,,,,,,,,,,,,"two synthesis processes on the same inputs with the design written after each command: the first difference follows splitnets (wires added in pointer order); sort added after it (c070ca7), then both wrote the same synth.v"
+build-1,rtl a52a10c,cts,0.000,0.000,0.000,,,,,,3.694,,3.034,,,,"two fresh clones of c070ca7, make cts THREADS=8 side by side: equal synth.v, floorplan, global, placed and cts databases; 59,788 cells at synthesis"
+tree-1,rtl a52a10c,cts,,,,,,,,,3.694,,,,,,"latest mclk sink before the balance on build-1's placement, release 1.0's tree; p99 3.618; the 20 latest below one trunk 1264 um east of the hub"
+tree-2,rtl a52a10c,cts,,,,,,,,,3.590,,,,,,"five mclk roots; p99 3.533"
+tree-3,rtl a52a10c,cts,,,,,,,,,3.524,,,,,,"five roots and trunks cut at 0.35 pF; p99 3.480"
+tree-4,rtl a52a10c,cts,,,,,,,,,3.661,,,,,,"tree-3 with branches at 0.25 pF; p99 3.571"
+tree-5,rtl a52a10c,cts,,,,,,,,,3.507,,,,,,"seven roots, trunks at 0.35 pF; p99 3.462"
+tree-6,rtl a52a10c,cts,,,,,,,,,3.612,,,,,,"six roots, trunks at 0.30 pF; p99 3.495"
+tree-7,rtl a52a10c,cts,,,,,,,,,3.572,,,,,,"tree-3 with taps at 0.12 pF; p99 3.517"
+tree-8,rtl a52a10c,cts,,,,,,,,,3.556,,,,,,"tree-3 with the hub 0.3 (3.566) and 0.5 (3.556) of the way to the mux; the write buffer in the south-west became the latest"
+floorplan-1,rtl a52a10c,cts,0.000,0.000,0.000,,,,,,3.601,,2.965,,,,"mclk pin at the west end of the north gap, release 1.0's tree, make cts THREADS=8; p99 3.565"
+tree-9,rtl a52a10c,cts,,,,,,,,,3.478,,2.900,,,,"floorplan-1's placement with five roots, trunks at 0.35 pF and the hub halfway to the mux; p99 3.437"
+tree-10,rtl a52a10c,cts,,,,,,,,,3.663,,,,,,"south row centred on the die with tree-9's plan, make cts THREADS=8; one trunk of 2112 um to the write buffer"
+tree-11,rtl a52a10c,cts,,,,,,,,,3.384,,2.900,,,,"tree-9 with the relief step (four splits): latest 3.478 to 3.384, p99 3.358; the balance matched 3.384"
+tree-12,rtl a52a10c,cts,,,,,,,,,3.479,,2.982,,,,"tree-10 with the relief step (two splits); the balance matched 3.462"
