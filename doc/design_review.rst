@@ -168,3 +168,82 @@ Lesser findings
    * - Every macro has data pins on its top and bottom edges.
      - Each row's busier port faces the middle band.
      - the floorplan rules script
+
+Clock tree and floorplan of release 1.1
+---------------------------------------
+
+The tree plan and pin plan of release 1.1 (specification, Clock tree and
+Floorplan) were reviewed in the same way, by a reader who got only the
+requirements and those sections. Findings T1 to T4 were fixed in the plan. The
+others hold as built, for the reason given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 7 30 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - T1
+     - The outline follows the synthesized area at every run, but the
+       requirements fix it at RTL freeze. The sorted netlist's 59,788 cells
+       gave a die of 2881.4 x 1819.7 um.
+     - high
+     - The core is set to 2842.8 x 1778.88 um in the floorplan script, which
+       reports the utilization of the netlist at hand.
+     - floorplan log of the release run; sign-off's die area check
+   * - T2
+     - The tree stage measured 3.38 ns against an aim of 3.35 ns that the plan
+       put before routing, which leaves 0.12 ns for the routed growth, and the
+       plan did not say whether the figures carry the late derate.
+     - high
+     - The aim is 3.35 ns routed, the figures carry the 5% late derate, and
+       the routed figure is measured by the project's clock report.
+     - ``make clock-final`` in the release run
+   * - T3
+     - A relief split that speeds the latest sink can delay a sibling under
+       the same parent past it.
+     - medium
+     - A split is kept only if the latest sink of the whole domain moves
+       forward, as the step already measured; the text now says so.
+     - tree-stage log of the release run
+   * - T4
+     - The north row was said to need 2767.8 um; its macros, edges, channels
+       and gap add to 2805.8 um.
+     - low
+     - Corrected; the gap is 317.7 um wide.
+     - floorplan rules (pins in the gap)
+   * - T5
+     - Shift-mode port registers of three domains whose means lie 0.25 ns
+       apart leave little of a 300 ps window.
+     - medium
+     - None in the plan: sign-off sets the window itself (3% of the period
+       or 500 ps in a block with macros) and measured 0.576 ns of port skew in
+       release 1.0; the release run measures it again.
+     - sign-off port skew in shift mode
+   * - T6
+     - The controllers' own flip-flops, aligned within 0.2 ns of the mean
+       before the balance, would end 0.35 to 0.55 ns early.
+     - medium
+     - None: they are aligned after the balance (tree stage), and the skew
+       that the clock report measures includes them.
+     - ``make clock-final``
+   * - T7
+     - The DFI budget counted from the mean arrival moves with every tree.
+     - medium
+     - None: the hand-off gives the DFI registers' arrival for the SoC's tree
+       (integration notes, Clocks), which balances the PHY to it.
+     - ``make handoff-check``
+   * - T8
+     - The plan gives no timing for the clock mux selects.
+     - medium
+     - None in this plan: the selects switch in latches closed during shift
+       (S4), and the controller bench simulates every mode switch.
+     - clock controller bench; the controller bench with SDF
+   * - T9
+     - 32 flip-flops would exceed the 0.032 pF leaf load.
+     - low
+     - None: the load limit cuts a leaf first, and 32 is only the upper bound.
+     - clock-pin slew in ``make clock-final``
