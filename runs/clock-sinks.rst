@@ -135,6 +135,11 @@ Floorplan candidates
 Not checked here
 ----------------
 
+The trials ran on the outline that the sorted netlist gave, 2881.4 x 1819.7 um,
+since the floorplan still followed the synthesized area. The outline is now
+fixed at 2883.3 x 1822.4 um again, so the release placement is not the one of
+these trials, and its own tree-stage figures are in its record.
+
 These are tree-stage figures on placement parasitics. Routing adds to the clock
 nets (0.02 to 0.04 ns on the latest sink in runs signoff-9 and the clean run of
 86600c1, 0.17 ns in signoff-14, whose relief step left stale estimates). The

@@ -47,6 +47,10 @@ placed.odb         510fa31129f872ea3aacb21b9cb7b672
 cts.odb            c89a50e26ebb9bc5ab21c8180d62ee90
 =================  ==================================
 
+These checksums are of the outline that the sorted netlist gave (2881.4 x
+1819.7 um), which the floorplan then still derived from the synthesized area;
+the outline is fixed again since, so later builds have other checksums.
+
 ``make signoff`` now writes the SHA-256 of the netlist and of every stage's
 database, DEF and GDS into ``build/iecc/checksums.txt`` before the sign-off
 command runs. The release run's record quotes them, with those of a second
