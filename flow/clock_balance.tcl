@@ -4,24 +4,6 @@
 # than the domain's latest sink, and its output slew stays within the limit of its level.
 # A leaf gate's limit keeps the clock pins near 0.13 ns at the typical corner.
 
-# late arrival of the rising clock edge at a pin, in ns
-# Reading the pin's arrival first brings the timing up to date after a resize.
-proc clock_arrival {pin clock} {
-    get_property $pin arrival_max_rise
-    set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name]} continue
-        if {$name ne $clock} continue
-        set time [expr {[$path arrival] * 1e9}]
-        if {$latest eq "" || $time > $latest} { set latest $time }
-    }
-    $paths finish
-    return $latest
-}
-
 # register and SRAM clock pins below an instance
 proc sinks_below {inst} {
     set sinks {}

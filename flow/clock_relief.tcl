@@ -9,28 +9,11 @@
 set relief_goal 3.30
 set relief_rounds 40
 
-# late arrival at a pin from the clock's rising edge, either transition
-proc edge_arrival {pin clock} {
-    get_property $pin arrival_max_rise
-    set latest ""
-    foreach transition {rise fall} {
-        set paths [[lindex [$pin vertices] 0] path_iterator $transition max]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
-            set time [expr {[$path arrival] * 1e9}]
-            if {$latest eq "" || $time > $latest} { set latest $time }
-        }
-        $paths finish
-    }
-    return $latest
-}
-
 proc driver_delay {inst clock} {
     set input [sta::find_pin [$inst getName]/A]
     set output [sta::find_pin [[$inst getFirstOutput] getName]]
-    set from [edge_arrival $input $clock]
-    set to [edge_arrival $output $clock]
+    set from [clock_arrival $input $clock {rise fall}]
+    set to [clock_arrival $output $clock {rise fall}]
     if {$from eq "" || $to eq ""} { return "" }
     expr {$to - $from}
 }
@@ -39,7 +22,7 @@ proc latest_sink {pins clock} {
     set latest 0.0
     set latest_pin ""
     foreach pin $pins {
-        set time [edge_arrival $pin $clock]
+        set time [clock_arrival $pin $clock {rise fall}]
         if {$time ne "" && $time > $latest} {
             set latest $time
             set latest_pin $pin

@@ -8,26 +8,8 @@ proc pin_point {iterm} {
     list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]
 }
 
-# late arrival at a pin of the transition that follows the clock's rising edge, either way
-# through inverters
 proc late_rise {pin_name} {
-    set pin [sta::find_pin $pin_name]
-    get_property $pin arrival_max_rise
-    set latest ""
-    foreach vertex [$pin vertices] {
-        foreach transition {rise fall} {
-            set paths [$vertex path_iterator $transition max]
-            while {[$paths has_next]} {
-                set path [$paths next]
-                if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name]} continue
-                if {$name ne $::sink_clock} continue
-                set time [expr {[$path arrival] * 1e9}]
-                if {$latest eq "" || $time > $latest} { set latest $time }
-            }
-            $paths finish
-        }
-    }
-    return $latest
+    clock_arrival [sta::find_pin $pin_name] $::sink_clock {rise fall}
 }
 
 # stages from the clock pin to a sink: cell, driver instance, delay in the cell and in the

@@ -12,11 +12,28 @@ open_stage eco_input [list $slow_corner $typical_corner $fast_corner]
 set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
-# one extraction serves both corners; the cell views differ
+
+# each corner on its own extraction
 foreach corner [list $slow_corner $typical_corner $fast_corner] {
-    read_spef -corner $corner $build/final.spef
+    read_spef -corner $corner $build/final_$corner.spef
 }
-report_check_types -max_slew -max_capacitance -violators -format end > $build/reports/eco_before.electrical
+
+# slew and load misses at each corner, into the stage's reports, with their number
+proc electrical_misses {stage} {
+    global build corners
+    set total 0
+    foreach corner $corners {
+        set file $build/reports/${stage}_$corner.electrical
+        report_check_types -max_slew -max_capacitance -violators -format end -corner $corner > $file
+        set channel [open $file]
+        set count [llength [lsearch -all [split [read $channel] "\n"] *VIOLATED*]]
+        close $channel
+        puts "$stage at $corner: $count slew and load misses"
+        incr total $count
+    }
+    return $total
+}
+electrical_misses eco_before
 puts "before the repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 report_clock_slack eco_before
 report_worst_slack -min -digits 3
@@ -47,8 +64,10 @@ foreach inst [$block getInsts] {
 #    terms (3.45 ns in the project's clock report), and a trial that grew, above each of
 #    them, the driver with the slowest output grew 511 drivers and moved the latest sink
 #    from 3.657 to 3.547 ns only, against 3.508 ns with the skew rounds alone (run eco-4).
-# The 10 ps under the slew limit leave room for the route of the resized cells.
-set clock_pin_slew 0.140
+# The limit is judged on the kit's nominal extraction, which reads about 9 ps below the
+# flow's rules that the project's clock report uses, and 10 ps more leave room for the
+# route of the resized cells. At 0.140 ns the report read 0.149 ns on signoff-9's layout.
+set clock_pin_slew 0.131
 set clock_skew_target 0.5
 set clock_rounds 4
 set larger {}
@@ -72,23 +91,6 @@ proc clock_drivers {iterm} {
         set net [$input getNet]
     }
     return $drivers
-}
-
-# late arrival of the clock's rising edge at a pin, in ns; the pin's own arrival property
-# also carries the falling edge through the controllers' latches (as clock_arrival in
-# flow/clock_balance.tcl, which runs the balance when sourced)
-proc rise_arrival {pin clock} {
-    get_property $pin arrival_max_rise
-    set latest ""
-    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name] || $name ne $clock} continue
-        set time [expr {[$path arrival] * 1e9}]
-        if {$latest eq "" || $time > $latest} { set latest $time }
-    }
-    $paths finish
-    return $latest
 }
 
 # slew of a pin at one corner, the larger of rise and fall, in ns
@@ -138,20 +140,34 @@ foreach clock {mclk aclk rclk} {
     }]
 }
 foreach clock {mclk aclk} {
-    set previous ""
-    for {set round 0} {$round < $clock_rounds} {incr round} {
+    set previous {}
+    set restore {}
+    for {set round 0} {$round <= $clock_rounds} {incr round} {
         set arrivals [lsort -real -index 1 [lmap pin [dict get $clock_pins $clock] {
-            set time [rise_arrival $pin $clock]
+            set time [clock_arrival $pin $clock]
             if {$time eq ""} continue
             list $pin $time
         }]]
+        set earliest [lindex $arrivals 0 1]
         set latest [lindex $arrivals end 1]
-        if {$previous ne "" && $latest >= $previous} {
-            puts [format "%s round %d: latest %.3f ns, no gain on the round before; stopped" $clock $round $latest]
+        set skew [expr {$latest - $earliest}]
+
+        # a round that leaves the latest sink no earlier or the skew no smaller is undone
+        if {[llength $previous] && ($latest >= [lindex $previous 0] || $skew >= [lindex $previous 1])} {
+            foreach {inst master} $restore { replace_cell [get_cells [$inst getName]] $master }
+            set count [expr {[llength $restore] / 2}]
+            incr grown -$count
+            puts [format "%s round %d: latest %.3f ns, skew %.3f ns, against %.3f and %.3f before; %d drivers restored, stopped" \
+                $clock $round $latest $skew {*}$previous $count]
             break
         }
-        set previous $latest
-        set limit [expr {[lindex $arrivals 0 1] + $clock_skew_target}]
+        if {$round == $clock_rounds} {
+            puts [format "%s round %d: earliest %.3f ns, latest %.3f ns; rounds done" $clock $round $earliest $latest]
+            break
+        }
+        set previous [list $latest $skew]
+
+        set limit [expr {$earliest + $clock_skew_target}]
         set drivers {}
         foreach item $arrivals {
             lassign $item pin time
@@ -163,10 +179,14 @@ foreach clock {mclk aclk} {
                 }
             }
         }
-        set count 0
-        foreach inst [dict values $drivers] { incr count [grow $inst] }
+        set restore {}
+        foreach inst [dict values $drivers] {
+            set master [[$inst getMaster] getName]
+            if {[grow $inst]} { lappend restore $inst $master }
+        }
+        set count [expr {[llength $restore] / 2}]
         puts [format "%s round %d: earliest %.3f ns, latest %.3f ns, %d drivers grown" $clock $round \
-            [lindex $arrivals 0 1] $latest $count]
+            $earliest $latest $count]
         if {!$count} break
         incr grown $count
     }
@@ -404,15 +424,25 @@ save_stage eco
 write_def $build/eco.def
 write_verilog $build/eco.v
 
-# the repaired wires extracted, after the database is saved because extraction drops the
-# router's patches
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/eco.spef
+# the repaired wires extracted at each corner, after the database is saved because
+# extraction drops the router's patches
+extract_corners eco
 foreach corner [list $slow_corner $typical_corner $fast_corner] {
-    read_spef -corner $corner $build/eco.spef
+    read_spef -corner $corner $build/eco_$corner.spef
 }
-report_check_types -max_slew -max_capacitance -violators -format end > $build/reports/eco_after.electrical
+set misses [electrical_misses eco_after]
 puts "after the repair: [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] load misses"
 report_clock_slack eco_after
 report_worst_slack -min -digits 3
+
+# Antenna diodes load their nets after the slew and load repair, and took one net over the
+# slew limit at the slow corner (signoff-14). Misses are listed here and left to sign-off's
+# electrical check, which fails on them, so that the rest of the run still reports.
+foreach corner [list $slow_corner $typical_corner $fast_corner] {
+    set channel [open $build/reports/eco_after_$corner.electrical]
+    foreach line [split [read $channel] "\n"] {
+        if {[string match *VIOLATED* $line]} { puts "FAIL $corner: [string trim $line]" }
+    }
+    close $channel
+}
+puts "slew and load misses after the antenna repair: $misses"

@@ -21,6 +21,4 @@ puts "nets renamed apart from their cells: $renamed"
 
 write_db $build/eco_input.odb
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
-write_spef $build/final.spef
+extract_corners final

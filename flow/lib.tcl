@@ -52,6 +52,44 @@ proc read_constraints {mode} {
     }
 }
 
+# late arrival of the rising clock edge at a pin, in ns
+# Reading the pin's arrival first brings the timing up to date after a resize. The pin's
+# own arrival property also carries the falling edge through the controllers' latches, so
+# the clock's rising paths are taken by their tags. Through inverters the pin's falling
+# transition follows the rising edge, so the tree's internal pins are read both ways.
+proc clock_arrival {pin clock {transitions rise}} {
+    get_property $pin arrival_max_rise
+    set vertex [lindex [$pin vertices] 0]
+    set latest ""
+    foreach transition $transitions {
+        set paths [$vertex path_iterator $transition max]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name]} continue
+            if {$name ne $clock} continue
+            set time [expr {[$path arrival] * 1e9}]
+            if {$latest eq "" || $time > $latest} { set latest $time }
+        }
+        $paths finish
+    }
+    return $latest
+}
+
+# wire parasitics of the routed block, one SPEF for each corner as BUILD/NAME_CORNER.spef
+# Each corner is extracted with the kit's rules, as at sign-off: maximum wires at the slow
+# corner, minimum at the fast one and nominal at the typical one.
+proc extract_corners {name} {
+    global build corners slow_corner fast_corner
+    define_process_corner -ext_model_index 0 X
+    foreach corner $corners {
+        set rules nom
+        if {$corner eq $slow_corner} { set rules max }
+        if {$corner eq $fast_corner} { set rules min }
+        extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+        write_spef $build/${name}_$corner.spef
+    }
+}
+
 # an instance's centre in database units, with the instance
 proc centre_of {inst} {
     set box [$inst getBBox]

@@ -134,22 +134,6 @@ foreach line [split [read $channel] "\n"] {
 close $channel
 file delete $sdc
 
-# late arrival of the rising clock edge at a pin, in ns
-proc clock_arrival {pin clock} {
-    set vertex [lindex [$pin vertices] 0]
-    set latest ""
-    set paths [$vertex path_iterator rise max]
-    while {[$paths has_next]} {
-        set path [$paths next]
-        if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> name]} continue
-        if {$name ne $clock} continue
-        set time [expr {[$path arrival] * 1e9}]
-        if {$latest eq "" || $time > $latest} { set latest $time }
-    }
-    $paths finish
-    return $latest
-}
-
 proc carries {vertex clock} {
     foreach edge {rise fall} {
         set paths [$vertex path_iterator $edge max]
