@@ -13,10 +13,15 @@ set_dont_use $dont_use_cells
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-# each corner on its own extraction
-foreach corner [list $slow_corner $typical_corner $fast_corner] {
+# each corner on its own extraction, the typical one on the flow's rules
+# Sign-off and the project's clock report read the clock-pin slew at the typical corner
+# alike (141.5 and 141 ps on signoff-9), and the kit's nominal rules read about 9 ps less.
+# Judged on the nominal rules, the limit grew 243 drivers on signoff-9's layout, and one
+# leaf gate moved by legalisation routed to 0.12 pF and 0.57 ns of slew (run eco-8).
+foreach corner [list $slow_corner $fast_corner] {
     read_spef -corner $corner $build/final_$corner.spef
 }
+read_spef -corner $typical_corner $build/final_flow.spef
 
 # slew and load misses at each corner, into the stage's reports, with their number
 proc electrical_misses {stage} {
@@ -64,10 +69,8 @@ foreach inst [$block getInsts] {
 #    terms (3.45 ns in the project's clock report), and a trial that grew, above each of
 #    them, the driver with the slowest output grew 511 drivers and moved the latest sink
 #    from 3.657 to 3.547 ns only, against 3.508 ns with the skew rounds alone (run eco-4).
-# The limit is judged on the kit's nominal extraction, which reads about 9 ps below the
-# flow's rules that the project's clock report uses, and 10 ps more leave room for the
-# route of the resized cells. At 0.140 ns the report read 0.149 ns on signoff-9's layout.
-set clock_pin_slew 0.131
+# The 10 ps under the slew limit leave room for the route of the resized cells.
+set clock_pin_slew 0.140
 set clock_skew_target 0.5
 set clock_rounds 4
 set larger {}

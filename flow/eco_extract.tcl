@@ -22,3 +22,9 @@ puts "nets renamed apart from their cells: $renamed"
 write_db $build/eco_input.odb
 
 extract_corners final
+
+# the flow's own rules as well, which the clock report reads, for the clock-pin slew limit
+# at the typical corner
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/sky130hd/rcx_patterns.rules
+write_spef $build/final_flow.spef

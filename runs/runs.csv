@@ -51,3 +51,7 @@ tree-9,rtl a52a10c,cts,,,,,,,,,3.478,,2.900,,,,"floorplan-1's placement with fiv
 tree-10,rtl a52a10c,cts,,,,,,,,,3.663,,,,,,"south row centred on the die with tree-9's plan, make cts THREADS=8; one trunk of 2112 um to the write buffer"
 tree-11,rtl a52a10c,cts,,,,,,,,,3.384,,2.900,,,,"tree-9 with the relief step (four splits): latest 3.478 to 3.384, p99 3.358; the balance matched 3.384"
 tree-12,rtl a52a10c,cts,,,,,,,,,3.479,,2.982,,,,"tree-10 with the relief step (two splits); the balance matched 3.462"
+signoff-15,rtl a52a10c,synth,,,,,,,,,,,,,,,"release run of c774138 from a fresh clone, stopped during synthesis: that commit carried the centred south row of trial tree-10 by mistake (put back in 28625ee)"
+signoff-16,rtl a52a10c,global,,,,,,,,,,,,,,,"release run of 28625ee from a fresh clone, stopped during global placement: the review found that the floorplan still sized the outline from the netlist (2881.4 x 1819.7 um); outline fixed in e756a4f"
+eco-7,rtl a52a10c,eco,,,,0.058,,,,,3.560,0.450,3.142,0.247,0.180,2.606,"ECO with one extraction per corner (kit rules max, nominal, min) and the skew-round undo, on signoff-9's routed database, 4 threads, clock-pin slew judged at 0.140 ns: 45 drivers grown, 9 diodes, 0 misses after; clock report 0.149 ns of clock-pin slew at typical. A first run of the same code stopped in the open-net check on a Tcl error (invalid command name getId]) that did not repeat"
+eco-8,rtl a52a10c,eco,,,,,,,,,,,,,,,"the committed ECO (39d729b) on signoff-9's routed database, 3 threads: clock-pin slew judged at 0.131 ns on the nominal extraction, 243 drivers grown, 27 diodes, 0 slew and load misses after at each corner"
