@@ -301,14 +301,44 @@ filler_placement $filler_cells
 global_connect
 check_placement
 
-set route_args [list -verbose 1]
-detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
+# The router can stop on a pin of a net that the change did not touch (DRT-1231, a pin
+# without access point; run signoff-17). The nets of such pins lose their wires and the
+# route runs again.
+proc route_eco {} {
+    global build
+    set block [ord::get_db_block]
+    for {set attempt 1} {$attempt <= 4} {incr attempt} {
+        set log $build/reports/eco_route.log
+        utl::redirectFileBegin $log
+        set failed [catch {detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1} message]
+        utl::redirectFileEnd
+        set channel [open $log]
+        set text [read $channel]
+        close $channel
+        puts -nonewline $text
+        if {!$failed} return
+        if {![string match *DRT-1231* $message]} { error $message }
+        set cleared 0
+        foreach {line pin} [regexp -all -inline {Pin (\S+) does not have access point} $text] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin, which the database does not hold" }
+            set wire [[$iterm getNet] getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+            incr cleared
+        }
+        if {!$cleared} { error "DRT-1231 without a pin in the router's log" }
+        puts "route attempt $attempt stopped on DRT-1231: $cleared nets lose their wires and are routed again"
+    }
+    error "detailed route stopped on DRT-1231 in every attempt"
+}
+
+route_eco
 for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
     remove_fillers
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_ratio_margin -allow_congestion
     filler_placement $filler_cells
     global_connect
-    detailed_route -output_drc $build/reports/eco_drc.rpt {*}$route_args
+    route_eco
 }
 check_antennas -report_file $build/reports/eco_antennas.log
 
