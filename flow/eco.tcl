@@ -239,6 +239,35 @@ global_route -start_incremental
 if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
     repair_design -slew_margin 20 -cap_margin 20
 }
+# loads still over their slew limit at the slow corner
+# The repair leaves a long wire whose driver is already the largest buffer: scan_enable_6_1
+# ran 2 mm from one buf_16 to four others and reached 1.04 ns at the far one (run signoff-18).
+# Each such load gets a buffer halfway along the wire from its driver.
+electrical_misses eco_repaired
+set channel [open $build/reports/eco_repaired_$slow_corner.electrical]
+set section ""
+set far_loads {}
+foreach line [split [read $channel] "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> section]} continue
+    if {$section eq "slew" && [regexp {^(\S+)\s.*VIOLATED} $line -> name]} { lappend far_loads $name }
+}
+close $channel
+set inserted 0
+foreach name $far_loads {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![$iterm isInputSignal] || [[$iterm getNet] isDoNotTouch] || [[$iterm getNet] getSigType] eq "CLOCK"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [centre_of [$iterm getInst]] load_x load_y
+    lassign [centre_of [$driver getInst]] driver_x driver_y
+    set x [ord::dbu_to_microns [expr {($load_x + $driver_x) / 2}]]
+    set y [ord::dbu_to_microns [expr {($load_y + $driver_y) / 2}]]
+    incr inserted
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_full_name [get_nets -of_objects [get_pins $name]]] \
+        -load_pins [get_pins $name] -location [list $x $y] -buffer_name eco_slew_$inserted -net_name eco_slew_$inserted
+}
+puts "loads over the slew limit at the slow corner after the repair: [llength $far_loads], buffered: $inserted"
+
 repair_timing -setup -setup_margin $setup_margin -max_passes 3
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
