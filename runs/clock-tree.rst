@@ -18,9 +18,10 @@ the latest sink of its domain. The picture, drawn by
 ``scripts/clock_tree_picture.tcl`` and ``scripts/clock_tree_picture.py`` in
 klayout, shows the roots and their nets in red, trunks in magenta, branches in
 cyan, taps in yellow and leaf gates in green, each net as lines from its driver
-to its loads. The picture is now that of the release database (run signoff-9),
-with the pin buffers and the sclk tree of the clock-entry runs, drawn from its
-routed database.
+to its loads. The picture is now that of release 1.1's routed database (run
+signoff-18), whose mclk tree has five roots, trunks cut at 0.35 pF and its hub
+halfway between the middle of its branches and the select mux
+(runs/clock-sinks.rst).
 
 .. image:: clock-tree.png
 

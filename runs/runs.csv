@@ -55,3 +55,7 @@ signoff-15,rtl a52a10c,synth,,,,,,,,,,,,,,,"release run of c774138 from a fresh 
 signoff-16,rtl a52a10c,global,,,,,,,,,,,,,,,"release run of 28625ee from a fresh clone, stopped during global placement: the review found that the floorplan still sized the outline from the netlist (2881.4 x 1819.7 um); outline fixed in e756a4f"
 eco-7,rtl a52a10c,eco,,,,0.058,,,,,3.560,0.450,3.142,0.247,0.180,2.606,"ECO with one extraction per corner (kit rules max, nominal, min) and the skew-round undo, on signoff-9's routed database, 4 threads, clock-pin slew judged at 0.140 ns: 45 drivers grown, 9 diodes, 0 misses after; clock report 0.149 ns of clock-pin slew at typical. A first run of the same code stopped in the open-net check on a Tcl error (invalid command name getId]) that did not repeat"
 eco-8,rtl a52a10c,eco,,,,,,,,,,,,,,,"the committed ECO (39d729b) on signoff-9's routed database, 3 threads: clock-pin slew judged at 0.131 ns on the nominal extraction, 243 drivers grown, 27 diodes, 0 slew and load misses after at each corner"
+signoff-17,rtl a52a10c,eco,0.000,0.000,0.000,,0,,,,3.449,0.502,3.050,0.250,,,"release run of e756a4f from a fresh clone (8 threads): routed database equal to signoff-18's; the clock report on it before the ECO gave mclk 3.449/0.502 ns; its ECO (release 1.0's) stopped in detailed routing on DRT-1231, a pin of an untouched reset net without access point"
+eco-9,rtl a52a10c,eco,,,,0.067,,,,,,,,,,,"ECO of 32083a3 on signoff-17's routed database, 4 threads: 5 slew and load misses at ss on the kit's maximum extraction before, 93 clock drivers grown at typical, route stopped on DRT-1231 and ran again with one net cleared, 8 diodes, open nets 0; one miss left at ss (scan_enable_buffer_5_4/A 1.04 ns)"
+build-2,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 39d729b, make cts THREADS=8: synth.v, placed and cts databases equal to signoff-18's"
+build-3,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 32083a3, make cts THREADS=8: synth.v and every database through the tree stage equal to signoff-18's"
