@@ -452,9 +452,9 @@ buffer in the west to the DFI flip-flops in the east, so the trunks run up to
 Before the balance, the driver on the latest sink's path that is slowest against
 the median of its level is split in two, its loads halved by location, and a
 split that does not bring the latest sink of the whole domain forward by 2 ps is
-undone, so that a split which delays a sibling under the same parent is not kept. The stages of the
-latest mclk sink at the tree stage of run tree-11, after that relief, on
-placement parasitics:
+undone, so that a split which delays a sibling under the same parent is not kept.
+The stages of the latest mclk sink at the tree stage of the release run
+(signoff-18), after that relief, on placement parasitics:
 
 .. list-table::
    :header-rows: 1
@@ -464,23 +464,26 @@ placement parasitics:
      - measured
    * - pin, pin buffer, clock gate and select
      - clkbuf_16, sdlclkp_4, mux2_8
-     - 1.02 ns
-   * - root and trunk, 1.7 mm on met3 and met4
+     - 1.01 ns
+   * - root and trunk, 1.1 mm on met3 and met4
      - clkbuf_16, clkinv_16
-     - 1.12 ns
+     - 1.04 ns
    * - branch, tap and leaf clock gate
      - clkinv_16, clkbuf_16, sdlclkp_4
-     - 1.24 ns
+     - 1.36 ns
    * - total
      -
-     - 3.38 ns
+     - 3.41 ns
 
-aclk has one root, and its latest sink arrived at 2.90 ns at the same stage, so
-its trunks stay at 0.45 pF. The routed figures of both clocks are in the
-README and the release run's record.
+Routed and extracted, with the ECO round's growth of the drivers of slow clock
+pins, the mclk insertion came to 3.456 ns and the skew to 0.509 ns in that run,
+so the routed nets added 0.05 ns and the aim of 3.35 ns was not reached.
+
+aclk has one root, and its latest sink arrived at 3.07 ns at the same stage
+(3.068 ns routed), so its trunks stay at 0.45 pF.
 
 Before this plan, three roots and trunks of 0.45 pF at the middle of the extent
-gave 3.69 ns on the same placement (run tree-1). The 20 latest sinks then hung
+gave 3.69 ns on the placement of run build-1 (run tree-1). The 20 latest sinks then hung
 from one trunk that ran 1.26 mm east from the hub to the DFI flip-flops, after
 760 um of root wire (record of the tree runs).
 

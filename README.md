@@ -10,53 +10,52 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of run signoff-9, cells coloured by unit](runs/layout.png)
+![routed layout of run signoff-18, cells coloured by unit](runs/layout.png)
 
-Release 1.0 is run **signoff-9**: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on a fresh clone of commit d6b9ba8, in a folder beside the shared lock (the lock
-check ran and passed), with build/ empty at the start. It built every stage from
-synthesis to GDS, the ECO round on the routed database included, ran the whole
-sign-off command and then the project's own checks (runs/signoff-9.rst). Every
-figure below is from that run. The commits after d6b9ba8 add tests,
-run records and documents; the flow and the RTL are those of d6b9ba8.
+Release 1.1 is run **signoff-18**: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
+on a fresh clone in a folder beside the shared lock (the lock check ran and
+passed), with build/ empty at the start. Its flow and RTL are those of commit
+37431a4. The clone was made at 39d729b, and the ECO stage's two scripts
+(flow/eco.tcl, flow/eco_extract.tcl) were brought to their later versions in the
+clone, once before the ECO stage first ran and once after it had shown one slew
+miss; `make signoff` then ran again in the same folder and rebuilt from the ECO
+stage on. No earlier stage reads those two scripts, and the build is repeatable:
+two further fresh clones, of 32083a3 and of 37431a4, built the same netlist and
+the same databases through the tree stage, and the release run of e756a4f
+(signoff-17) the same routed database (runs/signoff-18.rst). Every figure below
+is from signoff-18.
 
 The sign-off verdict is **SIGNOFF PASS**: 29 checks passed, none open, none
-failed. `signoff run --release`, with the release bars,
-ran on the same build and gave SIGNOFF PASS with 30 checks passed.
-The project's own checks pass (unit benches, scan shift and four-state reset on
-the routed netlist, floorplan rules, the controller bench with SDF, the hand-off
-view check and the setup report) except the clock report, which fails on mclk
-insertion: 3.560 ns against the specification's 3.5 ns. The sign-off command
-signs the design off. The specification's insertion delay (Targets: 3.5 ns on
-mclk and aclk, controller included) is not among the locked limits, so sign-off
-does not judge it; the project's clock report does, and the block misses it by
-0.06 ns. That miss is listed below and in signoff/pending. The design is
-therefore not signed off against the specification as a whole: SIGNOFF PASS
-covers the locked limits, and the insertion target stays open.
+failed. The project's own checks @@OWN@@ The specification's insertion target
+(Targets: 3.5 ns on mclk and aclk, controller included), which the locked limits
+do not carry, is judged by the project's clock report on extracted wires: mclk
+3.456 ns and aclk 3.068 ns at the slow corner with the late derate, both within
+it. The aim of 3.35 ns for mclk, which would leave 0.15 ns of margin, was not
+reached.
 
-| target | specification | signoff-9 (release 1.0) |
+| target | specification | signoff-18 (release 1.1) |
 |---|---|---|
-| setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; mclk +0.175 ns at ss |
-| hold | no negative slack | worst +0.058 ns (func, ff); shift and capture +0.104 ns at ff; at ss func +0.210, shift and capture +0.431 |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | **3.560** and 3.142 ns (project's clock report, extracted, late derate) |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.448 and 0.247 ns |
-| port skew (sign-off) | registers on port paths near the mean | 0.576 ns, pass |
-| clock-pin slew at typical | at most 150 ps | 141.5 ps at the worst of 15,562 pins |
+| setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; worst per clock below |
+| hold | no negative slack | worst +0.066 ns at ff in every mode; at ss func +0.332, shift +0.376, capture +0.492 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.456 and 3.068 ns (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.509 and 0.270 ns |
+| port skew (sign-off) | registers on port paths near the mean | 0.278 ns on mclk (at most 0.5), 0.515 ns on sclk in shift (at most 1.2), pass |
+| clock-pin slew at typical | at most 150 ps | 144.7 ps (sign-off); 145 ps in the project's clock report |
 | clock tree from every pin | a built tree, a buffer at each clock pin | pass |
 | slew, load and fanout | within Liberty and the SDC | no miss |
-| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 98.7 mW |
+| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 99.3 mW |
 | routing, antennas | clean | no router violation, no antenna net |
 | global route | no overflow | no overflow |
 | DRC, LVS | clean | clean (SRAMs as black boxes; density not checked) |
 | gate-level simulation, equivalence, crossings | pass | pass |
-| sequential reads | at most 36 mclk cycles per 8 words | 36.00 (36.50 for two streams) |
+| sequential reads | at most 36 mclk cycles per 8 words | 36.00 |
 | sequential full-word writes | stated (interface, Throughput) | 88.88 mclk cycles per 8 words |
-| coverage | at least 90% of lines and branches | 98.9% of lines, 97.7% of branches |
-| mutants | sign-off's bars | 86.7% (six survivors); 90.0% with the testbench of 17ade58 (four survivors, none of which reaches a port; runs/mutants.rst) |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,883 at synthesis, 76,945 placed |
+| coverage | at least 90% of lines and branches | 99.0% of lines, 97.9% of branches |
+| mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, none of which reaches a port (runs/mutants.rst) |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 59,781 at synthesis (the sorted netlist), 76,373 placed |
 | die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 51.9% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
-| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; the shift simulation of the routed netlist passes |
+| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; the shift simulation of the routed netlist passes (15,560 checks) |
 
 Setup slack of each clock as measured, the worst path to a register or macro
 with the controllers' latch ends set apart (`make setup-report`; sign-off's
@@ -64,74 +63,73 @@ own figure stops at 0.000 on those latches), in ns:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.175 | +2.623 | +17.015 | - |
-| func | tt_025C_1v80 | +2.384 | +4.984 | +18.894 | - |
-| func | ff_n40C_1v95 | +2.902 | +5.496 | +19.597 | - |
-| capture | ss_100C_1v60 | +0.175 | +2.623 | - | +16.789 |
-| capture | tt_025C_1v80 | +2.384 | +4.984 | - | +18.774 |
-| capture | ff_n40C_1v95 | +2.902 | +5.496 | - | +19.518 |
-| shift | ss_100C_1v60 | +3.284 | +3.493 | - | +13.751 |
-| shift | tt_025C_1v80 | +4.540 | +4.984 | - | +15.845 |
-| shift | ff_n40C_1v95 | +4.970 | +5.496 | - | +16.760 |
+@@SETUP@@
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
 low from the moment arst_n falls" fails under Verilator 5.046, which skips an
 asynchronous clear while another process waits on the pin; tests/simulator
 shows the fault in 20 lines (Icarus clears the flop), and the unit bench
-reports that test as MISS while the fault stands. The project's clock report
-fails on mclk insertion, 3.560 ns against the specification's 3.5 ns.
+reports that test as MISS while the fault stands.
 
 **RTL freeze** is declared at commit a52a10c, the last RTL change (the reset
 synchroniser gives its second flop's output in functional mode, which the
 crossings check asked for; runs/signoff-4.rst). Every later change to rtl/
 needs a reason from a report, a review or a failing test, named in its commit.
+The outline, 2883.3 x 1822.4 um, is fixed with it.
 
-## Release 1.0
+## Releases
 
-Version 1.0 is commit d6b9ba8, the commit that run signoff-9 built from a fresh
-clone; the commits after it add tests, run records, pictures and documents,
-and leave the flow and the RTL as they were. The release database is
-signoff-9's: SIGNOFF PASS from the sign-off command (runs/signoff-9.rst,
-runs/release-1.0.rst).
+| release | flow commit | run | sign-off | mclk insertion / skew (clock report, ss, late derate) |
+|---|---|---|---|---|
+| 1.0 | d6b9ba8 | signoff-9 | SIGNOFF PASS, 29 passed | 3.560 / 0.448 ns, over the 3.5 ns target |
+| 1.1 | 37431a4 | signoff-18 | SIGNOFF PASS, 29 passed | 3.456 / 0.509 ns, within the target |
 
-Known misses:
+Release 1.0 met sign-off's locked limits but missed the specification's mclk
+insertion by 0.06 ns, and its figures held for one build only: the same commit,
+rebuilt, placed differently and routed to 3.749 ns. Between the two releases:
 
-- mclk insertion 3.560 ns against the specification's 3.5 ns (the project's
-  clock report, slow corner with the late derate; the sign-off command has no
-  insertion limit and passes its clock checks). The tree misses it already at
-  the tree stage; three other trunk designs were slower (runs/clock-entry.rst),
-  growing the routed tree's drivers above the late sinks in the ECO round
-  did not move it (runs/eco-4.rst), and a clock entry at the tree's hub with a
-  relief step before the balance routed to 3.581 ns in its own release run
-  (runs/clock-entry.rst, runs/signoff-14.rst). It stays in signoff/pending as the
-  project's own row `clock-final`.
-- the AXI unit bench's listed miss under Verilator (above).
+- Synthesis is repeatable. `splitnets` added wires in the order of their
+  pointers, and the numbering after it followed; a `sort` after it fixed that,
+  and two fresh clones now build the same netlist and the same databases at one
+  thread count (runs/repeatable-build.rst). `make signoff` writes the SHA-256
+  of each stage's files into build/iecc/checksums.txt.
+- The 20 latest mclk sinks before the balance were tabulated on a repeatable
+  placement (runs/clock-sinks.rst). They were the DFI and decoder-input
+  flip-flops 1.26 mm east of the hub, behind the heaviest root and trunk, not
+  the SRAMs in the south-west corner. The mclk tree now has five roots, trunks
+  cut at 0.35 pF and the hub halfway between the middle of its sinks and the
+  select mux, a relief step splits the slowest driver on the latest path before
+  the balance, and the mclk pin moved to the west end of the north gap. The
+  south row and the macro orientations stay: moving the row and turning the
+  macros were ruled out by the table and one trial.
+- The outline is set in the floorplan script instead of following the
+  synthesized area, which the new netlist would have shrunk by 1.9 x 2.7 um.
+- The ECO round extracts each corner with the kit's rules (maximum at the slow
+  corner, minimum at the fast one) and the typical corner with the flow's
+  rules, on which the clock report and sign-off read the clock-pin slew; it
+  lists slew and load misses after the antenna diodes, buffers loads still over
+  the slew limit at the slow corner, undoes a clock skew round that gains
+  nothing, and routes again after DRT-1231. One late-arrival procedure serves
+  the tree stage, the ECO and the clock report.
 
-Two runs of the same flow from fresh clones give different layouts: the
-synthesized netlist names and orders its nets differently from run to run, and
-placement follows (runs/signoff-9.rst). Two syntheses of the same inputs in one
-folder differ too, with address randomisation off, and from one saved
-elaborated design read by two separate processes, so the cause lies in Yosys's
-passes after elaboration; it was not traced further. Figures of one run do not
-carry over to a rebuild exactly: the latest mclk sink before balancing was
-3.449, 3.537 and 3.560 ns on three placements of one flow (runs/clock-entry.rst).
+Open in the flow:
 
-Open in the flow, found in the trials after release 1.0 and not applied, since
-the trial flow was put back and no later release run was made:
-
-- the tree stage's relief step estimates only the nets it touches, and the
-  balance after it read the latest sink 0.07 ns late (run clock-entry-11); a full
-  estimate after it is the fix.
-- the ECO's skew rounds stop on a round that gains nothing but keep that
-  round's growth (signoff-14: 3.419 to 3.457 ns in the stage's terms).
-- the ECO reads one unscaled extraction at every corner, so a net at 1.022 ns of
-  slew at the slow corner with maximum RC passed its check (signoff-14).
-- the clock's late-arrival procedure stands in three copies
-  (flow/clock_balance.tcl, flow/eco.tcl and scripts/clock_tree_report.tcl).
+- Where antenna diodes take a net over its slew or load limit, the ECO lists
+  the miss after the last extraction but does not repair it with a jumper or a
+  buffer; sign-off's electrical check then fails.
+- The tree-stage figure of one placement does not carry over to another: three
+  placements of the new tree plan gave 3.384, 3.408 and 3.479 ns before the
+  balance (runs tree-11, signoff-18 and tree-12), and routing added 0.05 ns in
+  signoff-18. The aim of 3.35 ns routed was not reached.
+- The hand-off parasitics step picks its extraction rules with its own copy of
+  the ECO's corner rule.
+- A first ECO trial stopped once in its open-net check on a Tcl error
+  (`invalid command name "getId]"`) that did not repeat in five later runs of
+  the same code; the cause is not known (run eco-7).
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed on
-signoff-9):
+routed database, and read back by `make handoff-check` (@@HANDOFF@@ on
+signoff-18):
 
 | view | files |
 |---|---|
