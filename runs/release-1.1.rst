@@ -3,12 +3,16 @@ Release 1.1
 
 Release 1.1 is the flow and RTL of commit 37431a4 and the database of run
 signoff-18 (runs/signoff-18.rst): ``make signoff THREADS=8 SIGNOFF_ARGS=--record``
-on a fresh clone in a folder whose parent holds the shared lock, with build/
+on a fresh clone in a folder whose parent holds the lock, with build/
 empty at the start, whose ECO scripts were brought to 37431a4 during the run as
 that record says. The commits after 37431a4 add run records, pictures and
 documents only.
 
-@@VERDICT@@
+The sign-off command gave SIGNOFF PASS with 29 checks passed and none open,
+and the project's eight own checks passed, the clock report with mclk at
+3.456 ns and aclk at 3.068 ns of insertion among them. ``make signoff`` exited
+0. signoff/pending is empty. ``signoff run --release`` was not run on this
+build.
 
 Against release 1.0
 -------------------
@@ -28,8 +32,8 @@ sclk in shift, insertion / skew        4.674 / 0.518 ns   4.492 / 0.509 ns
 clock-pin slew at tt (sign-off)        141.5 ps           144.7 ps
 port skew, mclk at ss (sign-off)       not recorded       0.278 ns
 port skew, worst (sign-off)            0.576 ns           0.515 ns (sclk)
-worst setup to a register, mclk, ss    +0.175 ns          @@MSETUP@@
-worst setup to a register, aclk, ss    +2.623 ns          @@ASETUP@@
+worst setup to a register, mclk, ss    +0.175 ns          +0.386 ns
+worst setup to a register, aclk, ss    +2.623 ns          +3.353 ns
 hold at ff, func / shift / capture     +0.058 / +0.104 /  +0.066 / +0.066 /
                                        +0.104 ns          +0.066 ns
 hold at ss, func / shift / capture     +0.210 / +0.431 /  +0.332 / +0.376 /
@@ -53,7 +57,30 @@ gains nothing and routes again after DRT-1231. The RTL is unchanged (a52a10c).
 Hand-off views
 --------------
 
-@@HANDOFF@@
+``make handoff`` built the views under build/iecc/handoff/ from signoff-18's
+routed database, and ``make handoff-check`` read them back as one of the own
+checks::
+
+    handoff check: 120 passed, 0 failed
+
+========================================  ===========
+file                                      bytes
+========================================  ===========
+iecc.gds                                  208,331,262
+iecc.lef                                  83,406
+iecc.v                                    14,678,806
+iecc_physical.v                           46,855,126
+iecc_ss_100C_1v60.spef                    104,297,686
+iecc_tt_025C_1v80.spef                    103,167,497
+iecc_ff_n40C_1v95.spef                    102,397,658
+iecc_func.sdc                             229,192
+iecc_shift.sdc                            227,472
+iecc_capture.sdc                          229,444
+iecc_func_{ss,tt,ff}.lib                  361,050 to 361,138
+iecc_shift_{ss,tt,ff}.lib                 379,659 to 379,664
+iecc_capture_{ss,tt,ff}.lib               375,809 to 375,880
+iecc_scan.json                            794,142
+========================================  ===========
 
 Runs of this release
 --------------------

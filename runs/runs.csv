@@ -59,3 +59,5 @@ signoff-17,rtl a52a10c,eco,0.000,0.000,0.000,,0,,,,3.449,0.502,3.050,0.250,,,"re
 eco-9,rtl a52a10c,eco,,,,0.067,,,,,,,,,,,"ECO of 32083a3 on signoff-17's routed database, 4 threads: 5 slew and load misses at ss on the kit's maximum extraction before, 93 clock drivers grown at typical, route stopped on DRT-1231 and ran again with one net cleared, 8 diodes, open nets 0; one miss left at ss (scan_enable_buffer_5_4/A 1.04 ns)"
 build-2,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 39d729b, make cts THREADS=8: synth.v, placed and cts databases equal to signoff-18's"
 build-3,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 32083a3, make cts THREADS=8: synth.v and every database through the tree stage equal to signoff-18's"
+signoff-18,rtl a52a10c,routed,0.000,0.000,0.000,0.066,0,0,847444,51.9,3.456,0.509,3.068,0.270,0.386,3.353,"release 1.1: make signoff THREADS=8 SIGNOFF_ARGS=--record from a fresh clone of 39d729b, ECO scripts brought to 37431a4 in the clone (make signoff run again from the ECO stage after the first ECO left scan_enable_buffer_5_4/A at 1.04 ns); SIGNOFF PASS 29, own checks 0 failed; tree stage 3.513 before relief, 3.408 after; 3.449 routed before the ECO"
+build-4,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 37431a4, make cts THREADS=8 then make checksums: synth.v and every database through the tree stage equal to signoff-18's"

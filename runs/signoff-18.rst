@@ -2,7 +2,7 @@ Run signoff-18: the release run of 1.1
 ======================================
 
 ``make signoff THREADS=8 SIGNOFF_ARGS=--record`` on a fresh clone of commit
-39d729b in /work/r1, a folder whose parent holds the shared lock (the lock check
+39d729b in /work/r1, a folder whose parent holds the lock (the lock check
 ran and passed), with build/ a link to an empty folder at the start. It started
 at 22:34. Two files of the clone changed during the run, both read only by the
 ECO stage:
@@ -26,7 +26,8 @@ repeat exactly: fresh clones of 39d729b (build-2), 32083a3 (build-3) and 37431a4
 and signoff-17 (e756a4f) the same routed database. So the release database is
 the one that a fresh build of 37431a4 gives. The first ``make signoff`` ran from 22:34 to
 00:12, the second from 00:14; the sign-off verdict came at 01:25 and the own
-checks ended at @@END@@.
+checks ended at 02:07, and ``make`` exited 0. In all 3 h 31 min of wall clock went into the
+two invocations.
 
 Checksums
 ---------
@@ -155,5 +156,36 @@ of its figures::
 Own checks
 ----------
 
-@@OWNCHECKS@@
+::
+
+    PASS units
+    PASS scan-final
+    PASS fourstate
+    PASS clock-final
+    PASS rules-final
+    PASS occ-gate
+    PASS handoff-check
+    PASS setup-report
+    own checks: 0 failed
+
+The clock report (``make clock-final``, every mode at every corner on extracted
+wires), at the slow corner in func mode::
+
+    PASS mclk insertion 3.456 skew 0.509 slew 0.246 network slew 0.470
+    PASS aclk insertion 3.068 skew 0.270 slew 0.240 network slew 0.361
+    PASS rclk insertion 2.348 skew 0.206 slew 0.219 network slew 0.249
+
+and in shift mode ``PASS sclk insertion 4.492 skew 0.509``. The scan shift
+simulation of the routed netlist passed 15,560 checks over the 16 chains, the
+controller bench with SDF 2530 checks at each of the slow and fast corners, and
+the hand-off check 120 with none failed. The floorplan rules read 51.9% of the
+core in use. Worst setup to a register at ss in func mode (``make
+setup-report``): mclk +0.386 ns and aclk +3.353 ns.
+
+Not checked
+-----------
+
+``signoff run --release`` was not run on this build. The databases after the
+ECO stage have no second build to compare with. The aim of 3.35 ns of mclk
+insertion was missed by 0.106 ns; the 3.5 ns target was met.
 
