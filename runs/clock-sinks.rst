@@ -48,19 +48,19 @@ pin to the next stage's input. Tap and leaf give the numbers of
 ``clock_mclk_tap_N`` and ``leaf_N_mclk_core``. All 20 share the stages above the
 tap:
 
-====================================  =========  ==========  ==========  ========
-stage                                 cell       cell delay  wire delay  wire
-====================================  =========  ==========  ==========  ========
-pin to the pin buffer                 (port)     0.000       0.059       32 um
-mclk_pin_buffer                       clkbuf_16  0.265       0.001       15 um
-u_mclk_occ.u_gate.u_icg               sdlclkp_4  0.317       0.000       6 um
-u_mclk_occ.u_select.u_mux             mux2_8     0.340       0.001       14 um
-root_mclk_core_2                      clkbuf_16  0.598       0.044       757 um
-clock_mclk_trunk_11                   clkinv_16  0.576       0.064       1264 um
-clock_mclk_branch_30                  clkinv_16  0.470       0.008       64 um
-clock_mclk_tap_219 (216)              clkbuf_16  0.487       0.004       59 um
-leaf gate                             sdlclkp_4  0.443 to 0.461  0.001   7 to 32 um
-====================================  =========  ==========  ==========  ========
+=========================  =========  ==============  ==========  ==========
+stage                      cell       cell delay      wire delay  wire
+=========================  =========  ==============  ==========  ==========
+pin to the pin buffer      (port)     0.000           0.059       32 um
+mclk_pin_buffer            clkbuf_16  0.265           0.001       15 um
+u_mclk_occ.u_gate.u_icg    sdlclkp_4  0.317           0.000       6 um
+u_mclk_occ.u_select.u_mux  mux2_8     0.340           0.001       14 um
+root_mclk_core_2           clkbuf_16  0.598           0.044       757 um
+clock_mclk_trunk_11        clkinv_16  0.576           0.064       1264 um
+clock_mclk_branch_30       clkinv_16  0.470           0.008       64 um
+clock_mclk_tap_219 (216)   clkbuf_16  0.487           0.004       59 um
+leaf gate                  sdlclkp_4  0.443 to 0.461  0.001       7 to 32 um
+=========================  =========  ==============  ==========  ==========
 
 By unit, the latest sinks were in the DFI port and the request queue's decoder
 inputs beside the DFI pins (3.694 ns), then the error log, register bank,
@@ -81,27 +81,27 @@ Trials
 ------
 
 Each trial built the tree stage again on one placement, so that the plan alone
-changed. Runs tree-1 to tree-9 used build-1's placement, floorplan-1 and tree-9
-to tree-11 that of the mclk pin at the west end of the north gap, tree-10 and
+changed. Runs tree-1 to tree-8 used build-1's placement, floorplan-1, tree-9
+and tree-11 that of the mclk pin at the west end of the north gap, tree-10 and
 tree-12 that of a centred south row.
 
-===========  =======================================================  =======  =======
-run          change                                                   p99      latest
-===========  =======================================================  =======  =======
-tree-1       release 1.0's tree on build-1's placement                3.618    3.694
-tree-2       five roots                                               3.533    3.590
-tree-3       five roots, trunks at 0.35 pF                            3.480    3.524
-tree-4       as tree-3, branches at 0.25 pF                           3.571    3.661
-tree-5       seven roots, trunks at 0.35 pF                           3.462    3.507
-tree-6       six roots, trunks at 0.30 pF                             3.495    3.612
-tree-7       as tree-3, taps at 0.12 pF                               3.517    3.572
-tree-8       as tree-3, hub 0.3 and 0.5 of the way to the mux         3.453, 3.397  3.566, 3.556
-floorplan-1  mclk pin at the west end of the north gap, old tree      3.565    3.601
-tree-9       floorplan-1's placement, tree-3 with the hub halfway     3.437    3.478
-tree-10      south row centred on the die, tree-9's plan              3.447    3.663
-tree-11      tree-9 with the relief step                              3.358    3.384
-tree-12      tree-10 with the relief step                             3.436    3.479
-===========  =======================================================  =======  =======
+===========  ====================================================  ============  ============
+run          change                                                p99           latest
+===========  ====================================================  ============  ============
+tree-1       release 1.0's tree on build-1's placement             3.618         3.694
+tree-2       five roots                                            3.533         3.590
+tree-3       five roots, trunks at 0.35 pF                         3.480         3.524
+tree-4       as tree-3, branches at 0.25 pF                        3.571         3.661
+tree-5       seven roots, trunks at 0.35 pF                        3.462         3.507
+tree-6       six roots, trunks at 0.30 pF                          3.495         3.612
+tree-7       as tree-3, taps at 0.12 pF                            3.517         3.572
+tree-8       as tree-3, hub 0.3 and 0.5 of the way to the mux      3.453, 3.397  3.566, 3.556
+floorplan-1  mclk pin at the west end of the north gap, old tree   3.565         3.601
+tree-9       floorplan-1's placement, tree-3 with the hub halfway  3.437         3.478
+tree-10      south row centred on the die, tree-9's plan           3.447         3.663
+tree-11      tree-9 with the relief step                           3.358         3.384
+tree-12      tree-10 with the relief step                          3.436         3.479
+===========  ====================================================  ============  ============
 
 Lighter trunks and more roots cut the delay of the two heavy stages (tree-3).
 Moving the hub towards the mux shortened the root wires from 757 to about

@@ -91,7 +91,7 @@ run            commit      outcome
 det-1          c070ca7     synthesis compared command by command; ``sort`` fix
 build-1        c070ca7     two clones equal through the tree stage
 tree-1 to -12  c070ca7 +   tree-stage trials (runs/clock-sinks.rst)
-floorplan-1    working     mclk pin at the gap's west end, old tree
+floorplan-1    c070ca7     mclk pin at the gap's west end, old tree
 signoff-15     c774138     stopped in synthesis: the centred south row of a
                            trial was committed by mistake
 signoff-16     28625ee     stopped in global placement: the outline still
