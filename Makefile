@@ -1,9 +1,13 @@
-BUILD ?= build/iecc
+# ECO names a functional ECO on the release's routed database (eco/NAME.mk), built in
+# build/iecc_NAME; without it the release itself is built
+ECO ?=
+ECOS = eco1
+BUILD ?= build/iecc$(if $(ECO),_$(ECO))
 THREADS ?= 8
 # Chien positions searched per cycle; empty keeps the width written in the top
 CHIEN_WIDTH ?=
 PLATFORM = $(BUILD)/platform
-SIGNOFF_CONFIG ?= signoff/iecc.toml
+SIGNOFF_CONFIG ?= signoff/iecc$(if $(ECO),_$(ECO)).toml
 
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -ec
@@ -101,10 +105,14 @@ $(BUILD)/eco.odb: $(BUILD)/final.odb $(BUILD)/eco.stamp
 	$(OPENROAD) flow/eco_extract.tcl > $(BUILD)/eco_extract.log
 	$(OPENROAD) flow/eco.tcl > $(BUILD)/eco.log
 
-# the hand-off database, DEF and netlist
+# the hand-off database, DEF and netlist; an ECO makes its own from the release's
 finish: $(BUILD)/iecc.odb
+ifeq ($(ECO),)
 $(BUILD)/iecc.odb: $(BUILD)/eco.odb $(BUILD)/iecc.stamp
 	$(OPENROAD) flow/finish.tcl > $(BUILD)/finish.log
+else
+include eco/$(ECO).mk
+endif
 
 # the layout streamed with the cells' and SRAMs' GDS
 gds: $(BUILD)/iecc.gds
@@ -144,15 +152,23 @@ ci-flow: flow-checks floorplan-rules
 # function: the bench and its mutants through the sign-off command, then the unit benches
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
 UNIT_BENCHES = codec axi dfi occ ring frontend reset
-.PHONY: function units model picture
-function:
-	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function
+.PHONY: function eco-function units model picture
+function: $(if $(ECO),$(BUILD)/design.json)
+	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function$(if $(ECO),_$(ECO))
 
-units:
+# each ECO's bench on its patched copy; its mutants and coverage run in its sign-off
+eco-function:
+	for eco in $(ECOS); do $(MAKE) --no-print-directory ECO=$$eco BUILD=build/iecc_$$eco function FUNCTION_CHECKS=lock,design,bench; done
+
+# an ECO runs them from its patched copy
+UNIT_ROOT = $(if $(ECO),$(BUILD)/src,.)
+units: $(if $(ECO),$(BUILD)/design.json)
 	@mkdir -p build
 	@failed=0; for bench in $(UNIT_BENCHES); do \
 	  echo "unit bench $$bench"; \
-	  bash tests/$$bench/run.sh > build/unit_$$bench.log 2>&1 && tail -n 1 build/unit_$$bench.log || { tail -n 20 build/unit_$$bench.log; failed=$$((failed + 1)); }; \
+	  log=build/unit$(if $(ECO),_$(ECO))_$$bench.log; \
+	  BUILD_DIR=$(abspath $(BUILD))/units/$$bench bash $(UNIT_ROOT)/tests/$$bench/run.sh > $$log 2>&1 \
+	    && tail -n 1 $$log || { tail -n 20 $$log; failed=$$((failed + 1)); }; \
 	done; \
 	echo "units: $$(( $(words $(UNIT_BENCHES)) - failed )) passed, $$failed failed"; \
 	test $$failed -eq 0
@@ -176,36 +192,56 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 model:
 	$(MAKE) -C model model
 
-ci: function units ci-flow early
+ci: function eco-function units ci-flow early
 
 # sign-off: every stage to GDS from this checkout, the sign-off command in all modes, then
 # the project's own checks of the routed layout. Every check runs; the target fails at the
 # end if one failed, and build/iecc/own_checks.txt lists them.
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, for a run to commit.
-SIGNOFF_OUT ?= build/signoff/iecc
+SIGNOFF_OUT ?= build/signoff/iecc$(if $(ECO),_$(ECO))
 SIGNOFF_ARGS ?=
-.PHONY: signoff own-checks checksums
+SIGNOFF_JOBS ?= $(THREADS)
+.PHONY: signoff signoff-here own-checks checksums $(addprefix signoff-,$(ECOS))
+# The release's own sign-off runs beside each ECO's build and sign-off, with fewer jobs while
+# an ECO routes.
+ECO_SIGNOFFS = $(if $(ECO),,$(addprefix signoff-,$(ECOS)))
 signoff: $(BUILD)/iecc.gds
 	$(MAKE) --no-print-directory checksums
+	$(MAKE) --no-print-directory -k -j $(words signoff-here $(ECO_SIGNOFFS)) signoff-here $(ECO_SIGNOFFS) \
+	    $(if $(ECO_SIGNOFFS),SIGNOFF_JOBS=$$(( $(THREADS) * 3 / 4 )))
+
+signoff-here: $(BUILD)/iecc.gds
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) | tee $(BUILD)/signoff.log || status=1; \
-	$(MAKE) own-checks || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS) > $(BUILD)/signoff.log 2>&1 || status=1; \
+	tail -n 3 $(BUILD)/signoff.log; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# BUILD is exported, so an ECO's folder is passed on
+$(addprefix signoff-,$(ECOS)): signoff-%:
+	$(MAKE) --no-print-directory ECO=$* BUILD=build/iecc_$* signoff
+
 # SHA-256 of the netlist and of each stage's database that exists, to compare two builds
-CHECKSUMS = synth.v floorplan.odb global.odb placed.odb cts.odb hold.odb grt.odb final.odb final.def eco.odb eco.def iecc.odb iecc.def iecc.v iecc.gds
+CHECKSUMS = synth.v cones.tcl floorplan.odb global.odb placed.odb cts.odb hold.odb grt.odb final.odb final.def eco.odb eco.def iecc.odb iecc.def iecc.v iecc.gds
 checksums:
 	cd $(BUILD) && for file in $(CHECKSUMS); do if [ -f $$file ]; then sha256sum $$file; fi; done | tee checksums.txt
 
-OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate handoff-check setup-report
+OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate views-check setup-report
+OWN_JOBS ?= 4
 own-checks: $(BUILD)/iecc.gds
-	@rm -f $(BUILD)/own_checks.txt; failed=0; \
-	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check > $(BUILD)/own_$$check.log 2>&1; then result=PASS; else result=FAIL; failed=$$((failed + 1)); fi; \
+	@rm -f $(BUILD)/own_checks.txt $(BUILD)/own_*.result
+	@$(MAKE) --no-print-directory -k -j $(OWN_JOBS) $(addprefix own-,$(OWN_CHECKS)) || true
+	@failed=0; for check in $(OWN_CHECKS); do \
+	    result=$$(cat $(BUILD)/own_$$check.result 2>/dev/null || echo FAIL); \
+	    if [ "$$result" != PASS ]; then failed=$$((failed + 1)); fi; \
 	    echo "$$result $$check (log $(BUILD)/own_$$check.log)" | tee -a $(BUILD)/own_checks.txt; \
 	done; \
 	echo "own checks: $$failed failed" | tee -a $(BUILD)/own_checks.txt; \
 	test $$failed -eq 0
+
+# one own check, its verdict in BUILD/own_CHECK.result
+own-%:
+	@if $(MAKE) --no-print-directory $* > $(BUILD)/own_$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(BUILD)/own_$*.result
 
 .PHONY: scan-final fourstate clock-final rules-final setup-report
 # worst setup slack of each clock, mode and corner from sign-off's path reports, latch ends apart

@@ -247,3 +247,68 @@ others hold as built, for the reason given.
      - low
      - None: the load limit cuts a leaf first, and 32 is only the upper bound.
      - clock-pin slew in ``make clock-final``
+
+Error record of release 1.2
+---------------------------
+
+The ECO that makes the error record hold an uncorrectable word (interface,
+Register ring) was reviewed before it was made, by a reader who got only the
+requirements, the interface chapter and the change with its RTL patch. The
+reader worked the cases below through the patched error log in a directed
+unit bench (20 checks, 11 of them failing on release 1.1's unit) and in an
+unbounded property proof against an independent model of the record. No fault
+was found in the RTL. The interface text was amended for E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - E1
+     - An uncorrectable word at 0x1000 and then a corrected one at 0x2000:
+       the patched record keeps 0x1000, but the interface said that the
+       record is replaced by each word and that ``CMD`` bit 1 clears only
+       the counters.
+     - medium
+     - Register ring rewritten: the record, its outcome 0, the clear, and
+       the relations between the counters and the outcome.
+     - ``test=error_record``
+   * - E2
+     - The table of where requests meet had no row for the record: a word in
+       the clear's cycle or the cycle before it, a word in a snapshot's
+       cycle, a second uncorrectable word, a memory clear and each reset.
+     - medium
+     - Rows added, with the cycle in which the error log takes a word.
+     - ``test=error_record``
+   * - E3
+     - ``rrst_n`` during the transfer of an acknowledged ``CMD`` = 0x2 write
+       resets the node's registers after the mclk side has cleared the
+       record, so a held address is lost without trace.
+     - medium
+     - No RTL fix, since the ECO may add no flip-flop. The ``rrst_n`` row now
+       says that such a write may or may not have taken effect, and software
+       reads the record with ``CMD`` = 0 before it clears it.
+     - none; a bench case that cuts the transfer with ``rrst_n`` at each rclk
+       cycle is not written
+   * - E4
+     - A memory clear over the recorded word does not re-arm the record.
+     - low
+     - Text: only ``CMD`` bit 1 and the mclk reset clear the record.
+     - ``test=error_record`` (memory clear while held)
+   * - E5
+     - The ``mrst_n`` row did not say what the counters, the record and the
+       node's registers read after the reset.
+     - low
+     - Row amended.
+     - ``test=error_record`` (mclk reset while held)
+   * - E6
+     - None: the change puts a gate into the D input of each of the 53
+       record flops and changes the clock gate's enable.
+     - note
+     - The ECO copies those cones; equivalence, scan shift and timing are
+       run on its layout.
+     - sign-off of the ECO configuration; ``make scan-final``

@@ -315,8 +315,9 @@ bits set, if it wants nothing else) and polls ``busy`` before reading them.
      - ``CMD``
      - WO
      - 0
-     - bit 0 start memory clear, bit 1 clear the error counters after the
-       snapshot, bit 2 initialise the SDRAM again; reads 0
+     - bit 0 start memory clear, bit 1 clear the error counters and the
+       error record after the snapshot, bit 2 initialise the SDRAM again;
+       reads 0
    * - 0x02
      - ``STATUS``
      - RO
@@ -337,18 +338,18 @@ bits set, if it wants nothing else) and polls ``busy`` before reading them.
      - ``ERR_ADDR_LO``, ``ERR_ADDR_HI``
      - RO
      - 0
-     - byte address of the last word with an error (snapshot)
+     - byte address of the recorded word (snapshot)
    * - 0x07
      - ``ERR_SYNDROME_LO``
      - RO
      - 0
-     - its syndrome bits 15:0 (snapshot)
+     - the recorded word's syndrome bits 15:0 (snapshot)
    * - 0x08
      - ``ERR_SYNDROME_HI``
      - RO
      - 0
-     - bits 2:0 syndrome bits 18:16; bits 9:8 that word's outcome, 1
-       corrected or 2 uncorrectable (snapshot)
+     - bits 2:0 syndrome bits 18:16; bits 9:8 the recorded word's outcome,
+       0 none, 1 corrected or 2 uncorrectable (snapshot)
    * - 0x10
      - ``T_RCD``
      - RW
@@ -406,9 +407,32 @@ bits set, if it wants nothing else) and polls ``busy`` before reading them.
      - 13 bits
 
 The syndrome is ``{q, S3, S1}`` as the unit contracts chapter defines it. The
-counters and the last error cover every decoded word, reads and the reads of
-partial writes alike, and the last error is replaced by each corrected or
-uncorrectable word.
+counters and the error record (``ERR_ADDR_LO`` to ``ERR_SYNDROME_HI``) cover
+every decoded word, reads and the reads of partial writes alike.
+
+The error record holds the first uncorrectable word since the last clear of
+the error counters (``CMD`` bit 1) or mclk reset. Until such a word arrives it
+holds the latest corrected word, and while it holds no word every field reads
+zero, outcome included. An uncorrectable word that arrives while the record
+holds one is counted but not recorded. ``CMD`` bit 1 clears the counters and
+the record on the same mclk edge, and the snapshot taken with that write holds
+the values from before the clear. The error log takes each decoded word one
+mclk cycle after the decoder reports it, and a word that it takes in the
+clear's own cycle is the first of the new interval: the counters and the
+record hold it after the clear. A memory clear (``CMD`` bit 0) and an initialisation (``CMD`` bit 2)
+leave the record as it is.
+
+So ``UNCORRECTABLE`` is non-zero exactly when the outcome is 2, both counters
+are zero exactly when the outcome is 0, and an outcome of 1 comes with a
+non-zero ``CORRECTED``. A held record cannot change between two snapshots
+without a clear, so software that must not lose an address first reads the
+record with a write of ``CMD`` = 0 and then clears it with ``CMD`` bit 1.
+
+Release 1.1 replaced the record with every corrected or uncorrectable word, so
+a corrected word that followed an uncorrectable one overwrote its address
+before software could read it. Release 1.2 holds the uncorrectable word. The
+change is an ECO of the error log's record registers, and no other register,
+port or timing changes.
 
 Memory clear
 ------------
@@ -453,12 +477,18 @@ mclk's logic is in reset.
        VALID until the handshake and taking the rest of a write's beats. The
        AXI ports accept again once every such request has been answered and
        the FIFOs have been cleared. The configuration returns to its reset
-       values on the mclk side until the next ring write transfers it.
+       values on the mclk side until the next ring write transfers it. The
+       error counters and the error record return to zero; the node's
+       status and error registers keep the last snapshot until the next
+       taken write brings a new one.
      - 140 mclk cycles, with aclk running
    * - ``rrst_n``
      - Asserts asynchronously and releases on rclk. The ring node and its
-       configuration return to their reset values. The mclk side keeps the
-       configuration it last received. After the release the node passes
+       configuration return to their reset values, and its status and error
+       registers read zero until the next taken write brings a snapshot. The
+       mclk side keeps the configuration it last received, and its counters
+       and error record. A write acknowledged before the reset may or may
+       not have taken effect on the mclk side. After the release the node passes
        nothing until it has seen an idle input cycle, so a frame cut by the
        reset is dropped whole.
      - 4 rclk cycles
@@ -505,6 +535,22 @@ Where requests meet
        zeros where they were not written after it
    * - ring write while ``busy``
      - not acknowledged, nothing changes
+   * - uncorrectable word while the error record holds one
+     - counted; the record keeps the first word
+   * - decoded word taken in the mclk cycle of a clear (``CMD`` bit 1)
+     - not in the snapshot taken with the clear; the new counters and the
+       record hold it
+   * - decoded word taken one mclk cycle before the clear
+     - in the snapshot taken with the clear; the record reads zero after it
+   * - decoded word taken in the cycle of a snapshot without a clear
+     - in the next snapshot
+   * - memory clear or initialisation while the record holds a word
+     - the record keeps it
+   * - ``mrst_n`` while the record holds a word
+     - the record and the counters return to zero (table of resets)
+   * - ``arst_n`` or ``rrst_n`` while the record holds a word
+     - the record is kept on the mclk side and returns with the next
+       snapshot
    * - each reset
      - as in the table of resets
 

@@ -436,8 +436,11 @@ is held in registers without reset while the request or acknowledge is high.
 ``error_log`` takes ``log_valid``, ``log_status[1:0]``, ``log_syndrome[18:0]``
 and ``log_addr[31:0]`` once for each decoded word, from ``request_queue``, and
 counts corrected and uncorrectable words in saturating 16-bit counters. The
-last error's address, syndrome and status are kept together, so that a snapshot
-never mixes two events.
+error record's address, syndrome and outcome are kept together, so that a
+snapshot never mixes two events. Which word the record holds, and how a clear
+meets a word, is defined in the interface chapter (Register ring); release 1.2
+changed it by an ECO on release 1.1's layout, and rtl/ keeps release 1.1's
+error log with the change as a patch under eco/.
 
 Synchronisers and clock cells
 -----------------------------

@@ -14,9 +14,19 @@ HANDOFF_VIEWS = $(HANDOFF)/iecc.gds $(HANDOFF)/iecc.lef $(HANDOFF)/iecc.v $(HAND
     $(HANDOFF)/iecc_scan.json $(HANDOFF_SPEF) $(foreach mode,$(MODES),$(HANDOFF)/iecc_$(mode).sdc) \
     $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/iecc_$(mode)_$(corner).lib))
 
-.PHONY: handoff handoff-check
-handoff: $(HANDOFF_VIEWS)
+.PHONY: handoff handoff-check views views-check
+views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
+
+# The release hands off the layout of its last ECO.
+ifeq ($(ECO),)
+handoff handoff-check: $(BUILD)/iecc.gds
+	$(MAKE) --no-print-directory ECO=$(lastword $(ECOS)) BUILD=build/iecc_$(lastword $(ECOS)) \
+	    $(if $(filter handoff,$@),views,views-check)
+else
+handoff: views
+handoff-check: views-check
+endif
 
 $(HANDOFF)/iecc.gds: $(BUILD)/iecc.gds
 	@mkdir -p $(@D)
@@ -28,9 +38,9 @@ $(HANDOFF)/iecc.lef $(HANDOFF)/iecc.v $(HANDOFF)/iecc_physical.v $(HANDOFF)/iecc
 	$(OPENROAD) flow/handoff_views.tcl > $(HANDOFF_WORK)/views.log
 	grep "^chain" $(HANDOFF_WORK)/views.log
 
-$(HANDOFF)/iecc_%.spef: $(BUILD)/iecc.odb $(BUILD)/handoff_spef.stamp
+$(HANDOFF_SPEF) &: $(BUILD)/iecc.odb $(BUILD)/handoff_spef.stamp
 	@mkdir -p $(HANDOFF) $(HANDOFF_WORK)
-	CORNER=$* $(OPENROAD) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics_$*.log
+	$(OPENROAD) flow/handoff_parasitics.tcl > $(HANDOFF_WORK)/parasitics.log
 
 # the budgets' reference registers are chosen with every corner's wires loaded
 $(HANDOFF)/iecc_%.sdc: $(HANDOFF_SPEF) $(BUILD)/handoff_sdc.stamp
@@ -44,6 +54,6 @@ $(HANDOFF)/iecc_$(1)_$(2).lib: $(HANDOFF)/iecc_$(2).spef $(BUILD)/handoff_models
 endef
 $(foreach mode,$(MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_model,$(mode),$(corner)))))
 
-handoff-check: handoff
+views-check: views
 	$(HANDOFF_PYTHON) scripts/handoff_check.py --build $(BUILD) --modes "$(MODES)" --corners "$(HANDOFF_CORNERS)" \
 	    | tee $(HANDOFF_WORK)/check.log

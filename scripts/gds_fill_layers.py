@@ -58,4 +58,7 @@ for name, (read_layer, kit_layer) in FILL_LAYERS.items():
 if moved == 0:
     print("FAIL: no fill shapes found")
 else:
-    layout.write(gds)  # noqa: F821
+    # no time stamps in the header, so that the same layout streams to the same file
+    options = pya.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds, options)  # noqa: F821
