@@ -40,10 +40,12 @@ INPUTS_eco = flow/eco.tcl flow/eco_extract.tcl flow/route_config.tcl flow/lib.tc
 INPUTS_iecc = flow/finish.tcl flow/lib.tcl flow/config.tcl $(SDC)
 INPUTS_gds = scripts/gds.sh scripts/gds_fill_layers.py
 
+# Own checks run side by side and each reads the stamps, so every make writes its own
+# temporary file and renames it into place.
 $(BUILD)/%.stamp: FORCE
 	@mkdir -p $(@D)
-	@{ sha1sum $(INPUTS_$*); echo "$(PARAMS_$*)"; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@new=$@.$$$$.new; { sha1sum $(INPUTS_$*); echo "$(PARAMS_$*)"; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; else mv $$new $@; fi
 FORCE:
 
 # run-time views of the kit

@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
-"""python3 scripts/layout_picture.py DEF OUT.png LEF... : a small picture of a placed DEF,
-each standard cell coloured by the unit that owns it, macros in sand."""
+"""python3 scripts/layout_picture.py DEF OUT.png LEF... [--mark REGEX]: a small picture of a
+placed DEF, each standard cell coloured by the unit that owns it, macros in sand, and the
+cells whose names match REGEX as magenta squares of 5 pixels, so that a few cells of an ECO
+can be seen."""
 import re
 import struct
 import sys
@@ -33,7 +35,13 @@ def read_sizes(paths):
 
 
 def main():
-    def_path, out_path, lefs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    arguments = sys.argv[1:]
+    mark = None
+    if "--mark" in arguments:
+        at = arguments.index("--mark")
+        mark = re.compile(arguments[at + 1])
+        del arguments[at:at + 2]
+    def_path, out_path, lefs = arguments[0], arguments[1], arguments[2:]
     sizes = read_sizes(lefs)
     text = open(def_path).read()
     units_per_micron = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
@@ -58,6 +66,7 @@ def main():
                 row[px] = frame if on_edge else colour
 
     macros = []
+    marked = []
     for name, master, x, y, orient in pattern.findall(components):
         if master not in sizes:
             continue
@@ -75,8 +84,15 @@ def main():
                 colour = unit_colour
                 break
         fill(x0, y0, x0 + w, y0 + h, colour)
+        if mark and mark.search(name):
+            marked.append((x0 + w / 2, y0 + h / 2))
     for box in macros:
         fill(*box, macro, edge)
+    half = 2.5 / scale
+    for x, y in marked:
+        fill(x - half, y - half, x + half, y + half, (255, 0, 255))
+    if mark:
+        print(f"marked cells: {len(marked)}")
     for px in range(width):
         pixels[0][px] = pixels[height - 1][px] = (0, 0, 0)
     for py in range(height):
