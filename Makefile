@@ -224,7 +224,7 @@ $(addprefix signoff-,$(ECOS)): signoff-%:
 	$(MAKE) --no-print-directory ECO=$* BUILD=build/iecc_$* signoff
 
 # SHA-256 of the netlist and of each stage's database that exists, to compare two builds
-CHECKSUMS = synth.v cones.tcl floorplan.odb global.odb placed.odb cts.odb hold.odb grt.odb final.odb final.def eco.odb eco.def iecc.odb iecc.def iecc.v iecc.gds
+CHECKSUMS = synth.v cones.tcl eco_routed.odb floorplan.odb global.odb placed.odb cts.odb hold.odb grt.odb final.odb final.def eco.odb eco.def iecc.odb iecc.def iecc.v iecc.gds
 checksums:
 	cd $(BUILD) && for file in $(CHECKSUMS); do if [ -f $$file ]; then sha256sum $$file; fi; done | tee checksums.txt
 

@@ -7,6 +7,7 @@ SOURCES := $(addprefix $(BUILD)/src/,$(SOURCES))
 INPUTS_source = $(ECO_PATCHES) scripts/eco_source.sh design.json $(shell find rtl tb tests model -type f | sort)
 INPUTS_cones = scripts/eco_cones.py
 INPUTS_eco_function = flow/eco_function.tcl flow/eco_procs.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl $(SDC)
+INPUTS_eco_fill = flow/eco_fill.tcl flow/route_config.tcl flow/lib.tcl flow/config.tcl
 
 $(BUILD)/design.json: $(BUILD)/source.stamp
 	bash scripts/eco_source.sh $(BUILD) $(ECO_PATCHES)
@@ -19,11 +20,14 @@ $(BUILD)/cones.tcl: $(BASE_BUILD)/synth.v $(BUILD)/synth.v $(BUILD)/cones.stamp
 	    $$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
 	    --tcl $@ --report $(BUILD)/cones.txt
 
-# the edit, routed; the release's scan chains hold for it
-$(BUILD)/iecc.odb: $(BASE_BUILD)/iecc.odb $(BUILD)/cones.tcl $(BUILD)/eco_function.stamp $(PLATFORM)/done
+# the edit, routed, and then its fillers; the release's scan chains hold for it
+$(BUILD)/eco_routed.odb: $(BASE_BUILD)/iecc.odb $(BUILD)/cones.tcl $(BUILD)/eco_function.stamp $(PLATFORM)/done
 	cp $(BASE_BUILD)/scan_chains.tsv $(BUILD)/scan_chains.tsv
 	BASE=$(BASE_BUILD) BASE_SHA256=$(BASE_SHA256) $(OPENROAD) flow/eco_function.tcl > $(BUILD)/eco_function.log
-	grep -E "^(start|cone cells|cells removed|nets routed|changed end points|open nets|slew and load)" $(BUILD)/eco_function.log
+	grep -E "^(start|cone cells|gates removed|cells added|nets routed|changed end points|open nets|slew and load)" $(BUILD)/eco_function.log
+
+$(BUILD)/iecc.odb: $(BUILD)/eco_routed.odb $(BUILD)/eco_fill.stamp
+	$(OPENROAD) flow/eco_fill.tcl > $(BUILD)/eco_fill.log
 
 # the ECO's testbench on the release's RTL, where the runs that the patch changes must fail
 ECO_CHANGED_RUNS ?= +test=errors +test=error_record

@@ -365,7 +365,3 @@ foreach corner $corners {
 puts "slew and load misses: $misses"
 if {$misses} { error "$misses slew and load misses after the ECO" }
 
-# the ECO's hand-off database, DEF and netlist, once every check above has passed
-foreach suffix {odb def v} {
-    file rename -force $build/eco_routed.$suffix $build/iecc.$suffix
-}

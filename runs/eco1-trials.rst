@@ -62,6 +62,25 @@ check proves the result, so only the error log's cones are copied.
        dont_touch load pin.
      - The loads of the new nets are left free.
    * - eco1-6
-     - Repair resized 21 new cells and added 9 buffers; setup at global route
-       +7.649 ns and hold +0.343 ns on the changed end points.
-     - (see the release record)
+     - Repair resized 21 new cells and added 9 buffers, with margins of 20%
+       on the placement estimate. Setup at global route +7.649 ns and hold
+       +0.343 ns on the changed end points. After the route two new nets
+       still missed the slew limit at the slow corner, ``eco1_g296/Y`` at
+       1.30 ns and ``eco1_g285/Y`` at 1.09 ns, each loaded by antenna diodes
+       that the route had added.
+     - Margins of 50%.
+   * - eco1-7
+     - Repair resized 67 new cells and added 13 buffers; 18 diodes after the
+       route, no antenna violation after one repair round, no open net, no
+       slew or load miss at any corner. This is the script of the release
+       commit, and its database was signed off with the ECO's configuration
+       in a scratch folder (below). The clock report on it failed at the
+       typical corner: ``u_error_log.snap_uncorrectable[2]`` and one other
+       pin behind the snapshot's leaf gate ``u_error_log.g198_11``
+       (``sdlclkp_1``) slew 0.154 ns against 0.150 on the flow's extraction
+       rules, where release 1.1 had 0.136 ns at that pin. The gate's input
+       slew went from 0.149 to 0.150 ns and its output from 0.136 to 0.154
+       ns: the leaf net was routed again beside the ECO's new nets.
+     - None in this release: growing the gate is a change to the frozen
+       clock tree, and a post-route clock step needs another route and
+       extraction. The miss stands in the release record.

@@ -160,9 +160,10 @@ The integration chapter (doc/integration.rst) and the test chapter
 | tb/ | the top-level testbench, SDRAM and PHY model, AXI checker, quiet SRAM models |
 | tests/ | unit benches of the codec, AXI side, sequencer, request path, clock controller and ring; BCH vectors in tests/cases/; tests/simulator, a check of the simulator's asynchronous clear; tests/occ_gate, the controller bench on the routed netlist with SDF |
 | model/ | the BCH reference model (bch.py) and the two Murphi models |
-| flow/ | the flow's Tcl library and stage scripts; constraints by mode in flow/constraints/ |
-| scripts/ | the project's own checks (clock-tree report, floorplan rules, scan shift, hand-off view check, setup report) and the generators of the size and pin tables |
-| signoff/ | the sign-off configuration and the specification's locked limits |
+| flow/ | the flow's Tcl library and stage scripts; constraints by mode in flow/constraints/; flow/eco_function.tcl, the functional ECO on the release's routed database |
+| eco/ | each functional ECO: its RTL, testbench and unit-bench patches and its make file (eco/eco1.mk) |
+| scripts/ | the project's own checks (clock-tree report, floorplan rules, scan shift, hand-off view check, setup report), the generators of the size and pin tables, and the ECO's netlist comparison (eco_cones.py) and patched copy (eco_source.sh) |
+| signoff/ | the sign-off configurations of the release (iecc.toml) and of ECO 1 (iecc_eco1.toml), the block's shared entries (iecc_block.toml) and the specification's locked limits |
 | doc/ | the specification, interface, integration and test chapters, unit contracts, design review and models |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -182,18 +183,22 @@ The test command is:
 
 It runs, in order: `signoff run signoff/iecc.toml --only lock,design,bench,mutants,coverage`
 (the testbench on the RTL, its mutants and its line and branch coverage), the
-unit benches, the flow through global placement with the flow checks
+same check of ECO 1's patched testbench on its patched RTL (lock, design and
+bench; its mutants and coverage run in its sign-off), the unit benches, the flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies) and the floorplan rules, and `signoff run --early` on the
 placed database.
 
-`make signoff` builds every stage from the checkout to GDS under build/iecc/
-(synthesis, floorplan, placement with scan, clock trees, hold repair in each
-mode, global and detailed routing, the ECO round on the routed database, fill
-and GDS), runs the whole
-`signoff run signoff/iecc.toml`, and then the project's own checks of the
-routed layout, listed in build/iecc/own_checks.txt. `SIGNOFF_ARGS=--record` writes
-the run's figures to runs/signoff.csv:
+`make signoff` builds release 1.1's database from the checkout to GDS under
+build/iecc/ (synthesis, floorplan, placement with scan, clock trees, hold repair
+in each mode, global and detailed routing, the ECO round on the routed database,
+fill and GDS), and writes the SHA-256 of each stage's files into
+build/iecc/checksums.txt. It then runs two things side by side: the whole
+`signoff run signoff/iecc.toml` with the project's own checks of that layout,
+listed in build/iecc/own_checks.txt, and ECO 1 (below) with
+`signoff run signoff/iecc_eco1.toml` and the same own checks on the ECO's layout
+under build/iecc_eco1/. The own checks run four at a time.
+`SIGNOFF_ARGS=--record` writes both runs' figures to runs/signoff.csv:
 
 | check | target | what it does |
 |---|---|---|
@@ -203,8 +208,25 @@ the run's figures to runs/signoff.csv:
 | clock trees | `make clock-final` | insertion, skew and clock-network slew at every corner in every mode, on extracted wires |
 | floorplan rules | `make rules-final` | utilization, keep-outs, pins, layers, scan and chain rules on the routed database |
 | clock controllers | `make occ-gate` | the controller bench on the routed netlist with SDF at the slow and fast corners |
-| hand-off views | `make handoff-check` | builds the views (`make handoff`) and reads each back against the DEF, the netlist and the block's own timing |
+| hand-off views | `make views-check` | builds the views of the build's layout and reads each back against the DEF, the netlist and the block's own timing |
 | setup report | `make setup-report` | worst setup slack of each clock, mode and corner from sign-off's path reports |
+
+A functional ECO is made as the specification's ECO rule says. rtl/ and tb/
+stay at release 1.1, and the base flow's scripts stay as they built it, so that
+make rebuilds that database. `make ECO=eco1` works in build/iecc_eco1/: it
+applies the patches of eco/eco1/ to a copy of the RTL, testbench and unit
+benches, synthesises the copy with the release's synthesis script,
+finds the registers whose next state changed by simulating every register,
+clock-gate and macro input of the two netlists (scripts/eco_cones.py), and runs
+flow/eco_function.tcl on build/iecc/iecc.odb. The script stops unless that
+file's SHA-256 is release 1.1's, copies the changed registers' new cones into
+the layout, removes the gates left without a load, repairs slew and load on
+the new nets only, legalises the new cells with every other cell locked, and
+routes the changed nets and the clock trunks with antenna repair; it fails on
+an open net or on any slew or load miss on the extracted wires. Every
+other target takes `ECO=eco1` too (`make ECO=eco1 units` runs the patched unit
+benches), and `make ECO=eco1 bench-on-release` shows that the runs that the
+ECO's bench changes fail on release 1.1's RTL.
 
 The ECO round (`make eco`, flow/eco.tcl) repairs slew, load, setup and hold on
 the routed database's extracted wires, grows clock drivers whose pins slew over
@@ -215,7 +237,8 @@ Other targets: `make place`, `make cts`, `make grt` and `make route` build the
 stages up to one (databases under build/iecc/), `make clock-report` measures
 the tree after the tree stage, `make scan-sim` shifts a pattern through the
 placed netlist, `make picture` draws runs/layout.png, `make handoff` builds the
-hand-off views under build/iecc/handoff/, `make model` runs the
+hand-off views of the released layout (ECO 1's) under build/iecc_eco1/handoff/
+and `make handoff-check` reads them back, `make model` runs the
 two Murphi models (outside CI), and `make units` runs the unit benches. Every
 stage reruns only when the content of its inputs changes. Detailed routing
 starts only when the global route has no overflow.
