@@ -257,7 +257,9 @@ requirements, the interface chapter and the change with its RTL patch. The
 reader worked the cases below through the patched error log in a directed
 unit bench (20 checks, 11 of them failing on release 1.1's unit) and in an
 unbounded property proof against an independent model of the record. No fault
-was found in the RTL. The interface text was amended for E1 to E5.
+was found in the RTL. The interface text was amended for E1 to E5. The bench
+holds the twelve runs that sign-off allows, so ``test=error_record`` also runs
+at the end of ``test=errors``.
 
 .. list-table::
    :header-rows: 1

@@ -72,15 +72,24 @@ check proves the result, so only the error log's cones are copied.
    * - eco1-7
      - Repair resized 67 new cells and added 13 buffers; 18 diodes after the
        route, no antenna violation after one repair round, no open net, no
-       slew or load miss at any corner. This is the script of the release
-       commit, and its database was signed off with the ECO's configuration
-       in a scratch folder (below). The clock report on it failed at the
+       slew or load miss at any corner. Its database was signed off with the
+       ECO's configuration in a scratch folder. The clock report on it failed at the
        typical corner: ``u_error_log.snap_uncorrectable[2]`` and one other
        pin behind the snapshot's leaf gate ``u_error_log.g198_11``
        (``sdlclkp_1``) slew 0.154 ns against 0.150 on the flow's extraction
        rules, where release 1.1 had 0.136 ns at that pin. The gate's input
        slew went from 0.149 to 0.150 ns and its output from 0.136 to 0.154
-       ns: the leaf net was routed again beside the ECO's new nets.
-     - None in this release: growing the gate is a change to the frozen
-       clock tree, and a post-route clock step needs another route and
-       extraction. The miss stands in the release record.
+       ns, so the leaf net's load grew. The router had routed that net
+       again: its wires in the DEF differ from release 1.1's, on met1 to
+       met3 of about the same length, beside the ECO's new nets. How much of
+       the rise is wire and how much coupling was not split.
+       Sign-off of the same database failed DRC on 3 of 7 items (``nwell.1``,
+       ``nwell.2a``, ``hvtp.1``, ``hvtp.2`` at (1898.42, 1270.24) and two
+       other places by the error log): the sites of the removed dead diodes
+       were left empty. The session's last filler placement had kept them as
+       taken; the same database filled in a new session took 228,618 fillers
+       against 228,579.
+     - Fillers are placed in a session of their own (``flow/eco_fill.tcl``).
+       The clock-pin slew stays a listed miss: growing the gate is a change
+       to the frozen clock tree, and a clock step after the route needs
+       another route and extraction, which this ECO does not make.

@@ -61,3 +61,12 @@ build-2,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 39d729b, make cts T
 build-3,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 32083a3, make cts THREADS=8: synth.v and every database through the tree stage equal to signoff-18's"
 signoff-18,rtl a52a10c,routed,0.000,0.000,0.000,0.066,0,0,847444,51.9,3.456,0.509,3.068,0.270,0.386,3.353,"release 1.1: make signoff THREADS=8 SIGNOFF_ARGS=--record from a fresh clone of 39d729b, ECO scripts brought to 37431a4 in the clone (make signoff run again from the ECO stage after the first ECO left scan_enable_buffer_5_4/A at 1.04 ns); SIGNOFF PASS 29, own checks 0 failed; tree stage 3.513 before relief, 3.408 after; 3.449 routed before the ECO"
 build-4,rtl a52a10c,cts,,,,,,,,,,,,,,,"second fresh clone of 37431a4, make cts THREADS=8 then make checksums: synth.v and every database through the tree stage equal to signoff-18's"
+eco1-1,rtl a52a10c + eco/eco1,eco,,,,,,,,,,,,,,,"ECO 1 on signoff-18's database: 118 cone cells, 155 dead diodes removed with their gates; repair_antennas crashed on 19 violations (diode name ANTENNA_4042 taken)"
+eco1-2,rtl a52a10c + eco/eco1,eco,,,,,,,,,,,,,,,"stopped on Tcl error invalid command name ITerms] in a loop over every instance; not repeated in a rerun"
+eco1-3,rtl a52a10c + eco/eco1,eco,,,,,,,,,,,,,,,"antennas 20, 1, 0 in two rounds; 22 clock trunk nets open after the route"
+eco1-4,rtl a52a10c + eco/eco1,routed,,,,,,,,,,,,,,,"no open net; 50 slew and load misses on the new nets (2.13 ns at ss); sign-off equiv failed 50 of 15576 registers (one of 13 clock gate clones given the new enable)"
+eco1-5,rtl a52a10c + eco/eco1,eco,,,,,,,,,,,,,,,"repair_design stopped on RSZ-3006 (buffer ahead of a dont_touch load)"
+eco1-6,rtl a52a10c + eco/eco1,routed,,,,,,,,,,,,,,,"repair with 20% margins: 21 resized, 9 buffers; 4 slew misses on 2 new nets after the route (1.30 ns at ss)"
+eco1-7,rtl a52a10c + eco/eco1,routed,0.000,0.000,0.000,0.066,0,9,847784,51.9,3.463,0.514,3.064,0.264,0.388,3.357,"repair with 50% margins: 67 resized, 13 buffers; no slew miss; sign-off 29 passed, DRC failed at the dead diodes' empty sites (nwell, hvtp); clock report 0.154 ns clock-pin slew at 2 pins (typical); own checks otherwise pass"
+signoff-19,rtl a52a10c,routed,0.000,0.000,0.000,0.066,0,0,847444,51.9,3.456,0.509,3.068,0.270,0.386,3.353,"release 1.2 run, release 1.1's database: make signoff THREADS=8 SIGNOFF_ARGS=--record from a fresh clone of e25f6e3; every stage file equal to signoff-18's; SIGNOFF PASS 29, own checks 0 failed; GDS now without time stamps (59375b42...)"
+signoff-19-eco1,rtl a52a10c + eco/eco1,routed,0.000,0.000,0.000,0.066,0,0,847784,51.9,3.463,0.514,3.064,0.264,0.388,3.357,"release 1.2: ECO 1 in the same make; 131 cells added, 18 removed, 433 nets rerouted; SIGNOFF PASS 30 with [frozen]; own checks: clock report fails on 0.154 ns clock-pin slew at 2 pins (typical), the rest pass; databases equal to trial eco1-7's and its fill"

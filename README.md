@@ -10,74 +10,103 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of run signoff-18, cells coloured by unit](runs/layout.png)
+![routed layout of release 1.2 (run signoff-19), cells coloured by unit, ECO 1's cells in magenta](runs/layout.png)
 
-Release 1.1 is run **signoff-18**: `make signoff THREADS=8 SIGNOFF_ARGS=--record`
-on a fresh clone in a folder whose parent holds the lock (the lock check ran and
-passed), with build/ empty at the start. Its flow and RTL are those of commit
-37431a4. The clone was made at 39d729b, and the ECO stage's two scripts
-(flow/eco.tcl, flow/eco_extract.tcl) were brought to their later versions in the
-clone, once before the ECO stage first ran and once after it had shown one slew
-miss; `make signoff` then ran again in the same folder and rebuilt from the ECO
-stage on. No earlier stage reads those two scripts, and the build is repeatable:
-two further fresh clones, of 32083a3 and of 37431a4, built the same netlist and
-the same databases through the tree stage, and the release run of e756a4f
-(signoff-17) the same routed database (runs/signoff-18.rst). Every figure below
-is from signoff-18.
+Release 1.2 is release 1.1's routed layout with one functional ECO. The error
+record (`ERR_ADDR_LO` to `ERR_SYNDROME_HI`) now holds the first uncorrectable
+word until software clears it with `CMD` bit 1, which clears the record along
+with the error counters. Release 1.1 replaced the record with every corrected
+or uncorrectable word, so a corrected word could hide the address of lost data
+(interface, Register ring; integration, Release 1.2). No other register, port,
+pin, clock-tree cell or scan chain changed: the ECO gave the record's 53
+flip-flops and the enable of their clock gate new next-state logic, and removed
+the gates that this left without a load.
 
-The sign-off verdict is **SIGNOFF PASS**: 29 checks passed, none open, none
-failed. The project's own checks pass, all eight (unit benches, scan shift and four-state reset on the routed netlist, the clock report, floorplan rules, the controller bench with SDF, the hand-off view check and the setup report). The specification's insertion target
-(Targets: 3.5 ns on mclk and aclk, controller included), which the locked limits
-do not carry, is judged by the project's clock report on extracted wires: mclk
-3.456 ns and aclk 3.068 ns at the slow corner with the late derate, both within
-it. The aim of 3.35 ns for mclk, which would leave 0.15 ns of margin, was not
-reached.
+Release 1.2 is run **signoff-19**: `make signoff THREADS=8
+SIGNOFF_ARGS=--record` on a fresh clone of e25f6e3 in a folder whose parent
+holds the lock, with build/ empty at the start and no file changed while it ran
+(09:57 to 13:33; release 1.1's stages took 1 h 56 min and ECO 1's build 25 min).
+It built release 1.1's database again, with the same SHA-256 as signoff-18 for
+every stage file from synth.v through iecc.odb, iecc.def and iecc.v, signed it
+off, and built and signed off ECO 1 on it (build/iecc_eco1/,
+signoff/iecc_eco1.toml), as the specification's ECO rule asks. Every figure
+below is ECO 1's from signoff-19 unless it says otherwise (runs/signoff-19.rst,
+runs/release-1.2.rst).
 
-| target | specification | signoff-18 (release 1.1) |
+Both sign-off configurations give **SIGNOFF PASS**: release 1.1's database 29
+checks passed, and ECO 1's 30 checks passed, its [frozen] check and size goals
+included, none open and none failed. The project's own checks pass on release
+1.1's database, all eight. On ECO 1's database seven of eight pass and the clock
+report fails on clock-pin slew at two pins, a listed miss (below). The
+specification's insertion target (Targets: 3.5 ns on mclk and aclk, controller
+included), which the locked limits do not carry, is judged by the project's
+clock report on extracted wires: mclk 3.463 ns and aclk 3.064 ns on ECO 1's
+layout at the slow corner with the late derate, both within it.
+
+ECO 1's size against the goals that its configuration sets from the cones: 131
+cells added (at most 236: 118 in the copied cones and 13 buffers of the slew
+repair; the 18 new antenna diodes are not counted), 18 removed (at most 18),
+none of release 1.1's cells resized or moved, and 433 nets routed again (at most
+700). The [frozen] check keeps ports, pins, pin order, outline, clock tree and
+placement, with the 18 removed gates listed, and equivalence with the patched
+RTL's synthesis passes. The clock tree's cells are release 1.1's, but the router
+took the clock trunks up and routed some leaf nets again: mclk's latest sink
+moved from 3.456 to 3.463 ns.
+
+| target | specification | signoff-19 (release 1.2, ECO 1) |
 |---|---|---|
 | setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; worst per clock below |
-| hold | no negative slack | worst +0.066 ns at ff in every mode; at ss func +0.332, shift +0.376, capture +0.492 |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.456 and 3.068 ns (project's clock report, extracted, late derate) |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.509 and 0.270 ns |
-| port skew (sign-off) | registers on port paths near the mean | 0.278 ns on mclk (at most 0.5), 0.515 ns on sclk in shift (at most 1.2), pass |
-| clock-pin slew at typical | at most 150 ps | 144.7 ps (sign-off); 145 ps in the project's clock report |
+| hold | no negative slack | worst +0.066 ns at ff in every mode; at ss func +0.332, shift +0.377, capture +0.503 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.463 and 3.064 ns (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.514 and 0.264 ns |
+| port skew (sign-off) | registers on port paths near the mean | 0.278 ns on mclk (at most 0.5), 0.513 ns on sclk in shift (at most 1.2), pass |
+| clock-pin slew at typical | at most 150 ps | 146.9 ps (sign-off); **0.154 ns at 2 pins** in the project's clock report, a listed miss |
 | clock tree from every pin | a built tree, a buffer at each clock pin | pass |
 | slew, load and fanout | within Liberty and the SDC | no miss |
 | static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 99.3 mW |
 | routing, antennas | clean | no router violation, no antenna net |
-| global route | no overflow | no overflow |
 | DRC, LVS | clean | clean (SRAMs as black boxes; density not checked) |
 | gate-level simulation, equivalence, crossings | pass | pass |
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 |
 | sequential full-word writes | stated (interface, Throughput) | 88.88 mclk cycles per 8 words |
-| coverage | at least 90% of lines and branches | 99.0% of lines, 97.9% of branches |
-| mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, none of which reaches a port (runs/mutants.rst) |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 59,781 at synthesis (the sorted netlist), 76,373 placed |
+| coverage | at least 90% of lines and branches | 99.0% of lines, 97.9% of branches (patched RTL) |
+| mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, as in release 1.1 (runs/mutants.rst) |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 59,920 at synthesis of the patched RTL, 76,349 placed |
 | die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 51.9% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
-| scan | 16 chains, each in one domain | 11 mclk, 4 aclk, 1 rclk; the shift simulation of the routed netlist passes (15,560 checks) |
+| scan | 16 chains, each in one domain | release 1.1's chains; the shift simulation of the ECO's netlist passes |
 
-Setup slack of each clock as measured, the worst path to a register or macro
-with the controllers' latch ends set apart (`make setup-report`; sign-off's
-own figure stops at 0.000 on those latches), in ns:
+Setup slack of each clock, the worst path to a register or macro with the
+controllers' latch ends set apart (`make setup-report`; sign-off's own figure
+stops at 0.000 on those latches), in ns:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.386 | +3.353 | +17.036 | - |
-| func | tt_025C_1v80 | +2.443 | +5.053 | +18.898 | - |
-| func | ff_n40C_1v95 | +2.949 | +5.554 | +19.596 | - |
-| capture | ss_100C_1v60 | +0.386 | +3.353 | - | +16.859 |
-| capture | tt_025C_1v80 | +2.443 | +5.053 | - | +18.803 |
-| capture | ff_n40C_1v95 | +2.949 | +5.554 | - | +19.534 |
+| func | ss_100C_1v60 | +0.388 | +3.357 | +17.038 | - |
+| func | tt_025C_1v80 | +2.451 | +5.055 | +18.896 | - |
+| func | ff_n40C_1v95 | +2.953 | +5.556 | +19.595 | - |
+| capture | ss_100C_1v60 | +0.388 | +3.357 | - | +16.861 |
+| capture | tt_025C_1v80 | +2.451 | +5.055 | - | +18.801 |
+| capture | ff_n40C_1v95 | +2.953 | +5.556 | - | +19.533 |
 | shift | ss_100C_1v60 | +3.399 | +3.862 | - | +13.740 |
-| shift | tt_025C_1v80 | +4.593 | +5.132 | - | +15.750 |
+| shift | tt_025C_1v80 | +4.593 | +5.132 | - | +15.751 |
 | shift | ff_n40C_1v95 | +5.003 | +5.579 | - | +16.678 |
+
+Not signed off in full: the project's clock report fails on ECO 1's layout at
+the typical corner, where two clock pins behind the snapshot's leaf gate
+`u_error_log.g198_11` slew 0.154 ns against 0.150 on the flow's extraction
+rules (release 1.1: 0.136 ns there). The router routed that leaf net again
+beside the ECO's new nets. Growing the gate would change the frozen clock tree
+and needs one more route and extraction, which this ECO does not make
+(signoff/pending; runs/eco1-trials.rst). Sign-off's clock check, on its own
+extraction, passes at 146.9 ps.
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
 low from the moment arst_n falls" fails under Verilator 5.046, which skips an
 asynchronous clear while another process waits on the pin; tests/simulator
 shows the fault in 20 lines (Icarus clears the flop), and the unit bench
-reports that test as MISS while the fault stands.
+reports that test as MISS while the fault stands. Review finding E3 (interface,
+a clear cut by `rrst_n`) has no bench case.
 
 **RTL freeze** is declared at commit a52a10c, the last RTL change (the reset
 synchroniser gives its second flop's output in functional mode, which the
@@ -91,10 +120,19 @@ The outline, 2883.3 x 1822.4 um, is fixed with it.
 |---|---|---|---|---|
 | 1.0 | d6b9ba8 | signoff-9 | SIGNOFF PASS, 29 passed | 3.560 / 0.448 ns, over the 3.5 ns target |
 | 1.1 | 37431a4 | signoff-18 | SIGNOFF PASS, 29 passed | 3.456 / 0.509 ns, within the target |
+| 1.2 | e25f6e3 | signoff-19 | SIGNOFF PASS, 29 and 30 (ECO 1) passed; clock report miss | 3.463 / 0.514 ns, within the target |
+
+Release 1.2 is release 1.1's layout with ECO 1 (the error record), made and
+signed off on the released database, so every figure of release 1.1 that the
+ECO did not touch stands. Release 1.1's own figures are in runs/release-1.1.rst
+and runs/signoff-18.rst, and the comparison of the two in runs/release-1.2.rst.
+Besides the ECO, release 1.2 writes the GDS without time stamps, so that its
+SHA-256 repeats, and the hand-off parasitics use the flow's one extraction
+rule.
 
 Release 1.0 met sign-off's locked limits but missed the specification's mclk
 insertion by 0.06 ns, and its figures held for one build only: the same commit,
-rebuilt, placed differently and routed to 3.749 ns. Between the two releases:
+rebuilt, placed differently and routed to 3.749 ns. Between releases 1.0 and 1.1:
 
 - Synthesis is repeatable. `splitnets` added wires in the order of their
   pointers, and the numbering after it followed; a `sort` after it fixed that,
@@ -122,22 +160,27 @@ rebuilt, placed differently and routed to 3.749 ns. Between the two releases:
 
 Open in the flow:
 
-- Where antenna diodes take a net over its slew or load limit, the ECO lists
-  the miss after the last extraction but does not repair it with a jumper or a
-  buffer; sign-off's electrical check then fails.
+- Where antenna diodes take a net over its slew or load limit, release 1.1's
+  ECO round lists the miss after the last extraction but does not repair it
+  with a jumper or a buffer; sign-off's electrical check then fails. The
+  functional ECO repairs its new nets ahead of the route with 50% margins,
+  which covered the diodes in ECO 1, and fails on any miss after the route;
+  it has no repair after the route either.
 - The tree-stage figure of one placement does not carry over to another: three
   placements of the new tree plan gave 3.384, 3.408 and 3.479 ns before the
   balance (runs tree-11, signoff-18 and tree-12), and routing added 0.05 ns in
   signoff-18. The aim of 3.35 ns routed was not reached.
-- The hand-off parasitics step picks its extraction rules with its own copy of
-  the ECO's corner rule.
 - A first ECO trial stopped once in its open-net check on a Tcl error
   (`invalid command name "getId]"`) that did not repeat in five later runs of
-  the same code; the cause is not known (run eco-7).
+  the same code (run eco-7), and an ECO 1 trial once on `invalid command name
+  "ITerms]"` in a loop over every instance (run eco1-2). The cause is not
+  known; the functional ECO walks only its new cells there.
+- The router of an ECO takes the clock trunks up and routes leaf nets beside
+  the change again, so a frozen clock tree still moves by a few picoseconds
+  (ECO 1: mclk 3.456 to 3.463 ns, one leaf gate to 0.154 ns of slew).
 
-Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed on
-signoff-18):
+Hand-off views, built by `make handoff` under build/iecc_eco1/handoff/ from
+ECO 1's routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-19):
 
 | view | files |
 |---|---|
