@@ -1,7 +1,9 @@
 # ECO names a functional ECO on the release's routed database (eco/NAME.mk), built in
-# build/iecc_NAME; without it the release itself is built
+# build/iecc_NAME; without it the release itself is built. ECOS lists the ECOs that the
+# release carries: none, since the release is laid out from its own RTL. ECO 1's patches
+# apply to the RTL of release 1.1 and run at commit f0964b5 (README, Releases).
 ECO ?=
-ECOS = eco1
+ECOS =
 BUILD ?= build/iecc$(if $(ECO),_$(ECO))
 THREADS ?= 8
 # Chien positions searched per cycle; empty keeps the width written in the top
@@ -194,7 +196,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 model:
 	$(MAKE) -C model model
 
-ci: function eco-function units ci-flow early
+ci: function $(if $(ECOS),eco-function) units ci-flow early
 
 # sign-off: every stage to GDS from this checkout, the sign-off command in all modes, then
 # the project's own checks of the routed layout. Every check runs; the target fails at the

@@ -18,8 +18,11 @@ HANDOFF_VIEWS = $(HANDOFF)/iecc.gds $(HANDOFF)/iecc.lef $(HANDOFF)/iecc.v $(HAND
 views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
 
-# The release hands off the layout of its last ECO.
-ifeq ($(ECO),)
+# The release hands off the layout of its last ECO, if it carries one.
+ifeq ($(ECO)$(ECOS),)
+handoff: views
+handoff-check: views-check
+else ifeq ($(ECO),)
 handoff handoff-check: $(BUILD)/iecc.gds
 	$(MAKE) --no-print-directory ECO=$(lastword $(ECOS)) BUILD=build/iecc_$(lastword $(ECOS)) \
 	    $(if $(filter handoff,$@),views,views-check)

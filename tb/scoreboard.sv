@@ -85,7 +85,8 @@ package iecc_scoreboard_pkg;
         corrected++;
       if (entry.status == 2)
         uncorrectable++;
-      if (entry.status != 0) begin
+      // an uncorrectable word stays until the counters are cleared
+      if (entry.status != 0 && last_status != 2) begin
         last_addr = word_addr(word);
         last_syndrome = entry.syndrome;
         last_status = entry.status;
@@ -477,6 +478,9 @@ package iecc_scoreboard_pkg;
     function void reset_counts();
       corrected = 0;
       uncorrectable = 0;
+      last_addr = '0;
+      last_syndrome = '0;
+      last_status = '0;
       counts_exact = 1'b1;
     endfunction
 
