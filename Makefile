@@ -155,7 +155,7 @@ ci-flow: flow-checks floorplan-rules
 
 # function: the bench and its mutants through the sign-off command, then the unit benches
 FUNCTION_CHECKS ?= lock,design,bench,mutants,coverage
-UNIT_BENCHES = codec axi dfi occ ring frontend reset
+UNIT_BENCHES = codec axi dfi occ ring frontend reset latency
 .PHONY: function eco-function units model picture
 function: $(if $(ECO),$(BUILD)/design.json)
 	signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) -j $(THREADS) --out build/signoff/function$(if $(ECO),_$(ECO))

@@ -215,7 +215,7 @@ module codec_tb;
     if (dec_out_data !== entry.expected_data || dec_out_status !== entry.expected_status
         || dec_out_syndrome !== entry.expected_syndrome || int'(dec_out_tag) != tag
         || tag != (index % 256) || latency > LATENCY_LIMIT) begin
-      $display("FAIL decoder vector %0d: status %0d expected %0d, syndrome %05h expected %05h, tag %0d expected %0d, latency %0d",
+      $display("FAIL decoder vector %0d: status %0d expected %0d, syndrome %05h expected %05h, tag %0d expected %0d, decoder input to output latency %0d",
                index, dec_out_status, entry.expected_status, dec_out_syndrome, entry.expected_syndrome,
                dec_out_tag, tag, latency);
       if (dec_out_data !== entry.expected_data) begin
@@ -248,7 +248,8 @@ module codec_tb;
   endtask
 
   task automatic finish_run();
-    $display("decoder latency %0d to %0d cycles, CHIEN_WIDTH %0d", latency_low, latency_high, CHIEN_WIDTH);
+    $display("decoder latency, input to output (dec_in_valid with dec_in_last to dec_out_valid): %0d to %0d cycles, limit %0d, CHIEN_WIDTH %0d",
+             latency_low, latency_high, LATENCY_LIMIT, CHIEN_WIDTH);
     $display("%0d passed, %0d failed", passed, failed);
     running = 1'b0;
   endtask

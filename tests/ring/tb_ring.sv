@@ -894,6 +894,135 @@ module tb_ring;
     check_commands = 1'b1;
   endtask
 
+  // mrst_n between the acknowledge and the node's capture
+  // The mclk side drives m_rst_n from a flop, so the edge is swept over the mclk
+  // cycles after xfer_ack rises, just after a rising edge and at a falling edge.
+  // The node must end with the snapshot of the last take, whether its
+  // synchroniser saw the acknowledge before the reset or a second take follows.
+  bit          snapshot_watch = 1'b0;
+  logic [86:0] taken_snapshot;
+  logic [86:0] captured_snapshot;
+  int          takes = 0;
+  int          captures = 0;
+  int          captured_takes = 0;
+  realtime     capture_time;
+
+  always @(posedge xfer_ack) begin
+    if (snapshot_watch) begin
+      taken_snapshot = xfer_snapshot;
+      takes++;
+    end
+  end
+
+  always @(posedge rclk) begin
+    if (snapshot_watch && r_rst_n && u_node.xfer_req && u_node.ack_sync) begin
+      captured_snapshot = taken_snapshot;
+      captured_takes = takes;
+      capture_time = $realtime;
+      captures++;
+    end
+  end
+
+  task automatic error_burst();
+    event_gap = 2;
+    pattern_phase = 0;
+    pattern_left = 3 + $urandom_range(4);
+    event_mode = 5;
+    while (pattern_left > 0) @(negedge mclk);
+    event_mode = 6;
+    @(negedge mclk);
+    event_mode = 0;
+    repeat (4) @(negedge mclk);
+  endtask
+
+  task automatic test_snapshot_reset();
+    logic [15:0] value [9];
+    logic [15:0] expected [9];
+    realtime fall_time;
+    bit released;
+    int crossed;
+    int trials;
+    check_commands = 1'b0;
+    init_done = 1'b1;
+    clear_pending = 1'b1;
+    write_until_taken(8'h01, 16'h0002);
+    wait_idle();
+    crossed = 0;
+    trials = 0;
+    for (int round = 0; round < 3; round++) begin
+      for (int delay = 0; delay < 22; delay++) begin
+        wait_idle();
+        error_burst();
+        check_transfer = 1'b0;
+        takes = 0;
+        captures = 0;
+        snapshot_watch = 1'b1;
+        released = 1'b0;
+        fork
+          begin
+            @(posedge xfer_ack);
+            check(xfer_snapshot[15:0] != 16'd0 && xfer_snapshot[31:16] != 16'd0
+                  && xfer_snapshot[63:32] != 32'd0 && xfer_snapshot[86:85] == 2'b11,
+                  "snapshot ahead of mrst_n holds counts, a record and both status bits");
+            check_snapshot(xfer_snapshot, 1'b0, "snapshot ahead of mrst_n");
+            repeat (delay / 2) @(posedge mclk);
+            if (delay % 2 == 0) begin
+              #0.5;
+            end else begin
+              @(negedge mclk);
+            end
+            m_rst_n = 1'b0;
+            fall_time = $realtime;
+            repeat (12) @(negedge mclk);
+            m_rst_n = 1'b1;
+            event_count = 0;
+            clear_base = -1;
+            released = 1'b1;
+          end
+        join_none
+        write_until_taken(8'h01, 16'h0000);
+        while (!released) @(negedge rclk);
+        wait_idle();
+        snapshot_watch = 1'b0;
+        trials++;
+        if (captures == 1 && captured_takes == 1 && fall_time < capture_time) begin
+          crossed++;
+        end
+        check({u_node.clear_pending, u_node.init_done, u_node.err_status, u_node.err_syndrome, u_node.err_addr,
+               u_node.uncorrectable, u_node.corrected} == captured_snapshot,
+              $sformatf("mrst_n %0d half cycles after the acknowledge: node holds %h, the mclk side took %h", delay,
+                        {u_node.clear_pending, u_node.init_done, u_node.err_status, u_node.err_syndrome,
+                         u_node.err_addr, u_node.uncorrectable, u_node.corrected}, captured_snapshot));
+        shadow = captured_snapshot;
+        for (int index = 2; index <= 8; index++) begin
+          read_register(8'(index), value[index]);
+          expected[index] = read_model(8'(index), 1'b0);
+        end
+        check(captures == 1 && captured_snapshot == taken_snapshot,
+              $sformatf("mrst_n %0d half cycles after the acknowledge: one capture of the last take", delay));
+        check(value[2][2:1] == expected[2][2:1],
+              $sformatf("mrst_n %0d half cycles after the acknowledge: STATUS bits %b, taken %b", delay,
+                        value[2][2:1], expected[2][2:1]));
+        check(value[3] == expected[3] && value[4] == expected[4],
+              $sformatf("mrst_n %0d half cycles after the acknowledge: CORRECTED %0d UNCORRECTABLE %0d, taken %0d %0d",
+                        delay, value[3], value[4], expected[3], expected[4]));
+        check({value[6], value[5]} == {expected[6], expected[5]}
+              && value[7] == expected[7] && value[8] == expected[8],
+              $sformatf("mrst_n %0d half cycles after the acknowledge: ERR_ADDR %h, taken %h", delay,
+                        {value[6], value[5]}, {expected[6], expected[5]}));
+        check_transfer = 1'b1;
+        write_until_taken(8'h01, 16'h0000);
+        wait_idle();
+      end
+    end
+    $display("mrst_n inside the snapshot crossing: %0d of %0d edges fell between the acknowledge and the node's capture",
+             crossed, trials);
+    check(crossed >= trials / 4, $sformatf("%0d of %0d mrst_n edges inside the crossing", crossed, trials));
+    init_done = 1'b0;
+    clear_pending = 1'b0;
+    check_commands = 1'b1;
+  endtask
+
   initial begin
     ring_config = reset_config();
     sent_config = reset_config();
@@ -912,6 +1041,7 @@ module tb_ring;
     test_ring_reset();
     test_frame_across_reset();
     test_mclk_reset();
+    test_snapshot_reset();
     test_concurrent(2, 3, 20);
     test_clear_cycle();
     status_toggling = 1'b1;
