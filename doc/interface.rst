@@ -445,6 +445,12 @@ a valid codeword with a zero slot. Then the check-line buffer is emptied and
 operations resume. ``STATUS`` bit 2 shows the clear in a snapshot taken during
 it.
 
+The clear covers the range transferred by the write that started it. Later
+writes transfer the range too, including the reset values after an ``rrst_n``
+reset, and these apply to the next clear only. ``CMD`` bit 0 written while a
+clear is in progress is ignored, and a range with ``CLEAR_FIRST_ROW`` above
+``CLEAR_LAST_ROW`` clears nothing.
+
 Resets
 ------
 

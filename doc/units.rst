@@ -292,8 +292,10 @@ The register bank raises ``clear_start`` for one cycle. ``dfi_sequencer`` then
 raises ``clear_pending``. ``request_queue`` issues nothing new while it is high
 and raises ``frontend_idle`` once nothing of its own is in flight. The sequencer
 writes zero, with all mask bits clear, to every column of rows
-``cfg_clear_first_row`` to ``cfg_clear_last_row`` of every bank, then pulses
-``clear_done`` and drops ``clear_pending``. ``check_buffer`` invalidates every
+``cfg_clear_first_row`` to ``cfg_clear_last_row`` of every bank, as they stood
+with ``clear_start``, then pulses ``clear_done`` and drops ``clear_pending``.
+The register bank reloads the range at every taken write, and a change during
+the clear applies to the next one. ``check_buffer`` invalidates every
 line on ``clear_done``. A partial write that had already left the queue head
 finishes while ``clear_pending`` is high, and ``frontend_idle`` waits for
 fills to land and for reads to reach their slot read.
@@ -392,6 +394,11 @@ applies them and answers with a snapshot of ``error_log`` and the status bits.
 The register map and the ring protocol are in the interface chapter. The
 handshake is four-phase (``xfer_req``, ``xfer_ack``), and the data it carries
 is held in registers without reset while the request or acknowledge is high.
+These are ``xfer_config`` and ``xfer_command`` in ``ring_node``, the snapshot
+registers of ``error_log`` and the two status bits of ``register_bank``.
+Neither domain's reset can therefore change a vector that the other side may
+be sampling. Each taken write loads the snapshot before ``xfer_ack`` rises,
+and nothing else changes it.
 
 .. list-table:: Transfer vectors
    :header-rows: 1

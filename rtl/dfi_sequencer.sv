@@ -157,6 +157,7 @@ module dfi_sequencer (
   logic [12:0]  clear_row;
   logic [1:0]   clear_bank;
   logic [6:0]   clear_word;
+  logic [12:0]  clear_last_row;
   logic         clear_row_last;
   logic         clear_range_empty;
 
@@ -674,20 +675,24 @@ module dfi_sequencer (
       clear_row         <= 13'd0;
       clear_bank        <= 2'd0;
       clear_word        <= 7'd0;
+      clear_last_row    <= 13'd0;
       clear_row_last    <= 1'b0;
       clear_range_empty <= 1'b0;
     end else begin
       clear_done        <= 1'b0;
-      clear_row_last    <= (clear_row == cfg_clear_last_row);
-      clear_range_empty <= (cfg_clear_first_row > cfg_clear_last_row);
+      clear_row_last    <= (clear_row == clear_last_row);
       case (clear_state)
         CLEAR_IDLE: begin
+          // register_bank reloads the range at every taken write, so the clear
+          // keeps the range of its own command until it ends.
           if (clear_start) begin
-            clear_state   <= CLEAR_WAIT;
-            clear_pending <= 1'b1;
-            clear_row     <= cfg_clear_first_row;
-            clear_bank    <= 2'd0;
-            clear_word    <= 7'd0;
+            clear_state       <= CLEAR_WAIT;
+            clear_pending     <= 1'b1;
+            clear_row         <= cfg_clear_first_row;
+            clear_last_row    <= cfg_clear_last_row;
+            clear_range_empty <= (cfg_clear_first_row > cfg_clear_last_row);
+            clear_bank        <= 2'd0;
+            clear_word        <= 7'd0;
           end
         end
         CLEAR_WAIT: begin

@@ -98,14 +98,11 @@ module error_log (
   end
 
   // held snapshot
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      snap_corrected <= 16'd0;
-      snap_uncorrectable <= 16'd0;
-      snap_err_addr <= 32'd0;
-      snap_err_syndrome <= 19'd0;
-      snap_err_status <= 2'd0;
-    end else if (log_snapshot) begin
+  // The snapshot has no reset, so that an mclk reset while the ring node may be
+  // sampling it cannot change it. It is loaded at every taken write before the
+  // acknowledge rises.
+  always_ff @(posedge clk) begin
+    if (log_snapshot) begin
       snap_corrected <= corrected_count;
       snap_uncorrectable <= uncorrectable_count;
       snap_err_addr <= last_addr;

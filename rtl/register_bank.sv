@@ -100,11 +100,9 @@ module register_bank (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      status_init_done <= 1'b0;
-      status_clear_pending <= 1'b0;
-    end else if (log_snapshot) begin
+  // status in the snapshot, without reset as in error_log
+  always_ff @(posedge clk) begin
+    if (log_snapshot) begin
       status_init_done <= init_done;
       status_clear_pending <= clear_pending;
     end

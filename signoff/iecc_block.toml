@@ -132,8 +132,8 @@ reason = "request and acknowledge of the ring's four-phase handshake with mclk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.*", "u_error_log.snap_*", "u_register_bank.status_init_done", "u_register_bank.status_clear_pending"]
-reason = "the configuration vector and the error snapshot are held while the handshake's request or acknowledge is high"
+from = ["u_ring_node.xfer_config", "u_ring_node.xfer_command", "u_error_log.snap_*", "u_register_bank.status_init_done", "u_register_bank.status_clear_pending"]
+reason = "the configuration vector, the command bits and the snapshot have no reset and are loaded only before the request or acknowledge rises, so they hold while it is high, through an rrst_n or mrst_n reset too"
 
 [[crossing]]
 scheme = "reset"
