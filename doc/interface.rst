@@ -175,8 +175,10 @@ reach the SDRAM. So is an illegal request: a reserved burst type, a size above
 64 bits, a WRAP burst with a length other than 2, 4, 8 or 16 or an unaligned
 start, and an INCR burst that crosses a 4 KB boundary. W beats are taken only
 for a write whose AW has been accepted, and the burst length, not
-``axi_wlast``, ends a write's data. Up to 16 writes and 16 reads can be
-outstanding. A burst that touches an address outside the data region
+``axi_wlast``, ends a write's data. An illegal request is answered with SLVERR
+whatever its address, also where it runs past the end of the data region. At
+least 16 writes and 16 reads are accepted before the address channels stall,
+and more may be. A legal burst that touches an address outside the data region
 (row field 7281 or more, that is byte addresses from 0x071C4000 up) is answered
 with DECERR for the beats outside, and the rest is carried out. Write and read
 channels are independent. On each channel, responses come back in request order
@@ -187,13 +189,14 @@ been issued, so a read issued after the B response returns the written data.
 Nothing orders a read against a write that is still waiting for its B
 response: the read returns either the old or the new word, never a mix.
 
-A read beat is OKAY when its word was clean or corrected, and SLVERR when its
-word was uncorrectable. A write of a whole 256-bit word (all 32 strobes set)
-replaces the word and its slot. A write that covers part of a word reads the
-word, corrects it, merges the new bytes, and writes the word and slot. If that
-word is uncorrectable, the SDRAM is left unchanged and the write is answered
-with SLVERR. A burst's response is the worst of its words' (DECERR over SLVERR
-over OKAY).
+Each read beat carries its own word's response: OKAY when the word was clean
+or corrected, SLVERR when it was uncorrectable. A write of a whole 256-bit word
+(all 32 strobes set) replaces the word and its slot. A write that covers part
+of a word reads the word, corrects it, merges the new bytes, and writes the word
+and slot. A word that a write meets only with strobes off is a partial write
+too, written back with its own bytes. If the word is uncorrectable, the SDRAM
+is left unchanged and the write is answered with SLVERR. A write's B response
+is the worst of its words' (DECERR over SLVERR over OKAY).
 
 Unwritten SDRAM holds no codewords, so software runs the memory clear over the
 whole SDRAM once after initialisation.
@@ -244,9 +247,9 @@ depends only on ``dfi_rddata_valid``.
 The timing registers set the minimum distances in mclk cycles: tRCD (ACTIVE to
 READ or WRITE), tRP (PRECHARGE to ACTIVE), tRAS (ACTIVE to PRECHARGE), tRC
 (ACTIVE to ACTIVE in one bank), tWR (last write data to PRECHARGE), tRFC (AUTO
-REFRESH to any command) and tMRD (LOAD MODE REGISTER to any command). A row
-stays open after an access when the next operation needs it, and is closed
-otherwise.
+REFRESH to any command) and tMRD (LOAD MODE REGISTER to any command). Each of
+them written with 0 acts as 1. A row stays open after an access when the next
+operation needs it, and is closed otherwise.
 
 While the mclk logic is in reset, every DFI output holds its reset value: the
 NOP command with ``dfi_cke`` low, ``dfi_wrdata_en`` and ``dfi_rddata_en`` low,
@@ -259,8 +262,15 @@ order, the CAS latency in A6:A4 and A9 = 1. Operations start once this is done.
 The power-up wait that the SDRAM needs is the system's, before ``mrst_n`` is
 released.
 
-An AUTO REFRESH is due every ``T_REFI`` cycles. When one is due the block
-finishes the operation in progress, precharges all banks and refreshes.
+An AUTO REFRESH is due every ``T_REFI`` cycles. The intervals are counted from
+the end of initialisation and run from one due point to the next, whatever the
+time of the refreshes themselves. A new ``T_REFI`` takes effect when the running
+interval ends, and 0 gives an interval of 65,536 cycles. When a refresh is due
+the block finishes the operation in progress, precharges all banks and
+refreshes. An operation is in progress from its first command, ACTIVE included,
+and a due refresh waits for nothing else. Every operation that has not started
+waits for the refresh, so each request is answered for every value of
+``T_REFI``.
 
 Register ring
 -------------
@@ -288,9 +298,10 @@ A read addressed to this node returns with the acknowledge set and the data
 word replaced by the register's value. A write addressed to this node is taken,
 and acknowledged, unless the previous write's transfer to mclk is still in
 progress (``STATUS.busy``); a write that is not acknowledged changes nothing and
-must be sent again. Writes to read-only or unused indices are acknowledged and
-ignored, and reads of unused indices return zero. Frames for other nodes pass
-unchanged.
+must be sent again. Writes to read-only or unused indices change no register,
+but they are taken like any other write: they transfer the configuration and
+bring a snapshot, with ``busy``. Reads of unused indices return zero. Frames
+for other nodes pass unchanged.
 
 Every write that is taken transfers the whole configuration, with the command
 bits of that write, to mclk, and brings back a fresh snapshot of the status and
@@ -316,8 +327,8 @@ bits set, if it wants nothing else) and polls ``busy`` before reading them.
      - WO
      - 0
      - bit 0 start memory clear, bit 1 clear the error counters and the
-       error record after the snapshot, bit 2 initialise the SDRAM again;
-       reads 0
+       error record after the snapshot, bit 2 initialise the SDRAM again
+       (with bit 0, the clear follows the initialisation); reads 0
    * - 0x02
      - ``STATUS``
      - RO
@@ -428,12 +439,6 @@ non-zero ``CORRECTED``. A held record cannot change between two snapshots
 without a clear, so software that must not lose an address first reads the
 record with a write of ``CMD`` = 0 and then clears it with ``CMD`` bit 1.
 
-Release 1.1 replaced the record with every corrected or uncorrectable word, so
-a corrected word that followed an uncorrectable one overwrote its address
-before software could read it. Release 1.2 holds the uncorrectable word. The
-change is an ECO of the error log's record registers, and no other register,
-port or timing changes.
-
 Memory clear
 ------------
 
@@ -445,11 +450,10 @@ a valid codeword with a zero slot. Then the check-line buffer is emptied and
 operations resume. ``STATUS`` bit 2 shows the clear in a snapshot taken during
 it.
 
-The clear covers the range transferred by the write that started it. Later
-writes transfer the range too, including the reset values after an ``rrst_n``
-reset, and these apply to the next clear only. ``CMD`` bit 0 written while a
-clear is in progress is ignored, and a range with ``CLEAR_FIRST_ROW`` above
-``CLEAR_LAST_ROW`` clears nothing.
+The clear covers the rows sent with its command. Later writes transfer the
+range too, the reset values after an ``rrst_n`` reset included, and these apply
+to the next clear only. ``CMD`` bit 0 written while a clear runs is ignored, and
+a range with ``CLEAR_FIRST_ROW`` above ``CLEAR_LAST_ROW`` clears nothing.
 
 Resets
 ------
@@ -523,8 +527,8 @@ Where requests meet
    * - two writes of one word
      - they take effect in AW order; the later one wins for every byte it
        writes
-   * - partial write, then any access to the same word
-     - the later access waits until the partial write has written or been
+   * - partial write, then a write of the same word
+     - the later write waits until the partial write has written or been
        abandoned, and sees its result
    * - full write, then partial write of the same word
      - the partial write reads the full write's data

@@ -445,9 +445,7 @@ and ``log_addr[31:0]`` once for each decoded word, from ``request_queue``, and
 counts corrected and uncorrectable words in saturating 16-bit counters. The
 error record's address, syndrome and outcome are kept together, so that a
 snapshot never mixes two events. Which word the record holds, and how a clear
-meets a word, is defined in the interface chapter (Register ring); release 1.2
-changed it by an ECO on release 1.1's layout, and rtl/ keeps release 1.1's
-error log with the change as a patch under eco/.
+meets a word, is defined in the interface chapter (Register ring).
 
 Synchronisers and clock cells
 -----------------------------
