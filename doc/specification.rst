@@ -100,10 +100,30 @@ cycle.
 Read latency
 ~~~~~~~~~~~~
 
-From the last data beat at the DFI pins (edge 0) to the corrected word in the
-RRB the latency is at most 11 mclk cycles at ``W`` = 72: input register (1),
-syndrome (2), Berlekamp-Massey (3, 4), Chien segments (5 to 8), correction and
-RRB write (9, 10) and status (11). The raw word travels with its syndrome in
+From the last data beat at the DFI pins (edge 0) to the word's done flag in the
+RRB the latency is 15 mclk cycles, at ``W`` = 69 and at 72 alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edges
+     - stage
+   * - 1
+     - DFI capture register (``dfi_port``)
+   * - 2
+     - returning-beat register (``request_queue``), the decoder's input
+   * - 3 to 10
+     - decoder: syndrome, Berlekamp-Massey, Chien search and correction, the
+       corrected word at its output with ``dec_out_valid``
+   * - 11
+     - the RRB's word register
+   * - 12 to 15
+     - the word's four 64-bit beats written into the RRB, the done flag with
+       the fourth
+
+The requirements bound this latency at 11 cycles with the planned Chien width,
+so the design misses the bound by 4 cycles. The read throughput does not depend
+on it. The raw word travels with its syndrome in
 256-bit pipeline registers, so three words are in flight without a stall.
 
 Memories
