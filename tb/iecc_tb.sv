@@ -2008,6 +2008,191 @@ module iecc_tb;
     write_words(32'h4000, 256, 4);
     read_words(32'h4000, 256, 4);
     wait_idle(300.0, "traffic after the resets");
+    arst_refresh_cases();
+    dropped_request_cases();
+  endtask
+
+  // aclk reset against refresh, the memory clear and dropped requests
+
+  // dfi commands other than refresh once the aclk ports have reopened
+  bit reopen_watch = 1'b0;
+  int reopen_commands = 0;
+  string reopen_first = "";
+
+  always @(posedge mclk)
+    if (reopen_watch && dfi_cke && !dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} != 3'b111 &&
+        {dfi_ras_n, dfi_cas_n, dfi_we_n} != 3'b001 && !({dfi_ras_n, dfi_cas_n, dfi_we_n} == 3'b010 && dfi_address[10])) begin
+      if (reopen_commands == 0)
+        reopen_first = $sformatf("%s bank %0d address %04h at mclk %0d",
+                                 u_sdram.command_name({dfi_cs_n, dfi_ras_n, dfi_cas_n, dfi_we_n}), dfi_bank,
+                                 dfi_address, mclk_cycles);
+      reopen_commands++;
+    end
+
+  // 30 us of arst_n low, 2,500 mclk cycles
+  localparam int LONG_ARST = 2250;
+
+  task automatic long_arst(string where, output int refreshes, output int columns, output longint cycles);
+    refreshes = u_sdram.refreshes;
+    columns = u_sdram.clear_writes;
+    cycles = mclk_cycles;
+    pulse_arst(LONG_ARST);
+    refreshes = u_sdram.refreshes - refreshes;
+    columns = u_sdram.clear_writes - columns;
+    cycles = mclk_cycles - cycles;
+    $display("arst_n low for %0d mclk cycles %s: %0d AUTO REFRESH commands, %0d clear columns", cycles, where,
+             refreshes, columns);
+    if (refreshes < int'(cycles) / u_sdram.refresh_limit())
+      fail($sformatf("%0d AUTO REFRESH commands while arst_n was low for %0d mclk cycles %s, T_REFI is %0d",
+                     refreshes, cycles, where, u_sdram.t_refi));
+  endtask
+
+  task automatic arst_refresh_cases();
+    int refreshes;
+    int columns;
+    int start;
+    longint cycles;
+    longint waited;
+
+    // idle bus
+    wait_idle(50.0, "before a long aclk reset");
+    wait_mclk(20);
+    off_edge(aclk_period);
+    long_arst("on an idle bus", refreshes, columns, cycles);
+    wait_idle(50.0, "after a long aclk reset");
+
+    // a memory clear goes on through the reset
+    start = u_sdram.clear_writes;
+    fork
+      mem_clear(100, 103);
+      begin
+        waited = 0;
+        while (u_sdram.clear_writes == start && waited < 20000) begin
+          @(posedge mclk);
+          waited++;
+        end
+        if (u_sdram.clear_writes == start)
+          fail("memory clear of rows 100 to 103 wrote nothing within 20000 mclk cycles");
+        wait_mclk(300);
+        off_edge(aclk_period);
+        long_arst("during a memory clear", refreshes, columns, cycles);
+        // one column per command, with row and refresh commands in between
+        if (columns < int'(cycles) / 2)
+          fail($sformatf("memory clear wrote %0d columns while arst_n was low for %0d mclk cycles", columns, cycles));
+      end
+    join
+  endtask
+
+  task automatic wait_reopen(string where, output longint reopened);
+    realtime start;
+    start = $realtime;
+    while (!axi_awready && !axi_arready && $realtime - start < 20000.0)
+      @(posedge aclk);
+    reopened = mclk_cycles;
+    if (!axi_awready && !axi_arready)
+      fail($sformatf("aclk ports still closed 20 us after arst_n %s", where));
+  endtask
+
+  // nothing but refresh at the dfi once the ports have reopened
+  task automatic quiet_after_reopen(string where);
+    longint reopened;
+    wait_reopen(where, reopened);
+    reopen_commands = 0;
+    reopen_watch = 1'b1;
+    wait_mclk(100);
+    reopen_watch = 1'b0;
+    if (reopen_commands != 0)
+      fail($sformatf("%0d DFI commands after the aclk ports reopened at mclk %0d, %s, first %s", reopen_commands,
+                     reopened, where, reopen_first));
+  endtask
+
+  int dropped_words = 0;
+  int dropped_misses = 0;
+
+  // reads ahead of a partial write, arst_n after the write's last W beat
+  task automatic dropped_write_case(int reads, int beats, int offset);
+    axi_txn t;
+    entry_t entry;
+    bit [31:0] addr;
+    bit [255:0] old_word;
+    bit [255:0] new_word;
+    bit [255:0] data;
+    bit [1:0] resp;
+    string where;
+    int errors;
+    errors = total_errors();
+    addr = 32'h7000 + 32 * (dropped_words++ % 64);
+    entry = u_score.lookup(addr >> 5);
+    old_word = entry.data;
+    for (int i = 0; i < reads; i++)
+      issue(maker.make(1'b0, 32'h6000 + 32'h100 * i, beats - 1, 3, 1));
+    t = maker.make(1'b1, addr, 3, 3, 1);
+    t.wstrb = '{8'haa, 8'hff, 8'h51, 8'hba};
+    t.nocheck = 1'b1;
+    new_word = old_word;
+    for (int n = 0; n < 4; n++)
+      for (int k = 0; k < 8; k++)
+        if (t.wstrb[n][k])
+          new_word[64 * n + 8 * k +: 8] = t.wdata[n][8 * k +: 8];
+    issue(t);
+    while (t.beats_sent < 4 && !t.dropped)
+      @(posedge aclk);
+    wait_mclk(offset);
+    off_edge(mclk_period);
+    where = $sformatf("partial write at %08h behind %0d reads of %0d beats, arst_n %0d mclk cycles after its last W beat",
+                      addr, reads, beats, offset);
+    pulse_arst(8);
+    quiet_after_reopen(where);
+    read_word_raw(addr, data, resp, "reading back a dropped partial write");
+    if (resp != 0 || (data != old_word && data != new_word))
+      fail($sformatf("%s: word reads %064h resp %0d, old %064h, written %064h", where, data, resp, old_word,
+                     new_word));
+    u_score.expect_word(addr, data);
+    wait_idle(50.0, "after a dropped partial write");
+    if (total_errors() != errors)
+      dropped_misses++;
+  endtask
+
+  // eight reads of eight words, arst_n while they are served
+  task automatic dropped_read_case(int offset);
+    axi_txn first;
+    axi_txn t;
+    int errors;
+    errors = total_errors();
+    for (int i = 0; i < 8; i++) begin
+      t = maker.make(1'b0, 32'h6000 + 32'h100 * i, 31, 3, 1);
+      if (i == 0)
+        first = t;
+      issue(t);
+    end
+    while (!first.accepted && !first.dropped)
+      @(posedge aclk);
+    wait_mclk(offset);
+    off_edge(mclk_period);
+    pulse_arst(8);
+    quiet_after_reopen($sformatf("eight reads of eight words, arst_n %0d mclk cycles after the first AR", offset));
+    wait_idle(50.0, "after dropped reads");
+    if (total_errors() != errors)
+      dropped_misses++;
+  endtask
+
+  task automatic dropped_request_cases();
+    int misses;
+    u_master.max_reads = 8;
+    dropped_misses = 0;
+
+    // the whole window, then denser where the write is about to reach the dfi
+    for (int offset = 0; offset <= 40; offset++)
+      dropped_write_case(1 + offset % 6, 4 << (offset % 4), offset);
+    for (int offset = 9; offset <= 14; offset++)
+      for (int k = 0; k < 4; k++)
+        dropped_write_case(1 + (offset + k) % 6, 4 << k, offset);
+    $display("arst_n after a partial write: %0d of 65 resets failed", dropped_misses);
+    misses = dropped_misses;
+
+    for (int offset = 100; offset <= 233; offset += 7)
+      dropped_read_case(offset);
+    $display("arst_n during eight reads: %0d of 20 resets failed", dropped_misses - misses);
   endtask
 
   task automatic test_reset_all();

@@ -30,7 +30,6 @@ module sdram_model
   int t_rfc = 6;
   int t_mrd = 2;
   int t_refi = 640;
-  int refresh_slack = 128;
   int refresh_late = 0;
   int expect_cas = 2;
   int phy_latency = 2;
@@ -81,6 +80,7 @@ module sdram_model
   longint last_read = -1000;
   longint refresh_base = 0;
   int refi_before = 640;
+  bit refresh_overdue = 1'b0;
   int init_step = 0;
   int reset_count = 0;
   bit cke_before = 1'b0;
@@ -123,6 +123,17 @@ module sdram_model
       4'b0000: return "LOAD MODE REGISTER";
       default: return $sformatf("code %b", code);
     endcase
+  endfunction
+
+  // A due refresh waits only for the operation in progress, which may open two rows, and
+  // for the precharge of every bank. The margin covers the command pipeline.
+  function automatic int refresh_wait();
+    return 2 * (t_ras + t_rp) + t_rcd + t_wr + 16;
+  endfunction
+
+  // a new T_REFI may apply from the next refresh on
+  function automatic int refresh_limit();
+    return (t_refi > refi_before ? t_refi : refi_before) + refresh_wait();
   endfunction
 
   function automatic void need(bit condition, string text);
@@ -303,6 +314,7 @@ module sdram_model
             mode_time = cycle;
             refresh_base = cycle;
             refi_before = t_refi;
+            refresh_overdue = 1'b0;
             ready = 1'b1;
             init_count++;
           end
@@ -358,12 +370,13 @@ module sdram_model
       4'b0001: begin
         common_gaps(name);
         banks_idle(name);
-        // a new T_REFI may apply from the next refresh on
-        need(cycle - refresh_base <= (t_refi > refi_before ? t_refi : refi_before) + refresh_slack,
-             $sformatf("AUTO REFRESH %0d cycles after the last, T_REFI is %0d", cycle - refresh_base, t_refi));
-        if (cycle - refresh_base - t_refi > refresh_late)
-          refresh_late = int'(cycle - refresh_base - t_refi);
+        need(cycle - refresh_base <= refresh_limit(),
+             $sformatf("AUTO REFRESH %0d cycles after the last, T_REFI is %0d and a refresh may wait %0d cycles",
+                       cycle - refresh_base, t_refi, refresh_wait()));
+        if (cycle - refresh_base - (refresh_limit() - refresh_wait()) > refresh_late)
+          refresh_late = int'(cycle - refresh_base - (refresh_limit() - refresh_wait()));
         refi_before = t_refi;
+        refresh_overdue = 1'b0;
         refresh_time = cycle;
         refresh_base = cycle;
         refreshes++;
@@ -444,6 +457,13 @@ module sdram_model
             rden_expect = rden_expect | (32'hf << (cas - 1));
         end else if (wrdata_en)
           fail("dfi_wrdata_en without WRITE");
+
+        // overdue refresh, in the cycle that it runs out
+        if (ready && mrst_n && !refresh_overdue && cycle - refresh_base > refresh_limit()) begin
+          fail($sformatf("no AUTO REFRESH for %0d cycles, T_REFI is %0d and a refresh may wait %0d cycles",
+                         cycle - refresh_base, t_refi, refresh_wait()));
+          refresh_overdue = 1'b1;
+        end
       end
       cke_before = cke;
     end
