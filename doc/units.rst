@@ -122,7 +122,8 @@ Clocks and resets inside the block
    * - ``m_drain_done``
      - ``request_queue`` (``drain_done``) and ``dfi_sequencer``
        (``seq_idle``), ANDed
-     - nothing in progress that changes the SDRAM
+     - nothing in progress at the DFI that changes the SDRAM (a partial write
+       whose read is still in the operation register is not in progress)
    * - ``m_link_up``, ``a_link_up``
      - ``reset_control``
      - the FIFO halves of each side may move; ``axi_slave`` answers locally
@@ -133,6 +134,17 @@ Clocks and resets inside the block
    * - ``m_flush``
      - ``reset_control``
      - mclk side: drop every operation and buffer entry that came from aclk
+
+An aclk reset first drains the mclk side. ``m_drain_req`` rises, and the drain
+ends when ``m_drain_done`` is high. Only a drain during which ``mrst_n`` was low
+may also end after 128 cycles. ``m_flush`` then rises and stays high until the
+links reopen, and ``m_drain_req`` falls one cycle after it, so refresh and a
+running memory clear go on during the flush. The operation register of
+``request_queue`` is cleared in the first cycle of ``m_flush``. A read or fill
+held there gives back its entry among the reads in flight, and a held fill
+invalidates every line of the check-line buffer. The hazard table is kept empty
+while ``m_flush`` is high, and a partial write that has not issued its read is
+abandoned without a response.
 
 Asynchronous FIFOs
 ------------------

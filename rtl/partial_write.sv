@@ -144,7 +144,9 @@ module partial_write #(
 
   assign rmw_active      = rmw_state != RMW_IDLE;
   assign rmw_write_ready = rmw_state == RMW_OFFER;
-  assign rmw_abandon     = rmw_state == RMW_READ && rmw_result_valid && rmw_result_uncorrectable;
+  // the flush comes only after the drain, so a partial write still in RMW_READ has
+  // not issued its read and is abandoned with it
+  assign rmw_abandon     = rmw_state == RMW_READ && (flush || (rmw_result_valid && rmw_result_uncorrectable));
   assign merge_valid     = rmw_state == RMW_READ && rmw_result_valid && !rmw_result_uncorrectable;
   assign stage_release   = rmw_abandon || (rmw_state == RMW_OFFER && rmw_write_issue);
 
@@ -185,6 +187,9 @@ module partial_write #(
       table_valid <= 8'd0;
       table_lock  <= 8'd0;
       table_write <= 8'd0;
+    end else if (flush) begin
+      table_valid <= 8'd0;
+      table_lock  <= 8'd0;
     end else begin
       if (issue_read || issue_write || issue_rmw) begin
         table_valid[issue_index] <= 1'b1;

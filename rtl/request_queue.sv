@@ -367,6 +367,7 @@ module request_queue (
   logic        rmw_write_ready;
   logic        rmw_write_load;
   logic        writes_idle;
+  logic        op_drop;
 
   assign gate = !op_valid && !rmw_active && !clear_pending && !clear_done && !drain_req && !flush
              && rif_space && retire_space && write_space;
@@ -385,6 +386,10 @@ module request_queue (
   assign error_pop      = we_valid && retire_space && !flush;
   assign wh_pop         = issue_write || issue_rmw || error_pop;
   assign rmw_write_load = rmw_write_ready && !op_valid;
+
+  // a read or fill still held when the flush starts was refused by the drain and is
+  // the last one pushed to the reads in flight, so its entry is taken back.
+  assign op_drop = flush && op_valid && op_kind != KIND_WRITE;
 
   assign switch_select = other_valid && (!cand_ready || stall || issue_read || issue_write || issue_rmw);
 
@@ -429,6 +434,8 @@ module request_queue (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      op_valid <= 1'b0;
+    end else if (flush) begin
       op_valid <= 1'b0;
     end else if (issue_any || rmw_write_load) begin
       op_valid <= 1'b1;
@@ -521,11 +528,13 @@ module request_queue (
       if (rif_push) begin
         rif_wp              <= rif_wp + 4'd1;
         rif_discard[rif_wp] <= 1'b0;
+      end else if (op_drop) begin
+        rif_wp <= rif_wp - 4'd1;
       end
       if (rif_pop) begin
         rif_rp <= rif_rp + 4'd1;
       end
-      rif_count <= rif_count + 5'(rif_push) - 5'(rif_pop);
+      rif_count <= rif_count + 5'(rif_push) - 5'(rif_pop) - 5'(op_drop);
     end
   end
 
@@ -759,7 +768,8 @@ module request_queue (
     .update_way     (update_way),
     .update_word    (update_word),
     .update_check   (update_check),
-    .clear_done     (clear_done),
+    // a dropped fill leaves its line filling, so every line is invalidated
+    .clear_done     (clear_done || (op_drop && op_kind == KIND_FILL)),
     .clb0_wr_en     (clb0_wr_en),
     .clb1_wr_en     (clb1_wr_en),
     .clb_wr_addr    (clb_wr_addr),
@@ -776,7 +786,8 @@ module request_queue (
       drain_done    <= 1'b0;
     end else begin
       frontend_idle <= !op_valid && !rmw_active && rif_count == 5'd0 && writes_idle && !issue_any;
-      drain_done    <= drain_req && !rmw_active && !(op_valid && op_kind == KIND_WRITE) && !issue_any;
+      // a partial write whose read is still held has not reached the DFI
+      drain_done    <= drain_req && !(rmw_active && !op_valid) && !(op_valid && op_kind == KIND_WRITE) && !issue_any;
     end
   end
 

@@ -43,6 +43,7 @@ module reset_control (
   logic        m_cleared_seen;
   logic [127:0] low_history;
   logic [7:0]  drain_count;
+  logic        drain_pin;
   logic        force_reset;
   logic        drain_ok;
   logic        run_falls;
@@ -139,17 +140,20 @@ module reset_control (
 
   assign force_reset = m_pin_low & low_history[127];
 
-  // drain timer
+  // drain timer, and whether mrst_n was low during the drain
   always_ff @(posedge mclk) begin
     if (!m_drain_req) begin
       drain_count <= '0;
     end else if (!drain_count[7]) begin
       drain_count <= drain_count + 8'd1;
     end
+    drain_pin <= m_pin_low | (m_drain_req & drain_pin);
   end
 
-  // m_drain_done is trusted from the third cycle of the request, so it may lag by one cycle
-  assign drain_ok = drain_count[7] | (m_drain_done & (drain_count[7:1] != 7'd0));
+  // m_drain_done is trusted from the third cycle of the request, so it may lag by one cycle.
+  // The timer ends only a drain that mrst_n took part in, so that the drain of an aclk
+  // reset always waits for the mclk side to be idle.
+  assign drain_ok = (drain_count[7] & drain_pin) | (m_drain_done & (drain_count[7:1] != 7'd0));
   assign run_falls = m_pin_low & m_run & m_close & m_closed_seen & drain_ok;
 
   always_comb begin
@@ -221,7 +225,9 @@ module reset_control (
       endcase
     end
 
-    drain_req_next = m_run_next & (m_pin_low | (state_next == LINK_CLOSING) | flush_next);
+    // The request covers the first flush cycle, in which the operation register is still
+    // valid, and then falls so that refresh and the memory clear run through the flush.
+    drain_req_next = m_run_next & (m_pin_low | (state_next == LINK_CLOSING) | (flush_next & ~m_flush));
   end
 
   always_ff @(posedge mclk) begin
