@@ -307,6 +307,26 @@ SDRAM port
 takes the captured read data back as ``captured_rddata`` and
 ``captured_rddata_valid``.
 
+Refresh
+-------
+
+``dfi_sequencer`` counts refresh intervals of ``cfg_t_refi`` mclk cycles from
+the end of initialisation. A refresh falls due at the end of every interval,
+whenever the previous refresh was issued, and a new ``cfg_t_refi`` takes effect
+when the running interval ends. A due point that passes while a refresh is
+still pending is served by that refresh.
+
+A due refresh waits for the operations in progress, and then the sequencer
+issues PRECHARGE all and AUTO REFRESH. An operation is in progress from its
+first command, ACTIVE included. A row opened ahead for the waiting operation
+puts both operations in progress, because the first one issues its column
+commands before the second. An operation that is not in progress issues no
+command until the refresh is done.
+
+After each refresh the first operation may start even if the next refresh is
+already due, so every accepted operation finishes at any ``cfg_t_refi``. When
+no operation is waiting, the next refresh is not held back.
+
 Decoder
 -------
 

@@ -124,6 +124,7 @@ module dfi_sequencer (
   logic [18:0]  entry_check      [2];
   logic [1:0]   entry_beat       [2];
   logic         entry_slot_phase [2];
+  logic         entry_opened     [2];
   logic         entry_match      [2];
   logic         entry_slot_match [2];
   logic         head;
@@ -147,6 +148,7 @@ module dfi_sequencer (
   logic         init_flag;
   logic         init_request;
   logic         refresh_due;
+  logic         refresh_grant;
   logic [15:0]  refi_count;
   logic [4:0]   maint_count;
   logic [1:0]   mode_cas_latency;
@@ -163,6 +165,7 @@ module dfi_sequencer (
   // row request, worked out one cycle ahead
   logic         request_valid;
   logic         request_act;
+  logic         request_entry;
   logic [1:0]   request_bank;
   logic [12:0]  request_row;
 
@@ -183,6 +186,7 @@ module dfi_sequencer (
   logic maint_request;
   logic freeze;
   logic entry_started [2];
+  logic entry_held    [2];
   logic head_started;
   logic slot_free;
   logic clear_owns;
@@ -193,8 +197,11 @@ module dfi_sequencer (
     maint_soon    = (maint_count[4:1] == 4'd0);
     maint_request = refresh_due | init_request;
     freeze        = maint_request & ~m_drain_req;
+    // an entry is in progress from its first ACTIVE or column command, and the head
+    // entry may start once after each refresh even though the next one is already due
     for (int e = 0; e < 2; e++) begin
-      entry_started[e] = entry_slot_phase[e] | (entry_beat[e] != 2'd0);
+      entry_started[e] = entry_opened[e] | entry_slot_phase[e] | (entry_beat[e] != 2'd0);
+      entry_held[e]    = freeze & ~entry_started[e] & ~(refresh_grant & (head == 1'(e)));
     end
     head_started = entry_valid[head] & entry_started[head];
     slot_free    = ~entry_valid[0] | ~entry_valid[1];
@@ -239,7 +246,7 @@ module dfi_sequencer (
       entry_column_ready[e] = entry_valid[e]
                             & bank_open[entry_column_bank[e]] & rcd_ready[entry_column_bank[e]]
                             & (entry_slot_phase[e] ? entry_slot_match[e] : entry_match[e])
-                            & ~(freeze & ~entry_started[e]);
+                            & ~entry_held[e];
       // a row command goes ahead of a write, so that back-to-back writes still open rows
       if (entry_is_read[e]) begin
         entry_column_ready[e] = entry_column_ready[e] & (read_read_count == 2'd0) & ~tag_count[3];
@@ -271,8 +278,11 @@ module dfi_sequencer (
   logic act_issue;
   logic pre_issue;
 
+  // an ACTIVE requested just before its entry was held is dropped, so that the entry
+  // does not count as in progress and hold back the refresh
   always_comb begin
-    row_issue = request_valid & run_state & ~column_issue;
+    row_issue = request_valid & run_state & ~column_issue
+              & ~(request_act & entry_held[request_entry]);
     act_issue = row_issue & request_act;
     pre_issue = row_issue & ~request_act;
   end
@@ -288,7 +298,8 @@ module dfi_sequencer (
     refresh_issue   = ((maint_state == MAINT_REFRESH_FIRST) | (maint_state == MAINT_REFRESH_SECOND))
                     & maint_zero;
     load_mode_issue = (maint_state == MAINT_LOAD_MODE) & maint_zero;
-    maint_enter     = run_state & freeze & ~head_started;
+    maint_enter     = run_state & freeze
+                    & ~(entry_valid[0] & ~entry_held[0]) & ~(entry_valid[1] & ~entry_held[1]);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -366,8 +377,9 @@ module dfi_sequencer (
   // refresh interval, counted from the end of initialisation
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      refi_count  <= 16'd0;
-      refresh_due <= 1'b0;
+      refi_count    <= 16'd0;
+      refresh_due   <= 1'b0;
+      refresh_grant <= 1'b0;
     end else begin
       if (load_mode_issue || refi_count == 16'd0) begin
         refi_count <= refi_load;
@@ -379,6 +391,12 @@ module dfi_sequencer (
         refresh_due <= 1'b1;
       end else if (refresh_issue && maint_state == MAINT_REFRESH_FIRST) begin
         refresh_due <= 1'b0;
+      end
+
+      if (refresh_issue && maint_state == MAINT_REFRESH_FIRST && !init_flag) begin
+        refresh_grant <= 1'b1;
+      end else if (run_state && (!entry_valid[head] || head_started)) begin
+        refresh_grant <= 1'b0;
       end
     end
   end
@@ -511,6 +529,7 @@ module dfi_sequencer (
         entry_tag[e]        <= 8'd0;
         entry_beat[e]       <= 2'd0;
         entry_slot_phase[e] <= 1'b0;
+        entry_opened[e]     <= 1'b0;
         entry_match[e]      <= 1'b0;
         entry_slot_match[e] <= 1'b0;
       end
@@ -532,12 +551,18 @@ module dfi_sequencer (
           entry_tag[e]        <= op_tag;
           entry_beat[e]       <= 2'd0;
           entry_slot_phase[e] <= 1'b0;
+          entry_opened[e]     <= 1'b0;
           entry_match[e]      <= in_match;
           entry_slot_match[e] <= in_slot_match;
         end else begin
           // row matches lag the bank table by a cycle, act_last covers the gap
           entry_match[e]      <= (bank_row[entry_bank[e]] == entry_row[e]);
           entry_slot_match[e] <= (bank_row[entry_slot_bank[e]] == entry_slot_row[e]);
+          // a row opened ahead for the other entry also puts the head in progress,
+          // because the head issues its column commands first
+          if (act_issue && (request_entry == 1'(e) || head == 1'(e))) begin
+            entry_opened[e] <= 1'b1;
+          end
           if (column_issue && head == 1'(e)) begin
             if (column_last) begin
               entry_valid[e] <= 1'b0;
@@ -574,12 +599,13 @@ module dfi_sequencer (
   logic [3:0]  bank_idle;
   logic        next_valid;
   logic        next_act;
+  logic        next_entry;
   logic [1:0]  next_bank;
   logic [12:0] next_row;
 
   always_comb begin
     for (int e = 0; e < 2; e++) begin
-      entry_active[e] = entry_valid[e] & ~(freeze & ~entry_started[e]);
+      entry_active[e] = entry_valid[e] & ~entry_held[e];
     end
 
     // targets in issue order: head data, head slot, other data, other slot
@@ -631,6 +657,7 @@ module dfi_sequencer (
 
     next_valid = 1'b0;
     next_act   = 1'b0;
+    next_entry = 1'b0;
     next_bank  = 2'd0;
     next_row   = 13'd0;
     for (int k = 3; k >= 0; k--) begin
@@ -644,6 +671,7 @@ module dfi_sequencer (
       if (target_act[j] || target_pre[j]) begin
         next_valid = 1'b1;
         next_act   = target_act[j];
+        next_entry = (j < 2) ? head : other;
         next_bank  = target_bank[j];
         next_row   = target_row[j];
       end
@@ -655,11 +683,13 @@ module dfi_sequencer (
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_act   <= 1'b0;
+      request_entry <= 1'b0;
       request_bank  <= 2'd0;
       request_row   <= 13'd0;
     end else begin
       request_valid <= next_valid & run_state & maint_soon & ~row_issue;
       request_act   <= next_act;
+      request_entry <= next_entry;
       request_bank  <= next_bank;
       request_row   <= next_row;
     end
