@@ -266,11 +266,13 @@ An AUTO REFRESH is due every ``T_REFI`` cycles. The intervals are counted from
 the end of initialisation and run from one due point to the next, whatever the
 time of the refreshes themselves. A new ``T_REFI`` takes effect when the running
 interval ends, and 0 gives an interval of 65,536 cycles. When a refresh is due
-the block finishes the operation in progress, precharges all banks and
+the block finishes the operations in progress, precharges all banks and
 refreshes. An operation is in progress from its first command, ACTIVE included,
-and a due refresh waits for nothing else. Every operation that has not started
-waits for the refresh, so each request is answered for every value of
-``T_REFI``.
+so a row opened ahead for the next operation puts two operations in progress.
+Operations that have not started wait for the refresh, and after each refresh
+the first of them may start even if the next refresh is already due, so every
+request is answered for every value of ``T_REFI``. A due point that passes
+while a refresh is still waiting is served by that refresh.
 
 Register ring
 -------------
