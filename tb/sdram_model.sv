@@ -125,10 +125,11 @@ module sdram_model
     endcase
   endfunction
 
-  // A due refresh waits only for the operation in progress, which may open two rows, and
-  // for the precharge of every bank. The margin covers the command pipeline.
+  // A due refresh waits only for the operations in progress, at most two when a row was
+  // opened ahead, each of which may open two rows, and for the precharge of every bank.
+  // The margin covers the command pipeline.
   function automatic int refresh_wait();
-    return 2 * (t_ras + t_rp) + t_rcd + t_wr + 16;
+    return 2 * (2 * (t_ras + t_rp) + t_rcd + t_wr) + 16;
   endfunction
 
   // a new T_REFI may apply from the next refresh on

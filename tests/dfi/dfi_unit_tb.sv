@@ -479,7 +479,8 @@ module dfi_unit_tb;
     u_sdram.t_mrd = mrd;
     u_sdram.expect_cas = cas;
     u_sdram.t_refi = refi;
-    u_sdram.refresh_slack = 2 * (ras + rp) + rcd + wr + 16;
+    // two operations in progress, each with two rows, then the precharge
+    u_sdram.refresh_slack = 2 * (2 * (ras + rp) + rcd + wr) + 16;
   endtask
 
   task automatic start();
