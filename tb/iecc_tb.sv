@@ -1776,6 +1776,7 @@ module iecc_tb;
     $display("FIGURE read_cycles_per_8_words %0.2f", figure);
     $display("FIGURE write_cycles_per_8_words %0.2f", write_cycles);
     u_score.audit();
+    test_short_refresh();
   endtask
 
   // ambiguous words after a reset are read whole
@@ -2526,6 +2527,201 @@ module iecc_tb;
     u_sdram.end_clear();
     u_sdram.clear_window = 1'b0;
     u_score.clear_end();
+    test_clear_range();
+  endtask
+
+  // refresh at a short T_REFI
+  bit [7:0] refresh_regs[8] = '{REG_T_REFI, REG_T_RCD, REG_T_RP, REG_T_RAS, REG_T_RC, REG_T_WR, REG_T_RFC, REG_T_MRD};
+
+  // Each word costs at most two operations (a read's fill, a partial write's read), and each
+  // operation at most one refresh on top of its own commands.
+  function automatic int operation_cycles();
+    return int'(cfg[REG_T_RAS] + cfg[REG_T_WR] + cfg[REG_T_RP] + cfg[REG_T_RFC] + 2 * cfg[REG_T_RC] +
+                2 * cfg[REG_T_RCD]) + 16;
+  endfunction
+
+  task automatic short_refresh_case(bit [15:0] values[8], int count, string what);
+    bit [15:0] previous[8];
+    bit [26:0] words[$];
+    axi_txn sent[$];
+    axi_txn t;
+    bit [31:0] base;
+    int tries;
+    int word_ops;
+    int waiting;
+    longint start;
+    longint limit;
+    longint slowest;
+    wait_idle(100.0, {what, ": before"});
+    foreach (refresh_regs[i]) begin
+      previous[i] = cfg[refresh_regs[i]];
+      if (values[i] != previous[i])
+        set_timing(refresh_regs[i], values[i]);
+    end
+    u_sdram.watch_active = 1'b1;
+    u_master.max_reads = 4;
+    u_master.max_writes = 4;
+
+    // random traffic over two rows, against a limit that grows with each request
+    word_ops = 0;
+    start = mclk_cycles;
+    limit = start + 200;
+    for (int i = 0; i < count && mclk_cycles < limit; i++) begin
+      base = $urandom_range(0, 1) ? 32'h40000 : 32'h0;
+      tries = 0;
+      t = maker.random(base, 32'h1000);
+      while (u_score.conflicts(t) && mclk_cycles < limit) begin
+        tries++;
+        if (tries % 8 == 0)
+          @(posedge aclk);
+        t = maker.random(base, 32'h1000);
+      end
+      if (mclk_cycles >= limit)
+        break;
+      issue(t);
+      sent.push_back(t);
+      u_score.touched(t, words);
+      word_ops += 2 * words.size();
+      limit = start + 200 + longint'(word_ops) * operation_cycles();
+      while (u_master.aw_queue.size() + u_master.ar_queue.size() > 6 && mclk_cycles < limit)
+        @(posedge aclk);
+    end
+    while ((!u_master.idle() || u_score.busy()) && mclk_cycles < limit)
+      @(posedge mclk);
+
+    waiting = 0;
+    slowest = 0;
+    foreach (sent[i])
+      if (!sent[i].done) begin
+        waiting++;
+        if (waiting <= 3)
+          fail($sformatf("%s: %s not answered", what, sent[i].describe()));
+      end else if (sent[i].done_time - sent[i].accept_time > slowest)
+        slowest = sent[i].done_time - sent[i].accept_time;
+    if (waiting != 0 || sent.size() != count)
+      fail($sformatf("%s: %0d of %0d requests issued, %0d of them unanswered %0d mclk cycles after the first (%0d word operations of at most %0d cycles)",
+                     what, sent.size(), count, waiting, mclk_cycles - start, word_ops, operation_cycles()));
+    $display("%s: %0d requests in %0d mclk cycles, limit %0d, slowest %0d aclk cycles, %0d refreshes", what,
+             sent.size(), mclk_cycles - start, limit - start, slowest, u_sdram.refreshes);
+
+    // T_REFI goes back first, which lets a stuck operation finish
+    foreach (refresh_regs[i])
+      if (cfg[refresh_regs[i]] != previous[i])
+        set_timing(refresh_regs[i], previous[i]);
+    wait_idle(300.0, {what, ": with the timing restored"});
+    u_sdram.watch_active = 1'b0;
+    u_score.audit();
+  endtask
+
+  task automatic test_short_refresh();
+    short_refresh_case('{16'd10, 16'd2, 16'd2, 16'd4, 16'd6, 16'd2, 16'd6, 16'd2}, 40, "T_REFI 10");
+    short_refresh_case('{16'd64, 16'd15, 16'd15, 16'd31, 16'd31, 16'd15, 16'd31, 16'd15}, 24,
+                       "T_REFI 64 with slow timing");
+  endtask
+
+  // memory clear against later ring writes of its range
+  // While the mclk side may still hold the programmed timing or already the reset values, the
+  // model takes the looser of both.
+  function automatic void model_either_timing();
+    u_sdram.t_rcd = cfg[REG_T_RCD] < 2 ? int'(cfg[REG_T_RCD]) : 2;
+    u_sdram.t_rp = cfg[REG_T_RP] < 2 ? int'(cfg[REG_T_RP]) : 2;
+    u_sdram.t_ras = cfg[REG_T_RAS] < 4 ? int'(cfg[REG_T_RAS]) : 4;
+    u_sdram.t_rc = cfg[REG_T_RC] < 6 ? int'(cfg[REG_T_RC]) : 6;
+    u_sdram.t_wr = cfg[REG_T_WR] < 2 ? int'(cfg[REG_T_WR]) : 2;
+    u_sdram.t_rfc = cfg[REG_T_RFC] < 6 ? int'(cfg[REG_T_RFC]) : 6;
+    u_sdram.t_mrd = cfg[REG_T_MRD] < 2 ? int'(cfg[REG_T_MRD]) : 2;
+    u_sdram.t_refi = cfg[REG_T_REFI] > 640 ? int'(cfg[REG_T_REFI]) : 640;
+  endfunction
+
+  task automatic clear_range_case(int first, int last, int moved_last, bit ring_reset, string what);
+    bit [15:0] status;
+    bit running;
+    int outside_rows;
+    int outside_columns;
+    int low_row;
+    int high_row;
+    int prior;
+    longint start;
+    longint bound;
+    longint last_write;
+    wait_idle(100.0, {what, ": before"});
+    ring_write_wait(REG_CLEAR_FIRST, 16'(first));
+    ring_write_wait(REG_CLEAR_LAST, 16'(last));
+    u_score.clear_begin(first, last);
+    u_sdram.clear_row_writes.delete();
+    u_sdram.clear_window = 1'b1;
+    ring_write_wait(REG_CMD, 16'h1);
+    start = mclk_cycles;
+
+    // the later ring write
+    wait_mclk(300);
+    if (ring_reset) begin
+      model_either_timing();
+      pulse_rrst(4);
+      wait_rclk(4);
+      ring_sync();
+      model_timing();
+    end else
+      ring_write_wait(REG_CLEAR_LAST, 16'(moved_last));
+
+    // 2048 columns a row at one a cycle, and a quarter more for row changes and refresh
+    bound = 1000 + longint'(last - first + 1) * 2048 * 5 / 4;
+    running = 1'b1;
+    while (running && mclk_cycles - start < bound) begin
+      ring_sync();
+      ring_read(REG_STATUS, status);
+      running = status[2];
+      if (running)
+        #(1000.0);
+    end
+    last_write = u_sdram.clear_last_write;
+    if (running) begin
+      fail($sformatf("%s: clear of rows %0d to %0d still running %0d mclk cycles after its command, STATUS %04h",
+                     what, first, last, mclk_cycles - start, status));
+
+      // an mclk reset stops it, and the next ring write restores the configuration
+      model_either_timing();
+      prior = u_sdram.init_count;
+      pulse_mrst(140);
+      wait_init(prior, {what, ": after mrst_n"});
+      ring_sync();
+      model_timing();
+    end else begin
+      wait_mclk(40);
+      if (u_sdram.clear_last_write != last_write)
+        fail($sformatf("%s: STATUS bit 2 low while the clear was still writing", what));
+    end
+    $display("%s: clear of rows %0d to %0d wrote its last column %0d mclk cycles after its command, bound %0d", what,
+             first, last, last_write - start, bound);
+
+    // exactly the commanded rows, each column of each bank once
+    outside_rows = 0;
+    outside_columns = 0;
+    low_row = 8192;
+    high_row = -1;
+    foreach (u_sdram.clear_row_writes[row])
+      if (row < first || row > last) begin
+        outside_rows++;
+        outside_columns += u_sdram.clear_row_writes[row];
+        low_row = row < low_row ? row : low_row;
+        high_row = row > high_row ? row : high_row;
+      end
+    if (outside_rows != 0)
+      fail($sformatf("%s: clear of rows %0d to %0d wrote %0d columns in %0d rows outside them, rows %0d to %0d",
+                     what, first, last, outside_columns, outside_rows, low_row, high_row));
+    for (int row = first; row <= last; row++)
+      if (!u_sdram.clear_row_writes.exists(row) || u_sdram.clear_row_writes[row] != 2048)
+        fail($sformatf("%s: clear wrote %0d columns of row %0d, expected 2048", what,
+                       u_sdram.clear_row_writes.exists(row) ? u_sdram.clear_row_writes[row] : 0, row));
+    u_sdram.end_clear();
+    u_sdram.clear_window = 1'b0;
+    u_score.clear_end();
+  endtask
+
+  task automatic test_clear_range();
+    clear_range_case(2600, 2601, 2600, 1'b0, "clear with its last row lowered");
+    clear_range_case(2610, 2611, 2612, 1'b0, "clear with its last row raised");
+    clear_range_case(2592, 2593, 0, 1'b1, "clear across rrst_n");
   endtask
 
   // test modes

@@ -39,6 +39,7 @@ module sdram_model
   int power_up_start = 16;
   bit powered_up = 1'b0;
   bit clear_window = 1'b0;
+  bit watch_active = 1'b0;
   bit verbose = 1'b0;
 
   // results seen by the testbench
@@ -63,6 +64,8 @@ module sdram_model
   longint write_beat_time[$];
   bit [23:0] write_beat_key[$];
   int fill_count[bit [23:0]];
+  int clear_row_writes[int];
+  longint clear_last_write = 0;
 
   localparam int IDLE_STATE = 0;
 
@@ -75,6 +78,7 @@ module sdram_model
   longint pre_time[4];
   longint write_time[4];
   longint read_time[4];
+  bit unused_row[4];
   longint refresh_time = -1000;
   longint mode_time = -1000;
   longint last_read = -1000;
@@ -101,6 +105,7 @@ module sdram_model
       pre_time[b] = -1000;
       write_time[b] = -1000;
       read_time[b] = -1000;
+      unused_row[b] = 1'b0;
     end
     rddata = '0;
     rddata_valid = 1'b0;
@@ -152,6 +157,11 @@ module sdram_model
   task automatic close_bank(int b, longint start, string name);
     if (!open[b])
       return;
+    // every ACTIVE belongs to an operation, which reads or writes the row before it is closed
+    if (watch_active && unused_row[b])
+      fail($sformatf("%s closes bank %0d row %0h, activated %0d cycles before, with no READ or WRITE to it", name, b,
+                     open_row[b], start - act_time[b]));
+    unused_row[b] = 1'b0;
     need(start >= act_time[b] + t_ras,
          $sformatf("%s of bank %0d %0d cycles after ACTIVE, tRAS is %0d", name, b, start - act_time[b], t_ras));
     need(start >= write_time[b] + t_wr,
@@ -211,8 +221,15 @@ module sdram_model
       write_beat_time.push_back(cycle);
       write_beat_key.push_back(key);
     end
-    if (wrdata_mask == 0 && wrdata == 0)
+    if (wrdata_mask == 0 && wrdata == 0) begin
       clear_writes++;
+      if (clear_window) begin
+        if (!clear_row_writes.exists(open_row[b]))
+          clear_row_writes[open_row[b]] = 0;
+        clear_row_writes[open_row[b]]++;
+        clear_last_write = cycle;
+      end
+    end
     if (open_row[b] >= DATA_ROWS) begin
       if (wrdata_mask == 8'hf0)
         check_slot(2'(b), 13'(open_row[b]), col, 1'b0, wrdata[31:0]);
@@ -259,8 +276,10 @@ module sdram_model
   endfunction
 
   task automatic reset_state();
-    for (int b = 0; b < 4; b++)
+    for (int b = 0; b < 4; b++) begin
       open[b] = 1'b0;
+      unused_row[b] = 1'b0;
+    end
     ready = 1'b0;
     init_step = 0;
     if (!clear_window && pending_beats.size() != 0) begin
@@ -335,10 +354,12 @@ module sdram_model
         open[b] = 1'b1;
         open_row[b] = int'(address);
         act_time[b] = cycle;
+        unused_row[b] = 1'b1;
       end
       4'b0101, 4'b0100: begin
         common_gaps(name);
         need(open[b], $sformatf("%s to closed bank %0d", name, b));
+        unused_row[b] = 1'b0;
         need(cycle >= act_time[b] + t_rcd,
              $sformatf("%s %0d cycles after ACTIVE in bank %0d, tRCD is %0d", name, cycle - act_time[b], b, t_rcd));
         if (code == 4'b0101) begin
