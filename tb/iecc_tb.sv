@@ -2558,7 +2558,6 @@ module iecc_tb;
       if (values[i] != previous[i])
         set_timing(refresh_regs[i], values[i]);
     end
-    u_sdram.watch_active = 1'b1;
     u_master.max_reads = 4;
     u_master.max_writes = 4;
 
@@ -2609,7 +2608,6 @@ module iecc_tb;
       if (cfg[refresh_regs[i]] != previous[i])
         set_timing(refresh_regs[i], previous[i]);
     wait_idle(300.0, {what, ": with the timing restored"});
-    u_sdram.watch_active = 1'b0;
     u_score.audit();
   endtask
 

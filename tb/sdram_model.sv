@@ -39,7 +39,7 @@ module sdram_model
   int power_up_start = 16;
   bit powered_up = 1'b0;
   bit clear_window = 1'b0;
-  bit watch_active = 1'b0;
+  bit watch_active = 1'b1;
   bit verbose = 1'b0;
 
   // results seen by the testbench
