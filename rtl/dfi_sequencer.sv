@@ -184,7 +184,6 @@ module dfi_sequencer (
   logic run_state;
   logic maint_zero;
   logic maint_soon;
-  logic maint_request;
   logic freeze;
   logic entry_started [2];
   logic entry_held    [2];
@@ -196,8 +195,9 @@ module dfi_sequencer (
     run_state     = (maint_state == MAINT_RUN);
     maint_zero    = (maint_count == 5'd0);
     maint_soon    = (maint_count[4:1] == 4'd0);
-    maint_request = refresh_due | init_request;
-    freeze        = maint_request & ~m_drain_req;
+    // an initialisation is not held off by a drain, which may wait for a write that
+    // needs it
+    freeze        = (refresh_due & ~m_drain_req) | init_request;
     // an entry is in progress from its first ACTIVE or column command, and the head
     // entry may start once after each refresh even though the next one is already due
     for (int e = 0; e < 2; e++) begin

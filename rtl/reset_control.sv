@@ -141,8 +141,10 @@ module reset_control (
   assign force_reset = m_pin_low & low_history[127];
 
   // drain timer, and whether mrst_n was low during the drain
+  // The timer starts again when mrst_n falls during the drain of an aclk reset, so that
+  // the word in progress gets its 128 cycles from mrst_n.
   always_ff @(posedge mclk) begin
-    if (!m_drain_req) begin
+    if (!m_drain_req || (m_pin_low && !drain_pin)) begin
       drain_count <= '0;
     end else if (!drain_count[7]) begin
       drain_count <= drain_count + 8'd1;
