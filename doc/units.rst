@@ -137,7 +137,8 @@ Clocks and resets inside the block
 
 An aclk reset first drains the mclk side. ``m_drain_req`` rises, and the drain
 ends when ``m_drain_done`` is high. Only a drain during which ``mrst_n`` was low
-may also end after 128 cycles. ``m_flush`` then rises and stays high until the
+may also end after 128 cycles, counted from the cycle in which ``mrst_n`` was
+first seen low. ``m_flush`` then rises and stays high until the
 links reopen, and ``m_drain_req`` falls one cycle after it, so refresh and a
 running memory clear go on during the flush. The operation register of
 ``request_queue`` is cleared in the first cycle of ``m_flush``. A read or fill
@@ -291,8 +292,9 @@ Ordering rules:
 * The least recently used order changes when a fill is allocated and when a
   read or a partial write's read is accepted, not on writes.
 * While ``m_drain_req`` is high the sequencer still takes a write that is
-  offered, which can only be a started partial write's own write; reads and
-  fills are refused.
+  offered; reads and fills are refused. A due refresh waits for the drain to
+  end, but an initialisation (``init_start``) does not, because a write held
+  for the drain may be waiting for it.
 * A fill allocates the least recently used way of its set among the ways that
   are neither filling nor named by a read in the hazard table; with none free
   the operation waits.
