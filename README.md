@@ -201,12 +201,12 @@ The integration chapter (doc/integration.rst) and the test chapter
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `iecc` in rtl/iecc.sv |
 | tb/ | the top-level testbench, SDRAM and PHY model, AXI checker, quiet SRAM models |
-| tests/ | unit benches of the codec, AXI side, sequencer, request path, clock controller and ring; BCH vectors in tests/cases/; tests/simulator, a check of the simulator's asynchronous clear; tests/occ_gate, the controller bench on the routed netlist with SDF |
+| tests/ | unit benches of the codec, AXI side, sequencer, request path, clock controller, ring, reset control and the read latency; BCH vectors in tests/cases/; tests/simulator, a check of the simulator's asynchronous clear; tests/occ_gate, the controller bench on the routed netlist with SDF |
 | model/ | the BCH reference model (bch.py) and the two Murphi models |
-| flow/ | the flow's Tcl library and stage scripts; constraints by mode in flow/constraints/; flow/eco_function.tcl, the functional ECO on the release's routed database |
-| eco/ | each functional ECO: its RTL, testbench and unit-bench patches and its make file (eco/eco1.mk) |
+| flow/ | the flow's Tcl library and stage scripts; constraints by mode in flow/constraints/; flow/eco_function.tcl, eco_procs.tcl and eco_fill.tcl, the functional ECO on a release's routed database |
+| eco/ | functional ECOs: ECO 1's RTL, testbench and unit-bench patches and make file (eco/eco1.mk), which run at commit f0964b5 only |
 | scripts/ | the project's own checks (clock-tree report, floorplan rules, scan shift, hand-off view check, setup report), the generators of the size and pin tables, and the ECO's netlist comparison (eco_cones.py) and patched copy (eco_source.sh) |
-| signoff/ | the sign-off configurations of the release (iecc.toml) and of ECO 1 (iecc_eco1.toml), the block's shared entries (iecc_block.toml) and the specification's locked limits |
+| signoff/ | the release's sign-off configuration (iecc.toml), the block's shared entries (iecc_block.toml), ECO 1's configuration (iecc_eco1.toml, used at f0964b5), the pending list and the specification's locked limits |
 | doc/ | the specification, interface, integration and test chapters, unit contracts, design review and models |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -226,26 +226,23 @@ The test command is:
 
 It runs, in order: `signoff run signoff/iecc.toml --only lock,design,bench,mutants,coverage`
 (the testbench on the RTL, its mutants and its line and branch coverage), the
-same check of ECO 1's patched testbench on its patched RTL (lock, design and
-bench; its mutants and coverage run in its sign-off), the unit benches, the flow through global placement with the flow checks
+unit benches, the flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies) and the floorplan rules, and `signoff run --early` on the
 placed database.
 
-`make signoff` builds release 1.1's database from the checkout to GDS under
-build/iecc/ (synthesis, floorplan, placement with scan, clock trees, hold repair
-in each mode, global and detailed routing, the ECO round on the routed database,
-fill and GDS), and writes the SHA-256 of each stage's files into
-build/iecc/checksums.txt. It then runs two things side by side: the whole
-`signoff run signoff/iecc.toml` with the project's own checks of that layout,
-listed in build/iecc/own_checks.txt, and ECO 1 (below) with
-`signoff run signoff/iecc_eco1.toml` and the same own checks on the ECO's layout
-under build/iecc_eco1/. The own checks run four at a time.
-`SIGNOFF_ARGS=--record` writes both runs' figures to runs/signoff.csv:
+`make signoff` builds the release from the checkout to GDS under build/iecc/
+(synthesis, floorplan, placement with scan, clock trees, hold repair in each
+mode, global and detailed routing, the ECO round on the routed database, fill
+and GDS), and writes the SHA-256 of each stage's files into
+build/iecc/checksums.txt. It then runs the whole `signoff run signoff/iecc.toml`
+and the project's own checks of that layout, four at a time, listed in
+build/iecc/own_checks.txt. `SIGNOFF_ARGS=--record` writes the run's figures to
+runs/signoff.csv:
 
 | check | target | what it does |
 |---|---|---|
-| unit benches | `make units` | the seven unit benches |
+| unit benches | `make units` | the eight unit benches |
 | scan shift | `make scan-final` | flushes a pattern through every chain of the routed netlist |
 | four-state reset | `make fourstate` | the routed netlist in Icarus from an unknown state; no control output may be unknown after reset |
 | clock trees | `make clock-final` | insertion, skew and clock-network slew at every corner in every mode, on extracted wires |
@@ -254,22 +251,18 @@ under build/iecc_eco1/. The own checks run four at a time.
 | hand-off views | `make views-check` | builds the views of the build's layout and reads each back against the DEF, the netlist and the block's own timing |
 | setup report | `make setup-report` | worst setup slack of each clock, mode and corner from sign-off's path reports |
 
-A functional ECO is made as the specification's ECO rule says. rtl/ and tb/
-stay at release 1.1, and the base flow's scripts stay as they built it, so that
-make rebuilds that database. `make ECO=eco1` works in build/iecc_eco1/: it
-applies the patches of eco/eco1/ to a copy of the RTL, testbench and unit
-benches, synthesises the copy with the release's synthesis script,
-finds the registers whose next state changed by simulating every register,
-clock-gate and macro input of the two netlists (scripts/eco_cones.py), and runs
-flow/eco_function.tcl on build/iecc/iecc.odb. The script stops unless that
-file's SHA-256 is release 1.1's, copies the changed registers' new cones into
-the layout, removes the gates left without a load, repairs slew and load on
-the new nets only, legalises the new cells with every other cell locked, and
-routes the changed nets and the clock trunks with antenna repair; it fails on
-an open net or on any slew or load miss on the extracted wires. Every
-other target takes `ECO=eco1` too (`make ECO=eco1 units` runs the patched unit
-benches), and `make ECO=eco1 bench-on-release` shows that the runs that the
-ECO's bench changes fail on release 1.1's RTL.
+A functional ECO is made as the specification's ECO rule says: `make ECO=NAME`
+applies the patches of eco/NAME/ to a copy of the RTL, testbench and unit
+benches under build/iecc_NAME/, synthesises the copy with the release's
+synthesis script, finds the registers whose next state changed
+(scripts/eco_cones.py), and runs flow/eco_function.tcl on the release's routed
+database, which copies their new cones into the layout, removes the gates left
+without a load, repairs and routes the new nets, and fails on an open net or on
+any slew or load miss. ECOS in the Makefile lists the ECOs that `make signoff`
+builds and signs off beside the release; it is empty, since the release is laid
+out from its own RTL. ECO 1 (the error record of release 1.2) runs at commit
+f0964b5, on release 1.1's database; its change is part of rtl/ and tb/ since
+release 1.3, so its patches no longer apply.
 
 The ECO round (`make eco`, flow/eco.tcl) repairs slew, load, setup and hold on
 the routed database's extracted wires, grows clock drivers whose pins slew over
@@ -280,8 +273,8 @@ Other targets: `make place`, `make cts`, `make grt` and `make route` build the
 stages up to one (databases under build/iecc/), `make clock-report` measures
 the tree after the tree stage, `make scan-sim` shifts a pattern through the
 placed netlist, `make picture` draws runs/layout.png, `make handoff` builds the
-hand-off views of the released layout (ECO 1's) under build/iecc_eco1/handoff/
-and `make handoff-check` reads them back, `make model` runs the
+hand-off views of the released layout under build/iecc/handoff/ and
+`make handoff-check` reads them back, `make model` runs the
 two Murphi models (outside CI), and `make units` runs the unit benches. Every
 stage reruns only when the content of its inputs changes. Detailed routing
 starts only when the global route has no overflow.
