@@ -2350,6 +2350,218 @@ module iecc_tb;
     end
     traffic(60, 32'h0, 32'h4000);
     wait_idle(200.0, "end");
+    slow_reset_cases();
+  endtask
+
+  // resets against CMD bit 2 and against a long aclk drain
+
+  bit [7:0] slow_regs[5] = '{REG_T_RCD, REG_T_RP, REG_T_WR, REG_T_RAS, REG_T_RC};
+  bit [15:0] slow_values[5] = '{16'd15, 16'd15, 16'd15, 16'd31, 16'd31};
+  bit [15:0] kept_timing[5];
+
+  task automatic slow_timing();
+    foreach (slow_regs[i]) begin
+      kept_timing[i] = cfg[slow_regs[i]];
+      set_timing(slow_regs[i], slow_values[i]);
+    end
+  endtask
+
+  task automatic restore_timing();
+    foreach (slow_regs[i])
+      set_timing(slow_regs[i], kept_timing[i]);
+  endtask
+
+  // The drain finishes the operations in progress, which a refresh also waits for, and
+  // then the initialisation and a due refresh run. The margin covers the reset crossings.
+  function automatic int reopen_bound();
+    return u_sdram.refresh_wait() + 2 * (u_sdram.t_rp + 2 * u_sdram.t_rfc + u_sdram.t_mrd) + 100;
+  endfunction
+
+  // the mclk side leaves a hung drain through mrst_n and takes the ring configuration again
+  task automatic recover_by_mrst(string where);
+    int prior;
+    model_either_timing();
+    prior = u_sdram.init_count;
+    pulse_mrst(140);
+    wait_init(prior, where);
+    ring_sync();
+    model_timing();
+  endtask
+
+  function automatic bit [31:0] init_case_addr(bit rows, int word);
+    return rows ? 32'h100000 + 32'h4000 * word : 32'h10000 + 32 * word;
+  endfunction
+
+  task automatic init_case_writes(bit rows);
+    if (rows)
+      for (int i = 0; i < 64; i++)
+        issue(maker.word_write(init_case_addr(1'b1, i), random_word()));
+    else
+      write_words(init_case_addr(1'b0, 0), 64, 4);
+  endtask
+
+  int init_hangs = 0;
+
+  // CMD written during writes, arst_n a set time after the CMD header enters the node
+  task automatic init_reset_case(bit [15:0] command, bit rows, real delay);
+    string where;
+    bit ack;
+    bit [15:0] status;
+    int prior;
+    int refreshes;
+    int columns;
+    int polls;
+    longint start;
+    longint released;
+    longint reopened;
+    longint initialised;
+    if (rows)
+      where = $sformatf("CMD %0d, arst_n %0.1f ns after its header during writes to new rows", command, delay);
+    else
+      where = $sformatf("CMD %0d, arst_n %0.1f ns after its header during write bursts", command, delay);
+    wait_idle(100.0, {where, ": before"});
+    ring_sync();
+    prior = u_sdram.init_count;
+    columns = u_sdram.clear_writes;
+    fork
+      init_case_writes(rows);
+      begin
+        wait_mclk(150);
+        ring_write(REG_CMD, command, ack);
+        if (!ack)
+          fail($sformatf("%s: CMD not acknowledged", where));
+      end
+      begin
+        wait_mclk(150);
+        do
+          @(posedge rclk);
+        while (!ring_in_valid || ring_in_data != header(1'b1, REG_CMD));
+        #(delay);
+        refreshes = u_sdram.refreshes;
+        start = mclk_cycles;
+        pulse_arst(8);
+      end
+    join
+
+    // ports, initialisation and refresh
+    released = mclk_cycles;
+    reopened = -1;
+    initialised = -1;
+    while ((reopened < 0 || initialised < 0) && mclk_cycles - released < reopen_bound()) begin
+      @(posedge mclk);
+      if (reopened < 0 && (axi_awready || axi_arready))
+        reopened = mclk_cycles;
+      if (initialised < 0 && u_sdram.init_count > prior)
+        initialised = mclk_cycles;
+    end
+    if (reopened < 0 || initialised < 0) begin
+      init_hangs++;
+      fail($sformatf("%s: %s %0d mclk cycles after arst_n rose, %0d AUTO REFRESH commands since it fell", where,
+                     reopened < 0 ? "aclk ports still closed" : "no initialisation", reopen_bound(),
+                     u_sdram.refreshes - refreshes));
+      recover_by_mrst({where, ": recovery"});
+    end
+
+    // the clear of CMD bit 0 follows the initialisation
+    if (command[0]) begin
+      polls = 0;
+      do begin
+        #(2000.0);
+        ring_sync();
+        ring_read(REG_STATUS, status);
+        polls++;
+      end while (status[2] && polls < 40);
+      if (status[2])
+        fail($sformatf("%s: memory clear still running after %0d polls", where, polls));
+      if (u_sdram.clear_writes - columns != 2048)
+        fail($sformatf("%s: memory clear wrote %0d columns, expected 2048", where, u_sdram.clear_writes - columns));
+    end
+    wait_idle(100.0, {where, ": after"});
+    resolve();
+    for (int i = 0; i < 16; i += rows ? 1 : 4)
+      read_words(init_case_addr(rows, i), rows ? 1 : 4, rows ? 1 : 4);
+    wait_idle(100.0, {where, ": reading back"});
+    if (u_sdram.refreshes - refreshes < int'(mclk_cycles - start) / u_sdram.refresh_limit())
+      fail($sformatf("%s: %0d AUTO REFRESH commands in %0d mclk cycles", where, u_sdram.refreshes - refreshes,
+                     mclk_cycles - start));
+    $display("%s: ports reopened %0d and initialisation done %0d mclk cycles after arst_n rose, bound %0d", where,
+             reopened < 0 ? -1 : reopened - released, initialised < 0 ? -1 : initialised - released,
+             reopen_bound());
+  endtask
+
+  // mrst_n while the drain of an aclk reset finishes a write to a new row
+  task automatic drain_mrst_case(int lead, int delay);
+    string where;
+    int prior;
+    where = $sformatf("mrst_n %0d mclk cycles after arst_n, %0d cycles into writes to new rows", delay, 300 + lead);
+    wait_idle(100.0, {where, ": before"});
+    for (int i = 0; i < 16; i++)
+      issue(maker.word_write(init_case_addr(1'b1, i), random_word()));
+    wait_mclk(300 + lead);
+    off_edge(mclk_period);
+    fork
+      pulse_arst(8);
+      begin
+        wait_mclk(delay);
+        model_either_timing();
+        prior = u_sdram.init_count;
+        pulse_mrst(140);
+      end
+    join
+    wait_init(prior, where);
+    ring_sync();
+    model_timing();
+    wait_idle(100.0, {where, ": after"});
+    resolve();
+  endtask
+
+  task automatic slow_reset_cases();
+    bit [15:0] clear_first;
+    bit [15:0] clear_last;
+
+    // old words are codewords, so that a cut word shows
+    for (int i = 0; i < 64; i++)
+      issue(maker.word_write(init_case_addr(1'b1, i), random_word()));
+    write_words(init_case_addr(1'b0, 0), 64, 4);
+    wait_idle(100.0, "before the slow reset cases");
+
+    // CMD bit 2 against arst_n, swept across the transfer of the CMD write to mclk
+    slow_timing();
+    init_hangs = 0;
+    for (real delay = 108.0; delay <= 156.0; delay += 4.0)
+      init_reset_case(16'h4, 1'b0, delay);
+    $display("CMD 4 against arst_n: %0d of 13 resets hung", init_hangs);
+
+    // with a one-row memory clear after the initialisation
+    clear_first = cfg[REG_CLEAR_FIRST];
+    clear_last = cfg[REG_CLEAR_LAST];
+    ring_write_wait(REG_CLEAR_FIRST, 16'd300);
+    ring_write_wait(REG_CLEAR_LAST, 16'd300);
+    init_hangs = 0;
+    for (real delay = 118.0; delay <= 142.0; delay += 8.0) begin
+      u_score.clear_begin(300, 300);
+      u_sdram.clear_window = 1'b1;
+      init_reset_case(16'h5, 1'b0, delay);
+      u_sdram.end_clear();
+      u_sdram.clear_window = 1'b0;
+      u_score.clear_end();
+    end
+    $display("CMD 5 against arst_n: %0d of 4 resets hung", init_hangs);
+    ring_write_wait(REG_CLEAR_FIRST, clear_first);
+    ring_write_wait(REG_CLEAR_LAST, clear_last);
+
+    // reset timing, each write opening a new row of bank 0
+    restore_timing();
+    init_hangs = 0;
+    for (real delay = 116.0; delay <= 144.0; delay += 4.0)
+      init_reset_case(16'h4, 1'b1, delay);
+    $display("CMD 4 against arst_n, writes to new rows: %0d of 8 resets hung", init_hangs);
+
+    // mrst_n during the drain, the drain swept across a word's write commands
+    slow_timing();
+    for (int k = 0; k < 16; k++)
+      drain_mrst_case(3 * k, 60 + (23 * k) % 61);
+    restore_timing();
   endtask
 
   // register ring
