@@ -314,3 +314,47 @@ at the end of ``test=errors``.
      - The ECO copies those cones; equivalence, scan shift and timing are
        run on its layout.
      - sign-off of the ECO configuration; ``make scan-final``
+
+Sequencer and reset mends of release 1.3
+----------------------------------------
+
+The mends of the refresh start, the aclk reset's drain and flush, the memory
+clear's range and the snapshot crossing were reviewed after they were made, by
+a reader who had written none of them and got the RTL, the documents and the
+commit messages. The reader worked the cases below through the mended RTL in
+probe benches built on the top-level testbench's models. R1 was brought in by
+the drain mend and R2 was older; both are mended in the RTL of release 1.3.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason
+     - covered by
+   * - R1
+     - Slow timings, 64 full-word writes, a ring write of ``CMD`` = 4 (or 5)
+       during them and ``arst_n`` low for 8 aclk cycles as the node hands the
+       write to mclk: the initialisation waits for the drain, the drain waits
+       for the held write and the write waits for the initialisation. The
+       aclk ports stay closed and no refresh comes, in 4 of 5 seeds.
+     - high
+     - A drain no longer holds off an initialisation.
+     - ``test=reset_all`` (``CMD`` 4 and 5 against ``arst_n``)
+   * - R2
+     - Slow timings, writes to new rows, ``arst_n`` and then ``mrst_n``
+       60 to 120 cycles into the aclk drain: the drain timer had counted from
+       the aclk reset, so the drain ended as soon as ``mrst_n`` was seen and
+       the word in progress was left half written.
+     - medium
+     - The timer starts again when ``mrst_n`` falls during a drain.
+     - ``test=reset_all`` (``mrst_n`` into a long aclk drain)
+   * - R3
+     - None: the refresh bound during an aclk drain, a row-miss write stream,
+       and ring reads of ``STATUS`` and ``ERR_ADDR`` in four-state simulation
+       before any taken write, after ``mrst_n`` and after ``rrst_n``.
+     - note
+     - Held in the probes.
+     - ``test=reset_a``, ``test=order``, tests/ring
