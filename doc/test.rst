@@ -39,8 +39,8 @@ Scan chains
 -----------
 
 The chains are stitched on the placed database and kept through routing. The
-table is taken from the chain file (``scan_chains.tsv``) of run signoff-4, the
-build from a clean checkout. Position 0 of a chain is next to its scan input,
+table is taken from the chain file (``scan_chains.tsv``) of run signoff-20, the
+build of release 1.3 from a clean checkout. Position 0 of a chain is next to its scan input,
 so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
 ``test_so[i]``.
 
@@ -69,7 +69,7 @@ so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
      - mclk
      - ``test_si[2]``
      - ``test_so[2]``
-     - 1,067
+     - 1,069
      -
    * - 3
      - aclk
@@ -83,41 +83,77 @@ so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
      - ``test_so[4]``
      - 870
      -
-   * - 5 to 8
+   * - 5
      - mclk
-     - ``test_si[5]`` to ``test_si[8]``
-     - ``test_so[5]`` to ``test_so[8]``
-     - 1,068 each
+     - ``test_si[5]``
+     - ``test_so[5]``
+     - 1,069
+     -
+   * - 6
+     - mclk
+     - ``test_si[6]``
+     - ``test_so[6]``
+     - 1,070
+     -
+   * - 7
+     - mclk
+     - ``test_si[7]``
+     - ``test_so[7]``
+     - 1,069
+     -
+   * - 8
+     - mclk
+     - ``test_si[8]``
+     - ``test_so[8]``
+     - 1,070
      -
    * - 9
      - mclk
      - ``test_si[9]``
      - ``test_so[9]``
-     - 1,067
-     -
+     - 1,083
+     - ``scan_lockup_mclk``, after position 13
    * - 10
      - mclk
      - ``test_si[10]``
      - ``test_so[10]``
-     - 1,082
-     - ``scan_lockup_mclk``, after position 13
+     - 1,070
+     -
    * - 11
      - rclk
      - ``test_si[11]``
      - ``test_so[11]``
      - 292
      -
-   * - 12 to 15
+   * - 12
      - mclk
-     - ``test_si[12]`` to ``test_si[15]``
-     - ``test_so[12]`` to ``test_so[15]``
-     - 1,068 each
+     - ``test_si[12]``
+     - ``test_so[12]``
+     - 1,069
+     -
+   * - 13
+     - mclk
+     - ``test_si[13]``
+     - ``test_so[13]``
+     - 1,070
+     -
+   * - 14
+     - mclk
+     - ``test_si[14]``
+     - ``test_so[14]``
+     - 1,069
+     -
+   * - 15
+     - mclk
+     - ``test_si[15]``
+     - ``test_so[15]``
+     - 1,070
      -
 
-The chains hold 15,544 flip-flops: 11,760 on mclk, 3,492 on aclk and 292 on
-rclk. A full load or unload takes 1,082 sclk cycles, the length of chain 10.
+The chains hold 15,562 flip-flops: 11,778 on mclk, 3,492 on aclk and 292 on
+rclk. A full load or unload takes 1,083 sclk cycles, the length of chain 9.
 
-Positions 0 to 13 of chain 10 are the flip-flops of ``u_mclk_occ``, and those
+Positions 0 to 13 of chain 9 are the flip-flops of ``u_mclk_occ``, and those
 of chain 0 are the flip-flops of ``u_aclk_occ``. They are clocked by the
 controller's own clock, ahead of the domain's tree, so a lockup latch (a
 dlxtn on the controller's clock) passes their last bit on to the rest of the
