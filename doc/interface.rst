@@ -581,8 +581,8 @@ Sequential full-word writes are slower. The figure
 ``write_cycles_per_8_words`` is measured in the same way from the first write
 data beat of each group at the DFI (``dfi_wrdata_en``), over write bursts of
 eight aligned words with every strobe set. It is 88.12, or 11.0 cycles per
-word, in run ``test=workload`` of the top-level testbench (88.50 for the two
-streams of ``test=order``). A word needs only 5 write commands (4 data beats
+word, in run ``test=workload`` of the top-level testbench in sign-off run
+signoff-20 (88.50 for the two streams of ``test=order``). A word needs only 5 write commands (4 data beats
 and its slot), but the write buffer stages one word at a time. It reads the
 word's 4 beats from the WDB, encodes the word and holds it until the request
 queue takes it, and only then starts on the next word. Refresh stays inside

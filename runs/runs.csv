@@ -70,3 +70,5 @@ eco1-6,rtl a52a10c + eco/eco1,routed,,,,,,,,,,,,,,,"repair with 20% margins: 21 
 eco1-7,rtl a52a10c + eco/eco1,routed,0.000,0.000,0.000,0.066,0,9,847784,51.9,3.463,0.514,3.064,0.264,0.388,3.357,"repair with 50% margins: 67 resized, 13 buffers; no slew miss; sign-off 29 passed, DRC failed at the dead diodes' empty sites (nwell, hvtp); clock report 0.154 ns clock-pin slew at 2 pins (typical); own checks otherwise pass"
 signoff-19,rtl a52a10c,routed,0.000,0.000,0.000,0.066,0,0,847444,51.9,3.456,0.509,3.068,0.270,0.386,3.353,"release 1.2 run, release 1.1's database: make signoff THREADS=8 SIGNOFF_ARGS=--record from a fresh clone of e25f6e3; every stage file equal to signoff-18's; SIGNOFF PASS 29, own checks 0 failed; GDS now without time stamps (59375b42...)"
 signoff-19-eco1,rtl a52a10c + eco/eco1,routed,0.000,0.000,0.000,0.066,0,0,847784,51.9,3.463,0.514,3.064,0.264,0.388,3.357,"release 1.2: ECO 1 in the same make; 131 cells added, 18 removed, 433 nets rerouted; SIGNOFF PASS 30 with [frozen]; own checks: clock report fails on 0.154 ns clock-pin slew at 2 pins (typical), the rest pass; databases equal to trial eco1-7's and its fill"
+rtl13-1,rtl 921ae58,route,0.000,0.000,0.000,,0,0,,,,,,,,,"make signoff THREADS=8 on a fresh clone of 921ae58 (release 1.2's error record in rtl/, none of release 1.3's mends), a trial of the flow on a new synthesis (59,927 cells): tree stage mclk latest sink 3.392 ns, global route overflow 0 with mclk +0.028 ns; detailed routing clean; stopped by hand in the ECO round once the mends were in"
+rtl13-2,rtl 40375df,eco,0.000,0.000,0.000,0.076,0,0,,,3.551,0.643,3.007,0.295,0.445,3.086,"make gds THREADS=8 on a fresh clone of 40375df (the issue's four mends, before their review; 60,706 cells): tree stage latest sink 3.429 ns, routed 3.551 / 0.643 ns (clock report on iecc.odb, ss, func), over the 3.5 and 0.6 ns targets; superseded once the review found R1 and R2, and stopped by hand while streaming the GDS"

@@ -1,19 +1,19 @@
 name,figure,value
 iecc,bench_read_cycles_per_8_words,36
-iecc,bench_write_cycles_per_8_words,88.88
-iecc,cell_area_um2,847444
+iecc,bench_write_cycles_per_8_words,88.12
+iecc,cell_area_um2,849647
 iecc,core_area_um2,5.057e+06
 iecc,die_area_um2,5.25449e+06
-iecc,excepted_endpoints,10414
+iecc,excepted_endpoints,9996
 iecc,exceptions,33
-iecc,hold_slack_ns,0.065778
+iecc,hold_slack_ns,0.047042
 iecc,max_delays_ns,12
 iecc,period_ns,12
-iecc,power_mw,99.295
+iecc,power_mw,99.4086
 iecc,setup_slack_ns,0
-iecc,synth_cells,59781
-iecc,timed_endpoints,111195
-iecc,wire_length_um,3.9855e+06
+iecc,synth_cells,60602
+iecc,timed_endpoints,111126
+iecc,wire_length_um,3.97915e+06
 iecc_eco1,bench_read_cycles_per_8_words,36
 iecc_eco1,bench_write_cycles_per_8_words,88.88
 iecc_eco1,cell_area_um2,847784

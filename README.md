@@ -10,109 +10,102 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of release 1.2 (run signoff-19), cells coloured by unit, ECO 1's cells in magenta](runs/layout.png)
+![routed layout of release 1.3 (run signoff-20), cells coloured by unit](runs/layout.png)
 
-Release 1.2 is release 1.1's routed layout with one functional ECO. The error
-record (`ERR_ADDR_LO` to `ERR_SYNDROME_HI`) now holds the first uncorrectable
-word until software clears it with `CMD` bit 1, which clears the record along
-with the error counters. Release 1.1 replaced the record with every corrected
-or uncorrectable word, so a corrected word could hide the address of lost data
-(interface, Register ring; integration, Release 1.2). No other register, port,
-pin, clock-tree cell or scan chain changed: the ECO gave the record's 53
-flip-flops and the enable of their clock gate new next-state logic, and removed
-the gates that this left without a load.
+Release 1.3 is laid out from its own RTL, which carries the error record of
+release 1.2 and these mends, each with its test (interface chapter;
+integration, Changes from release 1.2):
 
-Release 1.2 is run **signoff-19**: `make signoff THREADS=8
-SIGNOFF_ARGS=--record` on a fresh clone of e25f6e3 in a folder whose parent
-holds the lock, with build/ empty at the start and no file changed while it ran
-(09:57 to 13:33; release 1.1's stages took 1 h 56 min and ECO 1's build 25 min).
-It built release 1.1's database again, with the same SHA-256 as signoff-18 for
-every stage file from synth.v through iecc.odb, iecc.def and iecc.v, signed it
-off, and built and signed off ECO 1 on it (build/iecc_eco1/,
-signoff/iecc_eco1.toml), as the specification's ECO rule asks. Every figure
-below is ECO 1's from signoff-19 unless it says otherwise (runs/signoff-19.rst,
-runs/release-1.2.rst).
+- A due refresh waits for the operations that have issued their ACTIVE, and
+  the first waiting operation may start after each refresh, so every request is
+  answered at any `T_REFI` (`test=order`).
+- Refresh and a running memory clear go on while `arst_n` is low, requests
+  dropped by an aclk reset are never carried out later, and the AXI ports
+  reopen only once the mclk side is idle (`test=reset_a`).
+- A memory clear keeps the range of its command (`test=ring`).
+- The snapshot registers that cross to rclk have no reset, so `mrst_n` during a
+  ring write's transfer leaves the node with the snapshot that the mclk side
+  took (the ring unit bench).
+- An initialisation is not held off by the drain of an aclk reset, and the
+  drain timer counts from `mrst_n` (`test=reset_all`; design review, Sequencer
+  and reset mends of release 1.3).
 
-Both sign-off configurations give **SIGNOFF PASS**: release 1.1's database 29
-checks passed, and ECO 1's 30 checks passed, its [frozen] check and size goals
-included, none open and none failed. The project's own checks pass on release
-1.1's database, all eight. On ECO 1's database seven of eight pass and the clock
-report fails on clock-pin slew at two pins, a listed miss (below). The
-specification's insertion target (Targets: 3.5 ns on mclk and aclk, controller
-included), which the locked limits do not carry, is judged by the project's
-clock report on extracted wires: mclk 3.463 ns and aclk 3.064 ns on ECO 1's
-layout at the slow corner with the late derate, both within it.
+Release 1.3 is run **signoff-20**. Its stages were built by `make gds THREADS=8`
+on a fresh clone of 932ddcf in a folder whose parent holds the lock, with
+build/ empty at the start (00:36 to 02:45), and `make signoff THREADS=8
+SIGNOFF_ARGS=--record` then ran on a fresh clone of 95052b4 with build/ linked to the
+same folder (02:52 to @@END@@). The commits between the two change only the testbench,
+documents and the pending list, so every stage's inputs were the same and no
+stage was built again (runs/signoff-20.rst, runs/release-1.3.rst).
 
-ECO 1's size against the goals that its configuration sets from the cones: 131
-cells added (at most 236: 118 in the copied cones and 13 buffers of the slew
-repair; the 18 new antenna diodes are not counted), 18 removed (at most 18),
-none of release 1.1's cells resized or moved, and 433 nets routed again (at most
-700). The [frozen] check keeps ports, pins, pin order, outline, clock tree and
-placement, with the 18 removed gates listed, and equivalence with the patched
-RTL's synthesis passes. The clock tree's cells are release 1.1's, but the router
-took the clock trunks up and routed some leaf nets again: mclk's latest sink
-moved from 3.456 to 3.463 ns.
+The sign-off command gives **SIGNOFF FAIL**: 28 checks pass and one fails,
+`rtl`, the comparison of the final netlist with the RTL. It finds 2,849 of
+15,619 registers whose next states differ, all of them in the request queue,
+its partial-write unit and its check-line buffer, where the aclk reset's flush
+of release 1.3 acts, and 446 registers that it could not pair. Equivalence of
+the final netlist with the synthesised one passes, and the bench passes on both
+netlists from four starting states (gatesim, 24 of 24), so the difference lies
+between the RTL as sign-off reads it and its synthesis, or in the pairing. It
+has not been traced, and the release is not signed off (signoff/pending).
 
-| target | specification | signoff-19 (release 1.2, ECO 1) |
+@@OWN@@
+
+| target | specification | signoff-20 (release 1.3) |
 |---|---|---|
 | setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; worst per clock below |
-| hold | no negative slack | worst +0.066 ns at ff in every mode; at ss func +0.332, shift +0.377, capture +0.503 |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.463 and 3.064 ns (project's clock report, extracted, late derate) |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.514 and 0.264 ns |
-| port skew (sign-off) | registers on port paths near the mean | 0.278 ns on mclk (at most 0.5), 0.513 ns on sclk in shift (at most 1.2), pass |
-| clock-pin slew at typical | at most 150 ps | 146.9 ps (sign-off); **0.154 ns at 2 pins** in the project's clock report, a listed miss |
+| hold | no negative slack | worst +0.047 ns at ff in capture, +0.050 in func and shift; at ss func +0.308, shift +0.319, capture +0.310 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.456 and 3.042 ns (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | **0.630 ns on mclk**, a listed miss (below); 0.246 ns on aclk |
+| port skew (sign-off) | registers on port paths near the mean | 0.552 ns at most, pass |
+| clock-pin slew at typical | at most 150 ps | 142.2 ps (sign-off) |
 | clock tree from every pin | a built tree, a buffer at each clock pin | pass |
 | slew, load and fanout | within Liberty and the SDC | no miss |
-| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 99.3 mW |
+| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.044% (0.79 mV) at 99.4 mW |
 | routing, antennas | clean | no router violation, no antenna net |
 | DRC, LVS | clean | clean (SRAMs as black boxes; density not checked) |
-| gate-level simulation, equivalence, crossings | pass | pass |
+| equivalence with synthesis, gate-level simulation, crossings | pass | pass |
+| final netlist against the RTL (sign-off `rtl`) | pass | **fails**, 2,849 registers differ (above) |
+| read latency, last DFI data beat to the word in the read buffer | at most 11 mclk cycles (requirements, Known risks) | **15 cycles** at Chien width 69 and 72, a listed miss (tests/latency; specification, Read latency) |
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 |
-| sequential full-word writes | stated (interface, Throughput) | 88.88 mclk cycles per 8 words |
-| coverage | at least 90% of lines and branches | 99.0% of lines, 97.9% of branches (patched RTL) |
-| mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, as in release 1.1 (runs/mutants.rst) |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 59,920 at synthesis of the patched RTL, 76,349 placed |
-| die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 51.9% utilization |
+| sequential full-word writes | stated (interface, Throughput) | 88.12 mclk cycles per 8 words |
+| coverage | at least 90% of lines and branches | 99.0% of lines, 98.0% of branches |
+| mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, as before (runs/mutants.rst) |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,602 at synthesis, 77,278 placed |
+| die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 52.0% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
-| scan | 16 chains, each in one domain | release 1.1's chains; the shift simulation of the ECO's netlist passes |
+| scan | 16 chains, each in one domain | 16 chains (doc/test.rst); @@SCAN@@ |
 
 Setup slack of each clock, the worst path to a register or macro with the
 controllers' latch ends set apart (`make setup-report`; sign-off's own figure
-stops at 0.000 on those latches), in ns:
+stops at 0.000 on those latches), in ns, from signoff-20:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.388 | +3.357 | +17.038 | - |
-| func | tt_025C_1v80 | +2.451 | +5.055 | +18.896 | - |
-| func | ff_n40C_1v95 | +2.953 | +5.556 | +19.595 | - |
-| capture | ss_100C_1v60 | +0.388 | +3.357 | - | +16.861 |
-| capture | tt_025C_1v80 | +2.451 | +5.055 | - | +18.801 |
-| capture | ff_n40C_1v95 | +2.953 | +5.556 | - | +19.533 |
-| shift | ss_100C_1v60 | +3.399 | +3.862 | - | +13.740 |
-| shift | tt_025C_1v80 | +4.593 | +5.132 | - | +15.751 |
-| shift | ff_n40C_1v95 | +5.003 | +5.579 | - | +16.678 |
-
-Not signed off in full: the project's clock report fails on ECO 1's layout at
-the typical corner, where two clock pins behind the snapshot's leaf gate
-`u_error_log.g198_11` slew 0.154 ns against 0.150 on the flow's extraction
-rules (release 1.1: 0.136 ns there). The router routed that leaf net again
-beside the ECO's new nets. Growing the gate would change the frozen clock tree
-and needs one more route and extraction, which this ECO does not make
-(signoff/pending; runs/eco1-trials.rst). Sign-off's clock check, on its own
-extraction, passes at 146.9 ps.
+| func | ss_100C_1v60 | +0.814 | +1.474 | +17.373 | - |
+| func | tt_025C_1v80 | +2.451 | +4.491 | +19.084 | - |
+| func | ff_n40C_1v95 | +2.953 | +5.395 | +19.714 | - |
+| capture | ss_100C_1v60 | +0.814 | +1.474 | - | +17.195 |
+| capture | tt_025C_1v80 | +2.451 | +4.491 | - | +18.989 |
+| capture | ff_n40C_1v95 | +2.953 | +5.395 | - | +19.652 |
+| shift | ss_100C_1v60 | +3.450 | +3.947 | - | +13.895 |
+| shift | tt_025C_1v80 | +4.617 | +5.172 | - | +15.947 |
+| shift | ff_n40C_1v95 | +5.016 | +5.604 | - | +16.826 |
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
 low from the moment arst_n falls" fails under Verilator 5.046, which skips an
 asynchronous clear while another process waits on the pin; tests/simulator
 shows the fault in 20 lines (Icarus clears the flop), and the unit bench
-reports that test as MISS while the fault stands. Review finding E3 (interface,
-a clear cut by `rrst_n`) has no bench case.
+reports that test as MISS while the fault stands. The read-latency bench
+(tests/latency) measures 15 mclk cycles at both widths against the bound of 11
+and reports MISS. Review finding E3 (interface, a clear cut by `rrst_n`) has no
+bench case. The DFI unit bench's `test=drain` fails on 7 of 30 further seeds
+(101 to 130) with the sequencers of release 1.2 and 1.3 alike, on "idle with 0
+beats and 1 writes owed" in its first drain; the cause is not traced.
 
-**RTL freeze** is declared at commit a52a10c, the last RTL change (the reset
-synchroniser gives its second flop's output in functional mode, which the
-crossings check asked for; runs/signoff-4.rst). Every later change to rtl/
-needs a reason from a report, a review or a failing test, named in its commit.
-The outline, 2883.3 x 1822.4 um, is fixed with it.
+**RTL freeze** was declared at commit a52a10c and the outline, 2883.3 x 1822.4
+um, fixed with it. Release 1.3 changes rtl/ for the reasons named in its
+commits (the faults of the sequencer and the resets, and two found in their
+review), and keeps the outline.
 
 ## Releases
 
@@ -121,14 +114,14 @@ The outline, 2883.3 x 1822.4 um, is fixed with it.
 | 1.0 | d6b9ba8 | signoff-9 | SIGNOFF PASS, 29 passed | 3.560 / 0.448 ns, over the 3.5 ns target |
 | 1.1 | 37431a4 | signoff-18 | SIGNOFF PASS, 29 passed | 3.456 / 0.509 ns, within the target |
 | 1.2 | e25f6e3 | signoff-19 | SIGNOFF PASS, 29 and 30 (ECO 1) passed; clock report miss | 3.463 / 0.514 ns, within the target |
+| 1.3 | 932ddcf | signoff-20 | SIGNOFF FAIL, 28 passed, `rtl` failed; clock report miss | 3.456 / 0.630 ns, skew over the 0.6 ns target |
 
-Release 1.2 is release 1.1's layout with ECO 1 (the error record), made and
-signed off on the released database, so every figure of release 1.1 that the
-ECO did not touch stands. Release 1.1's own figures are in runs/release-1.1.rst
-and runs/signoff-18.rst, and the comparison of the two in runs/release-1.2.rst.
-Besides the ECO, release 1.2 writes the GDS without time stamps, so that its
-SHA-256 repeats, and the hand-off parasitics use the flow's one extraction
-rule.
+Release 1.3 is a new layout of the RTL, with release 1.2's error record in
+rtl/ and tb/ and the mends above (runs/release-1.3.rst). Release 1.2 was
+release 1.1's layout with ECO 1, made and signed off on the released database;
+its scripts and patches stay in the tree and run at commit f0964b5 (Use,
+below). Release 1.1's figures are in runs/release-1.1.rst and
+runs/signoff-18.rst, and release 1.2's in runs/release-1.2.rst.
 
 Release 1.0 met sign-off's locked limits but missed the specification's mclk
 insertion by 0.06 ns, and its figures held for one build only: the same commit,
@@ -178,9 +171,16 @@ Open in the flow:
 - The router of an ECO takes the clock trunks up and routes leaf nets beside
   the change again, so a frozen clock tree still moves by a few picoseconds
   (ECO 1: mclk 3.456 to 3.463 ns, one leaf gate to 0.154 ns of slew).
+- The tree balances latest sinks but does not hold back the earliest: on
+  release 1.3 the read clock pin of a check-line SRAM (`u_clb1.u_sram/clk1`)
+  arrives at 2.826 ns, 0.630 ns before the latest mclk sink, and the ECO
+  round's skew step, which grows the drivers of late sinks, made the skew
+  worse and was undone (runs/signoff-20.rst). Release 1.3's routing also
+  added 0.09 ns to the tree stage's latest sink (3.366 to 3.456 ns), and the
+  unreleased build of 40375df 0.12 ns (3.429 to 3.551 ns, run rtl13-2).
 
-Hand-off views, built by `make handoff` under build/iecc_eco1/handoff/ from
-ECO 1's routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-19):
+Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
+routed database, and read back by `make handoff-check` (@@VIEWS@@ on signoff-20):
 
 | view | files |
 |---|---|
