@@ -72,3 +72,4 @@ signoff-19,rtl a52a10c,routed,0.000,0.000,0.000,0.066,0,0,847444,51.9,3.456,0.50
 signoff-19-eco1,rtl a52a10c + eco/eco1,routed,0.000,0.000,0.000,0.066,0,0,847784,51.9,3.463,0.514,3.064,0.264,0.388,3.357,"release 1.2: ECO 1 in the same make; 131 cells added, 18 removed, 433 nets rerouted; SIGNOFF PASS 30 with [frozen]; own checks: clock report fails on 0.154 ns clock-pin slew at 2 pins (typical), the rest pass; databases equal to trial eco1-7's and its fill"
 rtl13-1,rtl 921ae58,route,0.000,0.000,0.000,,0,0,,,,,,,,,"make signoff THREADS=8 on a fresh clone of 921ae58 (release 1.2's error record in rtl/, none of release 1.3's mends), a trial of the flow on a new synthesis (59,927 cells): tree stage mclk latest sink 3.392 ns, global route overflow 0 with mclk +0.028 ns; detailed routing clean; stopped by hand in the ECO round once the mends were in"
 rtl13-2,rtl 40375df,eco,0.000,0.000,0.000,0.076,0,0,,,3.551,0.643,3.007,0.295,0.445,3.086,"make gds THREADS=8 on a fresh clone of 40375df (the issue's four mends, before their review; 60,706 cells): tree stage latest sink 3.429 ns, routed 3.551 / 0.643 ns (clock report on iecc.odb, ss, func), over the 3.5 and 0.6 ns targets; superseded once the review found R1 and R2, and stopped by hand while streaming the GDS"
+signoff-20,rtl 932ddcf,routed,0.000,0.000,0.000,0.047,0,0,849647,52.0,3.456,0.630,3.042,0.246,0.814,1.474,"release 1.3: make gds THREADS=8 on a fresh clone of 932ddcf (00:36 to 02:45), then make signoff THREADS=8 SIGNOFF_ARGS=--record on a fresh clone of 95052b4 on the same build (nothing rebuilt); SIGNOFF FAIL, 28 passed, rtl failed (2,849 registers of the request queue differ, not traced); own checks: clock report fails on mclk skew 0.630 ns (earliest sink u_clb1.u_sram/clk1), the other seven pass"

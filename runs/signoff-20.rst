@@ -11,7 +11,7 @@ two change the testbench, documents and the pending list only. Every stage's
 stamp was made again from the second clone before the run and none changed, so
 make built nothing and went on to the checksums, the sign-off command and the
 own checks. The sign-off verdict came at 03:35 and the own checks
-ended at @@END@@.
+ended at 04:04, when ``make`` exited 2 on sign-off's ``rtl`` check and the clock report.
 
 Checksums
 ---------
@@ -87,4 +87,35 @@ utilization; 3.979 m of wire; no router or DRC violation, LVS clean.
 Own checks
 ----------
 
-@@OWNCHECKS@@
+build/iecc/own_checks.txt::
+
+    PASS units (log build/iecc/own_units.log)
+    PASS scan-final (log build/iecc/own_scan-final.log)
+    PASS fourstate (log build/iecc/own_fourstate.log)
+    FAIL clock-final (log build/iecc/own_clock-final.log)
+    PASS rules-final (log build/iecc/own_rules-final.log)
+    PASS occ-gate (log build/iecc/own_occ-gate.log)
+    PASS views-check (log build/iecc/own_views-check.log)
+    PASS setup-report (log build/iecc/own_setup-report.log)
+    own checks: 1 failed
+
+The clock report at the slow corner in func mode::
+
+    FAIL mclk skew 0.630 over 0.600
+      insertion 3.456 ns at u_decoder.u_chien.flip[30]$_DFF_P_/CLK
+      earliest  2.826 ns at u_clb1.u_sram/clk1
+    PASS aclk insertion 3.042 skew 0.246 slew 0.238 network slew 0.356
+    PASS rclk insertion 2.325 skew 0.174 slew 0.226 network slew 0.259
+
+Capture mode fails on the same skew at the slow corner; every other mode and
+corner passes. The unit benches pass with their listed misses (the AXI bench's
+Verilator miss, and the read latency of 15 cycles at both widths), the scan
+shift simulation of the routed netlist passes 15,578 checks, the controller
+bench on the routed netlist with SDF 5,060, and the hand-off check 120.
+
+Not done
+--------
+
+The difference that sign-off's ``rtl`` check reports was not traced, and no
+delay cell was tried on the early SRAM clock pin. ``signoff run --release`` was
+not run.

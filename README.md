@@ -34,7 +34,7 @@ Release 1.3 is run **signoff-20**. Its stages were built by `make gds THREADS=8`
 on a fresh clone of 932ddcf in a folder whose parent holds the lock, with
 build/ empty at the start (00:36 to 02:45), and `make signoff THREADS=8
 SIGNOFF_ARGS=--record` then ran on a fresh clone of 95052b4 with build/ linked to the
-same folder (02:52 to @@END@@). The commits between the two change only the testbench,
+same folder (02:52 to 04:04). The commits between the two change only the testbench,
 documents and the pending list, so every stage's inputs were the same and no
 stage was built again (runs/signoff-20.rst, runs/release-1.3.rst).
 
@@ -48,7 +48,18 @@ netlists from four starting states (gatesim, 24 of 24), so the difference lies
 between the RTL as sign-off reads it and its synthesis, or in the pairing. It
 has not been traced, and the release is not signed off (signoff/pending).
 
-@@OWN@@
+The project's own checks, run on the same layout (build/iecc/own_checks.txt):
+the unit benches (eight, with the listed misses below), the scan shift
+simulation of the routed netlist (15,578 checks), the four-state reset
+simulation, the floorplan rules, the controller bench on the routed netlist
+with SDF (5,060 checks) and the setup report pass. The clock report fails on
+mclk skew: 0.630 ns at the slow corner in func and capture against the
+specification's 0.6 ns (Clock tree). The earliest mclk sink is the read clock
+pin of a check-line SRAM (`u_clb1.u_sram/clk1`, 2.826 ns) and the latest a
+Chien flip-flop (3.456 ns, within the 3.5 ns insertion target). The tree
+balances latest sinks and holds back no early one, and a delay cell on that
+pin has not been tried (signoff/pending). The hand-off views were built from this layout and read back (120 passed, 0
+failed). `make signoff` exited 2.
 
 | target | specification | signoff-20 (release 1.3) |
 |---|---|---|
@@ -73,7 +84,7 @@ has not been traced, and the release is not signed off (signoff/pending).
 | cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,602 at synthesis, 77,278 placed |
 | die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 52.0% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
-| scan | 16 chains, each in one domain | 16 chains (doc/test.rst); @@SCAN@@ |
+| scan | 16 chains, each in one domain | 16 chains (doc/test.rst); the shift simulation of the routed netlist passes |
 
 Setup slack of each clock, the worst path to a register or macro with the
 controllers' latch ends set apart (`make setup-report`; sign-off's own figure
@@ -180,7 +191,7 @@ Open in the flow:
   unreleased build of 40375df 0.12 ns (3.429 to 3.551 ns, run rtl13-2).
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (@@VIEWS@@ on signoff-20):
+routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-20):
 
 | view | files |
 |---|---|
