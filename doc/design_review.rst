@@ -119,7 +119,7 @@ named.
      - From a random power-up state the mclk logic can wait forever for a
        drain and never enter reset.
      - high
-     - A saturating counter forces the reset after 128 cycles of ``mrst_n``
+     - A saturating counter forces the reset after 256 cycles of ``mrst_n``
        low; the minimum reset length includes it.
      - ``test=reset_all``; gate-level runs from random states
    * - S6

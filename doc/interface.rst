@@ -480,11 +480,12 @@ mclk's logic is in reset.
        again. No response is given for a dropped request.
      - 8 aclk cycles, with mclk running
    * - ``mrst_n``
-     - Taken through a synchroniser. The word in progress at the DFI is
-       finished (its commands, or a partial write's write), then the mclk logic
-       enters reset. A counter forces the reset after 128 mclk cycles with
-       ``mrst_n`` low whatever the state. While the mclk logic is in reset the
-       AXI slave accepts no request and completes every accepted one with
+     - Taken through a synchroniser. The operations in progress at the DFI
+       are finished, and so is the write of a partial write whose read has
+       been issued. An operation that has issued no command is not started.
+       Then the mclk logic enters reset. A counter forces the reset after 256
+       mclk cycles with ``mrst_n`` low whatever the state. While the mclk
+       logic is in reset the AXI slave accepts no request and completes every accepted one with
        SLVERR, with the full beat count, RLAST and one B response, holding
        VALID until the handshake and taking the rest of a write's beats. The
        AXI ports accept again once every such request has been answered and
@@ -493,7 +494,7 @@ mclk's logic is in reset.
        error counters and the error record return to zero; the node's
        status and error registers keep the last snapshot until the next
        taken write brings a new one.
-     - 140 mclk cycles, with aclk running
+     - 270 mclk cycles, with aclk running
    * - ``rrst_n``
      - Asserts asynchronously and releases on rclk. The ring node and its
        configuration return to their reset values, and its status and error
@@ -505,9 +506,20 @@ mclk's logic is in reset.
        reset is dropped whole.
      - 4 rclk cycles
 
+The forced count covers the longest drain of an mclk reset. At most two
+operations are in progress, the second only because its row was opened ahead,
+and the second may be a partial write's read, whose write follows. At the
+largest timing values (``T_RAS`` 31, ``T_RC`` 31, ``T_RP``, ``T_RCD`` and
+``T_WR`` 15) the first word takes up to 66 cycles, when its slot row must wait
+``T_RAS`` before it is precharged, the read and its return through the decoder
+about 26, and the partial write's write up to 37 with its slot row opened
+again. With the synchroniser and the sequencer's request cycles this is about
+140 cycles, so a count of 256 leaves room, and the minimum length adds the
+synchroniser and the clock controller's start.
+
 At power-up the clock controllers start from an unknown state and pass a clean
 clock only from about the ninth edge of their input clock. The first reset
-after power-up must therefore be longer: ``mrst_n`` at least 160 mclk cycles
+after power-up must therefore be longer: ``mrst_n`` at least 290 mclk cycles
 and ``arst_n`` at least 12 aclk cycles, counted from the first edge of each
 clock.
 

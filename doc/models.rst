@@ -310,7 +310,7 @@ their AW (the slave refuses them) and resets of both domains together.
 A reset is one event per round, so a second reset before the first has
 finished is not covered. The FIFOs are cleared in one step when a reset takes
 effect, so unequal synchroniser delays at the two sides (design review S3) and
-the forced mclk reset after 128 cycles (S5) are left to the bench.
+the forced mclk reset after 256 cycles (S5) are left to the bench.
 
 The pipeline model has no AXI side and no domain resets. It uses one CLB set
 of two ways, four operations per round and a fixed read latency of four

@@ -119,6 +119,11 @@ Clocks and resets inside the block
    * - ``m_drain_req``
      - ``reset_control``
      - mclk side: take no new operation, finish the one in progress
+   * - ``m_drain_hold``
+     - ``reset_control``
+     - high with ``m_drain_req`` in a drain that ``mrst_n`` takes part in:
+       the sequencer starts no operation that has not issued a command, a
+       partial write's write aside
    * - ``m_drain_done``
      - ``request_queue`` (``drain_done``) and ``dfi_sequencer``
        (``seq_idle``), ANDed
@@ -137,7 +142,7 @@ Clocks and resets inside the block
 
 An aclk reset first drains the mclk side. ``m_drain_req`` rises, and the drain
 ends when ``m_drain_done`` is high. Only a drain during which ``mrst_n`` was low
-may also end after 128 cycles, counted from the cycle in which ``mrst_n`` was
+may also end after 256 cycles, counted from the cycle in which ``mrst_n`` was
 first seen low. ``m_flush`` then rises and stays high until the
 links reopen, and ``m_drain_req`` falls one cycle after it, so refresh and a
 running memory clear go on during the flush. The operation register of
@@ -295,6 +300,11 @@ Ordering rules:
   offered; reads and fills are refused. A due refresh waits for the drain to
   end, but an initialisation (``init_start``) does not, because a write held
   for the drain may be waiting for it.
+* While ``m_drain_hold`` is high, an operation that has issued no command
+  issues none, and the sequencer takes only a partial write's write
+  (``op_merge``). The operations in progress and that write finish, and the
+  rest wait for the mclk reset, which clears them. The AXI side answers them
+  with SLVERR.
 * A fill allocates the least recently used way of its set among the ways that
   are neither filling nor named by a read in the hazard table; with none free
   the operation waits.
@@ -337,7 +347,8 @@ issues PRECHARGE all and AUTO REFRESH. An operation is in progress from its
 first command, ACTIVE included. A row opened ahead for the waiting operation
 puts both operations in progress, because the first one issues its column
 commands before the second. An operation that is not in progress issues no
-command until the refresh is done.
+command until the refresh is done. A refresh that has begun when a drain
+starts is finished, and a due one waits for the drain to end.
 
 After each refresh the first operation may start even if the next refresh is
 already due, so every accepted operation finishes at any ``cfg_t_refi``. When

@@ -16,6 +16,7 @@ module dfi_sequencer (
   input  logic         init_start,
   input  logic         clear_start,
   input  logic         m_drain_req,
+  input  logic         m_drain_hold,
 
   input  logic         op_valid,
   output logic         op_ready,
@@ -30,6 +31,7 @@ module dfi_sequencer (
   input  logic [255:0] op_wdata,
   input  logic [18:0]  op_check,
   input  logic [7:0]   op_tag,
+  input  logic         op_merge,
 
   output logic         rd_valid,
   output logic [63:0]  rd_data,
@@ -125,6 +127,7 @@ module dfi_sequencer (
   logic [1:0]   entry_beat       [2];
   logic         entry_slot_phase [2];
   logic         entry_opened     [2];
+  logic         entry_merge      [2];
   logic         entry_match      [2];
   logic         entry_slot_match [2];
   logic         head;
@@ -202,7 +205,8 @@ module dfi_sequencer (
     // entry may start once after each refresh even though the next one is already due
     for (int e = 0; e < 2; e++) begin
       entry_started[e] = entry_opened[e] | entry_slot_phase[e] | (entry_beat[e] != 2'd0);
-      entry_held[e]    = freeze & ~entry_started[e] & ~(refresh_grant & (head == 1'(e)));
+      entry_held[e]    = (freeze & ~entry_started[e] & ~(refresh_grant & (head == 1'(e))))
+                       | (m_drain_hold & ~entry_started[e] & ~entry_merge[e]);
     end
     head_started = entry_valid[head] & entry_started[head];
     slot_free    = ~entry_valid[0] | ~entry_valid[1];
@@ -492,9 +496,10 @@ module dfi_sequencer (
   logic        in_slot_match;
 
   always_comb begin
-    // a write already offered when the drain starts is the partial write's own
-    // write, which the drain must finish, so only reads and fills are refused
-    op_ready   = init_done & (~m_drain_req | (op_valid & (op_kind == 2'd2))) & slot_free & ~clear_owns;
+    // The drain of an aclk reset still takes a write that is offered, and that of an
+    // mrst_n reset only a partial write's write, whose read has been issued.
+    op_ready   = init_done & slot_free & ~clear_owns
+               & (~m_drain_req | (op_valid & (op_kind == KIND_WRITE) & (op_merge | ~m_drain_hold)));
     clear_load = (clear_state == CLEAR_RUN) & init_done & ~m_drain_req & slot_free;
     load       = clear_load | (op_valid & op_ready);
     load_entry = entry_valid[head] ? other : head;
@@ -531,6 +536,7 @@ module dfi_sequencer (
         entry_beat[e]       <= 2'd0;
         entry_slot_phase[e] <= 1'b0;
         entry_opened[e]     <= 1'b0;
+        entry_merge[e]      <= 1'b0;
         entry_match[e]      <= 1'b0;
         entry_slot_match[e] <= 1'b0;
       end
@@ -553,6 +559,7 @@ module dfi_sequencer (
           entry_beat[e]       <= 2'd0;
           entry_slot_phase[e] <= 1'b0;
           entry_opened[e]     <= 1'b0;
+          entry_merge[e]      <= op_merge & ~clear_owns;
           entry_match[e]      <= in_match;
           entry_slot_match[e] <= in_slot_match;
         end else begin

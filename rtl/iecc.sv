@@ -105,6 +105,7 @@ module iecc #(
   // resets
   logic m_rst_n;
   logic m_drain_req;
+  logic m_drain_hold;
   logic m_drain_done;
   logic m_flush;
   logic m_link_up;
@@ -129,6 +130,7 @@ module iecc #(
     .m_drain_done(m_drain_done),
     .m_rst_n     (m_rst_n),
     .m_drain_req (m_drain_req),
+    .m_drain_hold(m_drain_hold),
     .m_flush     (m_flush),
     .m_link_up   (m_link_up),
     .m_fifo_rst_n(m_fifo_rst_n),
@@ -424,6 +426,7 @@ module iecc #(
   logic [255:0] op_wdata;
   logic [18:0]  op_check;
   logic [7:0]   op_tag;
+  logic         op_merge;
   logic         rd_valid;
   logic [63:0]  rd_data;
   logic         rd_last;
@@ -509,6 +512,7 @@ module iecc #(
     .op_wdata        (op_wdata),
     .op_check        (op_check),
     .op_tag          (op_tag),
+    .op_merge        (op_merge),
     .rd_valid        (rd_valid),
     .rd_data         (rd_data),
     .rd_last         (rd_last),
@@ -621,6 +625,7 @@ module iecc #(
     .init_start           (init_start),
     .clear_start          (clear_start),
     .m_drain_req          (m_drain_req),
+    .m_drain_hold         (m_drain_hold),
     .op_valid             (op_valid),
     .op_ready             (op_ready),
     .op_kind              (op_kind),
@@ -634,6 +639,7 @@ module iecc #(
     .op_wdata             (op_wdata),
     .op_check             (op_check),
     .op_tag               (op_tag),
+    .op_merge             (op_merge),
     .rd_valid             (rd_valid),
     .rd_data              (rd_data),
     .rd_last              (rd_last),

@@ -37,6 +37,7 @@ module request_queue (
   output logic [255:0] op_wdata,
   output logic [18:0]  op_check,
   output logic [7:0]   op_tag,
+  output logic         op_merge,
   input  logic         rd_valid,
   input  logic [63:0]  rd_data,
   input  logic         rd_last,
@@ -445,6 +446,12 @@ module request_queue (
   end
 
   always_ff @(posedge clk) begin
+    if (issue_any) begin
+      op_merge <= 1'b0;
+    end
+    if (rmw_write_load) begin
+      op_merge <= 1'b1;
+    end
     if (issue_read || issue_rmw) begin
       op_kind <= KIND_READ;
       op_bank <= cand_bank;

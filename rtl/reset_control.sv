@@ -10,6 +10,7 @@ module reset_control (
   input  logic m_drain_done,
   output logic m_rst_n,
   output logic m_drain_req,
+  output logic m_drain_hold,
   output logic m_flush,
   output logic m_link_up,
   output logic m_fifo_rst_n,
@@ -41,9 +42,10 @@ module reset_control (
   logic        m_flush_seen;
   logic        m_closed_seen;
   logic        m_cleared_seen;
-  logic [127:0] low_history;
-  logic [7:0]  drain_count;
+  logic [255:0] low_history;
+  logic [8:0]  drain_count;
   logic        drain_pin;
+  logic        drain_pin_next;
   logic        force_reset;
   logic        drain_ok;
   logic        run_falls;
@@ -130,32 +132,36 @@ module reset_control (
     .q    ({m_flush_seen, m_closed_seen, m_cleared_seen})
   );
 
-  // forced reset after 128 cycles of mrst_n low
+  // forced reset after 256 cycles of mrst_n low
   // A shift register of the low cycles stands in for a counter, because it fills
-  // with known ones after 128 cycles from any state. A four-state simulation then
+  // with known ones after 256 cycles from any state. A four-state simulation then
   // resolves the forced reset at power-up, and the drain state with it.
   always_ff @(posedge mclk) begin
-    low_history <= {low_history[126:0], 1'b1} & {128{m_pin_low}};
+    low_history <= {low_history[254:0], 1'b1} & {256{m_pin_low}};
   end
 
-  assign force_reset = m_pin_low & low_history[127];
+  assign force_reset = m_pin_low & low_history[255];
 
   // drain timer, and whether mrst_n was low during the drain
   // The timer starts again when mrst_n falls during the drain of an aclk reset, so that
-  // the word in progress gets its 128 cycles from mrst_n.
+  // the word in progress gets its 256 cycles from mrst_n.
   always_ff @(posedge mclk) begin
     if (!m_drain_req || (m_pin_low && !drain_pin)) begin
       drain_count <= '0;
-    end else if (!drain_count[7]) begin
-      drain_count <= drain_count + 8'd1;
+    end else if (!drain_count[8]) begin
+      drain_count <= drain_count + 9'd1;
     end
-    drain_pin <= m_pin_low | (m_drain_req & drain_pin);
+    drain_pin <= drain_pin_next;
   end
+
+  // In a drain that mrst_n takes part in, the sequencer starts nothing new but a partial
+  // write's write, because the mclk logic is reset once the drain ends.
+  assign drain_pin_next = m_pin_low | (m_drain_req & drain_pin);
 
   // m_drain_done is trusted from the third cycle of the request, so it may lag by one cycle.
   // The timer ends only a drain that mrst_n took part in, so that the drain of an aclk
   // reset always waits for the mclk side to be idle.
-  assign drain_ok = (drain_count[7] & drain_pin) | (m_drain_done & (drain_count[7:1] != 7'd0));
+  assign drain_ok = (drain_count[8] & drain_pin) | (m_drain_done & (drain_count[8:1] != 8'd0));
   assign run_falls = m_pin_low & m_run & m_close & m_closed_seen & drain_ok;
 
   always_comb begin
@@ -239,6 +245,7 @@ module reset_control (
     m_flush <= flush_next;
     hold <= hold_next;
     m_drain_req <= drain_req_next;
+    m_drain_hold <= drain_req_next & drain_pin_next;
     m_close <= state_next != LINK_OPEN;
     m_clear <= state_next == LINK_CLEARING;
     m_link_up <= (state_next == LINK_OPEN) | (state_next == LINK_CLOSING);

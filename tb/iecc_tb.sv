@@ -380,6 +380,9 @@ module iecc_tb;
   endtask
 
   // resets at their minimum lengths
+  localparam int MRST_MIN = 270;
+  localparam int MRST_POWER_UP = 290;
+
   task automatic mclk_reset_begin();
     u_master.tolerate = 1'b1;
     tolerate_flight();
@@ -477,7 +480,7 @@ module iecc_tb;
         arst_n = 1'b1;
       end
       begin
-        #(real'(160 + $urandom_range(0, 20)) * mclk_period + 0.1);
+        #(real'(MRST_POWER_UP + $urandom_range(0, 20)) * mclk_period + 0.1);
         mrst_n = 1'b1;
       end
     join
@@ -1385,7 +1388,7 @@ module iecc_tb;
 
     // mrst_n clears it
     prior = u_sdram.init_count;
-    pulse_mrst(140);
+    pulse_mrst(MRST_MIN);
     wait_init(prior, "after mrst_n");
     u_score.reset_counts();
     check_log("after mrst_n", snap);
@@ -1822,7 +1825,7 @@ module iecc_tb;
       if (mclk_domain) begin
         wait_mclk(offset);
         off_edge(mclk_period);
-        pulse_mrst(140);
+        pulse_mrst(MRST_MIN);
         wait_init(prior, "after mrst_n");
         wait_txn(t, 50.0, $sformatf("mrst_n %0d cycles into a request", offset));
       end else begin
@@ -1880,7 +1883,7 @@ module iecc_tb;
         @(posedge mclk);
       off_edge(mclk_period);
       prior = u_sdram.init_count;
-      pulse_mrst(140);
+      pulse_mrst(MRST_MIN);
       watch_on = 1'b0;
       if (watch_cycle >= 0)
         hits++;
@@ -1904,11 +1907,11 @@ module iecc_tb;
     off_edge(aclk_period);
     fork
       case (which)
-        0: pulse_mrst(140);
+        0: pulse_mrst(MRST_MIN);
         1: pulse_arst(8);
         default: begin
           fork
-            pulse_mrst(140);
+            pulse_mrst(MRST_MIN);
             pulse_arst(8);
             pulse_rrst(4);
           join
@@ -1950,7 +1953,7 @@ module iecc_tb;
         begin
           wait_aclk($urandom_range(40, 400));
           off_edge(aclk_period);
-          pulse_mrst(140);
+          pulse_mrst(MRST_MIN);
         end
       join
       wait_init(prior, "after mrst_n in traffic");
@@ -2219,7 +2222,7 @@ module iecc_tb;
           off_edge(aclk_period);
           if (round % 2 == 0)
             fork
-              pulse_mrst(140);
+              pulse_mrst(MRST_MIN);
               pulse_arst(8);
               pulse_rrst(4);
             join
@@ -2227,7 +2230,7 @@ module iecc_tb;
             mclk_reset_begin();
             arst_n = 1'b0;
             rrst_n = 1'b0;
-            #(140.0 * mclk_period + 0.1);
+            #(real'(MRST_MIN) * mclk_period + 0.1);
             arst_n = 1'b1;
             rrst_n = 1'b1;
             mclk_reset_end();
@@ -2309,7 +2312,7 @@ module iecc_tb;
         begin
           wait_rclk(offset);
           off_edge(rclk_period);
-          pulse_mrst(140);
+          pulse_mrst(MRST_MIN);
         end
       join
       wait_init(prior, "after mrst_n");
@@ -2329,7 +2332,7 @@ module iecc_tb;
           off_edge(aclk_period);
           case (round)
             0: fork
-              pulse_mrst(140);
+              pulse_mrst(MRST_MIN);
               pulse_arst(8);
             join
             1: fork
@@ -2337,7 +2340,7 @@ module iecc_tb;
               pulse_rrst(4);
             join
             default: fork
-              pulse_mrst(140);
+              pulse_mrst(MRST_MIN);
               pulse_rrst(4);
             join
           endcase
@@ -2382,7 +2385,7 @@ module iecc_tb;
     int prior;
     model_either_timing();
     prior = u_sdram.init_count;
-    pulse_mrst(140);
+    pulse_mrst(MRST_MIN);
     wait_init(prior, where);
     ring_sync();
     model_timing();
@@ -2505,7 +2508,7 @@ module iecc_tb;
         wait_mclk(delay);
         model_either_timing();
         prior = u_sdram.init_count;
-        pulse_mrst(140);
+        pulse_mrst(MRST_MIN);
       end
     join
     wait_init(prior, where);
@@ -2892,7 +2895,7 @@ module iecc_tb;
       // an mclk reset stops it, and the next ring write restores the configuration
       model_either_timing();
       prior = u_sdram.init_count;
-      pulse_mrst(140);
+      pulse_mrst(MRST_MIN);
       wait_init(prior, {what, ": after mrst_n"});
       ring_sync();
       model_timing();
@@ -3048,7 +3051,7 @@ module iecc_tb;
       // reset and check that the block works
       prior = u_sdram.init_count;
       fork
-        pulse_mrst(140);
+        pulse_mrst(MRST_MIN);
         pulse_arst(8);
         pulse_rrst(4);
       join

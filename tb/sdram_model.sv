@@ -33,7 +33,7 @@ module sdram_model
   int refresh_late = 0;
   int expect_cas = 2;
   int phy_latency = 2;
-  int reset_force = 136;
+  int reset_force = 264;
   // The first reset after power-up also waits for the clock controller to start, which
   // takes up to 16 mclk edges from an unknown state.
   int power_up_start = 16;

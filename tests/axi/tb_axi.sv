@@ -1155,7 +1155,7 @@ module tb_axi;
     wait_mclk(60);
     strict_slverr = 1'b1;
     lenient = 1'b1;
-    pulse_mrst(140);
+    pulse_mrst(270);
     hold_reads = 1'b0;
     hold_writes = 1'b0;
     wait_idle("race mclk", 20000);
@@ -1207,7 +1207,7 @@ module tb_axi;
       while ((reads ? ar_accepted : aw_accepted) < target && !master_idle()) @(posedge aclk);
       wait_aclk(trial * 3);
       #(trial * 811);
-      pulse_mrst(140 + (trial % 3) * 17);
+      pulse_mrst(270 + (trial % 3) * 17);
       wait_idle("reset mid-burst");
       lenient = 1'b0;
       wait_link("reset mid-burst");
@@ -1261,7 +1261,7 @@ module tb_axi;
       wait_aclk(8 + trial * 5);
       skew = (trial % 4) * 30;
       fork
-        pulse_mrst(140);
+        pulse_mrst(270);
         begin
           #(skew * 1000);
           pulse_arst(8);
@@ -1292,12 +1292,12 @@ module tb_axi;
       #($urandom_range(13000));
       kind = $urandom_range(2);
       if (kind == 0) begin
-        pulse_mrst(140 + $urandom_range(60));
+        pulse_mrst(270 + $urandom_range(60));
       end else if (kind == 1) begin
         pulse_arst(8 + $urandom_range(20));
       end else begin
         fork
-          pulse_mrst(140 + $urandom_range(60));
+          pulse_mrst(270 + $urandom_range(60));
           begin
             #($urandom_range(3000) * 1000);
             pulse_arst(8 + $urandom_range(20));
@@ -1323,7 +1323,7 @@ module tb_axi;
     begin_test(start_errors);
     drain_hang = 1'b1;
     shortest = 0;
-    for (int length = 120; length <= 140; length++) begin
+    for (int length = 250; length <= 270; length++) begin
       wait_link("counter");
       wait_mclk(20);
       m_reset_seen = 1'b0;
@@ -1331,7 +1331,7 @@ module tb_axi;
       pulse_mrst(length);
       wait_mclk(10);
       if (m_reset_seen && shortest == 0) shortest = length;
-      if (length == 140 && !m_reset_seen) error("mrst_n of 140 cycles with a hung drain left the mclk logic running");
+      if (length == 270 && !m_reset_seen) error("mrst_n of 270 cycles with a hung drain left the mclk logic running");
     end
     drain_hang = 1'b0;
     wait_link("counter");
@@ -1340,7 +1340,7 @@ module tb_axi;
     wait_idle("after counter");
     ar_todo.push_back(new_job(1'b0, 1, 3, 3, 'hD200));
     wait_idle("after counter");
-    end_test("forced mclk reset after 128 cycles of a hung drain", start_errors);
+    end_test("forced mclk reset after 256 cycles of a hung drain", start_errors);
   endtask
 
   // reset lengths and the time the ports stay closed afterwards
@@ -1357,12 +1357,12 @@ module tb_axi;
     if (!m_flush_seen) error("an arst_n of one aclk cycle did not flush the mclk side");
     $display("note: ports open %0d ns after an idle arst_n ends", ($time - start) / 1000);
     m_reset_seen = 1'b0;
-    pulse_mrst(140);
+    pulse_mrst(270);
     start = $time;
     wait_mclk(5);
-    wait_link("mrst_n of 140 cycles");
-    if (!m_reset_seen) error("mrst_n of 140 cycles did not reset the mclk logic");
-    $display("note: ports open %0d ns after an idle mrst_n of 140 cycles ends", ($time - start) / 1000);
+    wait_link("mrst_n of 270 cycles");
+    if (!m_reset_seen) error("mrst_n of 270 cycles did not reset the mclk logic");
+    $display("note: ports open %0d ns after an idle mrst_n of 270 cycles ends", ($time - start) / 1000);
     m_reset_seen = 1'b0;
     pulse_mrst(20);
     start = $time;
@@ -1453,7 +1453,7 @@ module tb_axi;
     test_mode = 1'b0;
     master_reset = 1'b1;
     master_clear();
-    power_up(140);
+    power_up(270);
     resync_memory();
     aw_todo.push_back(new_job(1'b1, 1, 3, 3, 'hD300));
     wait_idle("after scan");
@@ -1496,9 +1496,9 @@ module tb_axi;
 
     begin_test(start_errors);
     drain_hang = $test$plusargs("hang_at_power_up");
-    power_up(140);
+    power_up(270);
     drain_hang = 1'b0;
-    end_test("power-up with mrst_n 140 and arst_n at the same time", start_errors);
+    end_test("power-up with mrst_n 270 and arst_n at the same time", start_errors);
 
     if (selected("directed")) test_directed();
     if (selected("random")) run_random("random bursts", 300, 300, 0, 15);

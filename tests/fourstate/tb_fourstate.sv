@@ -5,7 +5,7 @@ module tb_fourstate;
   localparam real MCLK_PERIOD = 12.0;
   localparam real ACLK_PERIOD = 13.333;
   localparam real RCLK_PERIOD = 40.0;
-  localparam int MIN_MRST = 160;
+  localparam int MIN_MRST = 290;
   localparam int MIN_ARST = 12;
   localparam int MIN_RRST = 4;
   localparam int WATCH_CYCLES = 400;

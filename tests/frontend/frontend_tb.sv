@@ -54,6 +54,7 @@ module frontend_tb;
   logic [255:0] op_wdata;
   logic [18:0]  op_check;
   logic [7:0]   op_tag;
+  logic         op_merge;
   logic         rd_valid = 1'b0;
   logic [63:0]  rd_data = '0;
   logic         rd_last = 1'b0;

@@ -240,7 +240,7 @@ module tb_latency;
 
     #(4.0 * 40.0 + 0.1) rrst_n = 1'b1;
     #(12.0 * 13.333) arst_n = 1'b1;
-    #(160.0 * 12.0) mrst_n = 1'b1;
+    #(290.0 * 12.0) mrst_n = 1'b1;
     while (u_sdram.init_count == 0 && edge_count < 5000) @(posedge mclk);
     check(u_sdram.init_count != 0, "SDRAM initialised after reset");
 

@@ -5,10 +5,10 @@ module tb_reset;
   localparam real MCLK_PERIOD = 12.0;
   localparam real ACLK_PERIOD = 13.333;
   localparam real RCLK_PERIOD = 40.0;
-  localparam int MIN_MRST = 140;
+  localparam int MIN_MRST = 270;
   localparam int MIN_ARST = 8;
   localparam int MIN_RRST = 4;
-  localparam int FORCE_CYCLES = 128;
+  localparam int FORCE_CYCLES = 256;
 
   // clocks with unrelated phases
   logic mclk = 1'b0;
@@ -39,6 +39,7 @@ module tb_reset;
   logic m_drain_done;
   logic m_rst_n;
   logic m_drain_req;
+  logic m_drain_hold;
   logic m_flush;
   logic m_link_up;
   logic m_fifo_rst_n;
@@ -58,6 +59,7 @@ module tb_reset;
     .m_drain_done(m_drain_done),
     .m_rst_n     (m_rst_n),
     .m_drain_req (m_drain_req),
+    .m_drain_hold(m_drain_hold),
     .m_flush     (m_flush),
     .m_link_up   (m_link_up),
     .m_fifo_rst_n(m_fifo_rst_n),
@@ -212,7 +214,7 @@ module tb_reset;
       mrst_n = 1'b0;
       cycles = 0;
       finished = 1'b0;
-      while (m_rst_n === 1'b1 && cycles < 300) begin
+      while (m_rst_n === 1'b1 && cycles < 400) begin
         finished = work_left == 8'd0;
         @(posedge mclk);
         #0.1;
@@ -228,7 +230,7 @@ module tb_reset;
     end_test("the word in progress finishes before the mclk logic enters reset", start_errors);
   endtask
 
-  // a drain that never finishes: the reset is forced after 128 cycles
+  // a drain that never finishes: the reset is forced after 256 cycles
   task automatic test_forced();
     int start_errors;
     int cycles;
@@ -237,7 +239,7 @@ module tb_reset;
     @(negedge mclk);
     mrst_n = 1'b0;
     cycles = 0;
-    while (m_rst_n === 1'b1 && cycles < 300) begin
+    while (m_rst_n === 1'b1 && cycles < 400) begin
       @(posedge mclk);
       #0.1;
       cycles++;
@@ -264,7 +266,7 @@ module tb_reset;
     @(negedge mclk);
     mrst_n = 1'b0;
     cycles = 0;
-    while (m_rst_n === 1'b1 && cycles < 300) begin
+    while (m_rst_n === 1'b1 && cycles < 400) begin
       @(posedge mclk);
       #0.1;
       cycles++;
@@ -275,7 +277,7 @@ module tb_reset;
     mrst_n = 1'b1;
     hang = 1'b0;
     wait_link("second forced reset");
-    end_test("the reset is forced after 128 cycles of mrst_n low", start_errors);
+    end_test("the reset is forced after 256 cycles of mrst_n low", start_errors);
   endtask
 
   initial begin
