@@ -31,6 +31,16 @@ foreach param $env(PARAMS) {
 read_slang {*}$slang_args {*}$env(SOURCES)
 hierarchy -check -top $top
 
+# register arrays as flip-flops, word by word
+# The arrays are mapped before synth, whose memory_share widens a two-word array into one
+# word of twice the width and names the second word's flops after the first
+# (capture_beat[0][2] for capture_beat[1][0]). Mapped here, every flop keeps the word and
+# bit of the RTL, which the rtl check of sign-off pairs by name.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # coarse synthesis with every unit kept apart
 # Units are mapped one by one, so equal registers of different units are never merged
 # into one flop that serves the whole die.
