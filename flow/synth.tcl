@@ -44,10 +44,13 @@ opt_clean
 # coarse synthesis with every unit kept apart
 # Units are mapped one by one, so equal registers of different units are never merged
 # into one flop that serves the whole die.
-synth -top $top -run :fine
+# State machines keep the coding of the RTL: a recoded reset_control state (one-hot
+# state[3:0] for the two-bit link state) left sign-off's rtl check without a partner for
+# it, and with it 19 registers whose next states it could not prove.
+synth -top $top -nofsm -run :fine
 keep_hierarchy
-synth -top $top -flatten -run coarse:fine -noabc
-synth -top $top -run fine:check -noabc -extra-map $env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+synth -top $top -nofsm -flatten -run coarse:fine -noabc
+synth -top $top -nofsm -run fine:check -noabc -extra-map $env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 chformal -remove
 opt -purge
 
