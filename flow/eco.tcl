@@ -196,6 +196,14 @@ foreach clock {mclk aclk} {
 }
 puts "clock drivers grown: $grown"
 
+# The incremental route starts ahead of the first new cell, since it routes only the nets
+# that change after its start: pads inserted before it were left without guides and
+# stayed open (run eco-10).
+foreach fill [$block getFills] { odb::dbFill_destroy $fill }
+remove_fillers
+
+global_route -start_incremental
+
 # step 3: early clock pins with a gate of their own
 # The placement estimate of some trunk and branch nets is heavier than their route. On
 # signoff-20's layout the path to u_clb1.u_sram/clk1 came 0.35 ns earlier once extracted
@@ -269,10 +277,6 @@ foreach name [dict keys $clock_net_names] {
 }
 puts "untouched: $clock_nets clock nets and $clock_cells tree cells"
 
-foreach fill [$block getFills] { odb::dbFill_destroy $fill }
-remove_fillers
-
-global_route -start_incremental
 # Slew and load are repaired only where the extracted wires break a limit. On signoff-6's
 # database, with no miss at the limits, the margins of 20% still inserted a clkbuf_1
 # (wire18831) whose net routed to 122 fF against its 81 fF, with 2.2 ns of slew (run

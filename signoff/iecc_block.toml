@@ -162,3 +162,7 @@ scheme = "other"
 from = ["arst_n", "mrst_n", "rrst_n"]
 modes = ["shift", "capture"]
 reason = "in test mode the reset synchronizers are bypassed and the pins are held by the tester"
+
+[[retimed]]
+registers = ["u_decoder.u_berlekamp_massey.first[47]"]
+reason = "the first iteration's lambda[0] is always 1, and synthesis replaces its flip-flop, which has no reset, with a constant"
