@@ -1935,6 +1935,175 @@ module iecc_tb;
     wait_idle(50.0, "first access after reset");
   endtask
 
+  // mrst_n against operations held by a refresh, at the slowest timing and T_REFI 64
+  bit [7:0] drain_regs[8] = '{REG_T_RCD, REG_T_RP, REG_T_RAS, REG_T_RC, REG_T_WR, REG_T_RFC, REG_T_MRD, REG_T_REFI};
+  bit [15:0] drain_values[8] = '{16'd15, 16'd15, 16'd31, 16'd31, 16'd15, 16'd31, 16'd15, 16'd64};
+  bit drain_stop = 1'b0;
+  int drain_last = -1;
+
+  always @(posedge mclk)
+    if (!mrst_n && !test_mode && dfi_cke && !dfi_cs_n && {dfi_ras_n, dfi_cas_n, dfi_we_n} != 3'b111)
+      drain_last = mrst_low;
+
+  // eight words in each of four rows of bank 0, so that most operations open a new row
+  function automatic bit [31:0] drain_word(int index);
+    return 32'h20000 + 32'h4000 * (index / 8) + 32'h20 * (index % 8);
+  endfunction
+
+  function automatic axi_txn drain_txn(bit [31:0] word);
+    axi_txn t;
+    int pick;
+    pick = $urandom_range(0, 99);
+    if (pick < 20)
+      t = maker.make(1'b0, word, 3, 3, 1);
+    else if (pick < 50)
+      t = maker.byte_write(word + $urandom_range(0, 31), 8'($urandom));
+    else if (pick < 80) begin
+      t = maker.make(1'b1, word, 3, 3, 1);
+      t.fill(100);
+    end else
+      t = maker.word_write(word, random_word());
+    return t;
+  endfunction
+
+  task automatic drain_traffic();
+    axi_txn t;
+    int tries;
+    while (!drain_stop) begin
+      tries = 0;
+      t = drain_txn(drain_word($urandom_range(0, 31)));
+      while (u_score.conflicts(t)) begin
+        tries++;
+        if (tries % 8 == 0)
+          @(posedge aclk);
+        t = drain_txn(drain_word($urandom_range(0, 31)));
+      end
+      if (drain_stop)
+        break;
+      issue(t);
+      while (u_master.aw_queue.size() + u_master.ar_queue.size() > 2 && !drain_stop)
+        @(posedge aclk);
+    end
+  endtask
+
+  // every word read back, one burst per row
+  task automatic drain_read_back(string where, output int damaged);
+    axi_txn reads[4];
+    entry_t expected[32];
+    axi_txn t;
+    bit [31:0] addr;
+    bit [255:0] raw;
+    bit [1:0] resp[4];
+    bit [3:0] new_beats;
+    bit [3:0] old_beats;
+    string slot;
+    damaged = 0;
+    for (int i = 0; i < 32; i++)
+      expected[i] = u_score.lookup(drain_word(i) >> 5);
+    for (int row = 0; row < 4; row++) begin
+      reads[row] = maker.make(1'b0, drain_word(8 * row), 31, 3, 1);
+      issue(reads[row]);
+    end
+    wait_idle(100.0, {where, ": reading back"});
+
+    for (int i = 0; i < 32; i++) begin
+      t = reads[i / 8];
+      if (!t.done || t.rresp.size() != 32)
+        continue;
+      addr = drain_word(i);
+      for (int k = 0; k < 4; k++)
+        resp[k] = t.rresp[4 * (i % 8) + k];
+      if (resp[0] == 0 && resp[1] == 0 && resp[2] == 0 && resp[3] == 0 && store.peek_decode(addr).status == 0)
+        continue;
+      damaged++;
+      raw = store.peek_word(addr);
+      for (int k = 0; k < 4; k++) begin
+        new_beats[k] = raw[64 * k +: 64] == expected[i].data[64 * k +: 64];
+        old_beats[k] = expected[i].has_alt && raw[64 * k +: 64] == expected[i].alt_data[64 * k +: 64];
+      end
+      slot = store.peek_check(addr) == encode(raw) ? "of this data" : "of other data";
+      if (resp[0] == 0 && resp[1] == 0 && resp[2] == 0 && resp[3] == 0)
+        fail($sformatf("%s: word %08h reads back OKAY but holds a corrected error, SDRAM beats new %04b old %04b, slot %s",
+                       where, addr, new_beats, old_beats, slot));
+      else
+        fail($sformatf("%s: word %08h reads back with RRESP %0d%0d%0d%0d, SDRAM beats new %04b old %04b, slot %s",
+                       where, addr, resp[3], resp[2], resp[1], resp[0], new_beats, old_beats, slot));
+
+      // a damaged word is written again, so that the next reset starts from a codeword
+      issue(maker.word_write(addr, random_word()));
+    end
+    wait_idle(100.0, {where, ": writing damaged words again"});
+  endtask
+
+  task automatic drain_reset_cases(int count);
+    string where;
+    bit [15:0] kept[8];
+    int prior;
+    int refreshes;
+    int since;
+    int damaged;
+    int long_drains;
+    int longest;
+    int damaging;
+    long_drains = 0;
+    longest = 0;
+    damaging = 0;
+    wait_idle(100.0, "before mrst_n against held operations");
+    for (int i = 0; i < 32; i++)
+      issue(maker.word_write(drain_word(i), random_word()));
+    wait_idle(100.0, "writing the words for mrst_n against held operations");
+    foreach (drain_regs[i]) begin
+      kept[i] = cfg[drain_regs[i]];
+      set_timing(drain_regs[i], drain_values[i]);
+    end
+
+    for (int index = 0; index < count; index++) begin
+      drain_stop = 1'b0;
+      fork
+        drain_traffic();
+        begin
+          // Three falls in four come 8 to 14 cycles after an AUTO REFRESH, inside its tRFC, while the
+          // operations that it holds have issued no command. At the slowest timing, a sequencer that
+          // starts them anyway reaches the forced reset in the write of the third.
+          if (index % 4 == 3)
+            wait_mclk($urandom_range(60, 600));
+          else begin
+            wait_mclk($urandom_range(60, 250));
+            refreshes = u_sdram.refreshes;
+            while (u_sdram.refreshes == refreshes)
+              @(posedge mclk);
+            wait_mclk($urandom_range(8, 14));
+          end
+          off_edge(mclk_period);
+          drain_stop = 1'b1;
+          drain_last = -1;
+          since = int'(u_sdram.cycle - u_sdram.refresh_log[$]);
+          model_either_timing();
+          prior = u_sdram.init_count;
+          pulse_mrst(MRST_MIN);
+        end
+      join
+      where = $sformatf("mrst_n %0d, %0d mclk cycles after AUTO REFRESH", index, since);
+      if (drain_last >= 120)
+        long_drains++;
+      if (drain_last > longest)
+        longest = drain_last;
+      wait_init(prior, where);
+      ring_sync();
+      model_timing();
+      wait_idle(100.0, where);
+      drain_read_back(where, damaged);
+      if (damaged != 0)
+        damaging++;
+      resolve();
+    end
+
+    foreach (drain_regs[i])
+      set_timing(drain_regs[i], kept[i]);
+    $display("mrst_n against held operations: %0d resets, %0d with DFI commands 120 or more cycles into it, the last at %0d cycles, %0d damaging a word",
+             count, long_drains, longest, damaging);
+  endtask
+
   task automatic test_reset_m();
     int prior;
     // writes in flight never share a word, so that each is old or new alone
@@ -1973,6 +2142,7 @@ module iecc_tb;
     r7_sweep(1'b1, -6, 12);
     for (int i = 0; i < 3; i++)
       first_access_after(0);
+    drain_reset_cases(48);
     wait_idle(100.0, "end");
   endtask
 
