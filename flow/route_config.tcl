@@ -11,9 +11,13 @@ set setup_margin 0.0
 # routing
 # Signals use met1 to met4; met5 carries only the supply straps. The adjustments take
 # capacity off each layer for the global router, more on the lower, crowded layers.
+# With 0.35 on met2 and 0.10 above, release 1.4's placement kept 13 overflows at two
+# read-data pins on the top edge of u_rrb1 after 50 extra iterations, and the repair,
+# which reroutes every changed net through the overflow, ran for 45 minutes without
+# ending (run rel14-1). With 0.30 and 0.05 the route had none after 23 iterations.
 set min_routing_layer met1
 set min_clock_layer met3
-set layer_adjustments {met1 0.45 met2 0.35 met3 0.10 met4 0.10}
+set layer_adjustments {met1 0.45 met2 0.30 met3 0.05 met4 0.05}
 set antenna_iterations 5
 set antenna_ratio_margin 30
 set diode_cell sky130_fd_sc_hd__diode_2
