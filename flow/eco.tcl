@@ -204,46 +204,62 @@ remove_fillers
 
 global_route -start_incremental
 
-# step 3: early clock pins with a gate of their own
+# step 3: early clock nets
 # The placement estimate of some trunk and branch nets is heavier than their route. On
 # signoff-20's layout the path to u_clb1.u_sram/clk1 came 0.35 ns earlier once extracted
 # (3.175 to 2.826 ns), while the latest sink went from 3.378 to 3.456 ns, and the skew of
-# 0.630 ns broke the limit. A pin that arrives more than clock_skew_target before its
-# domain's latest sink, and is the only load of its driver, gets one clkbuf_2 ahead of
-# it, which adds about 0.25 ns and so never makes it the latest.
-set pad_cell sky130_fd_sc_hd__clkbuf_2
+# 0.630 ns broke the limit. A clock net whose every load is a sink that arrives more than
+# clock_skew_target before its domain's latest gets one pad buffer after its driver, a
+# clkbuf_2 for one load and a clkbuf_8 for more. A pad adds about 0.25 ns, so no sink
+# becomes the latest.
 set padded 0
 foreach clock {mclk aclk} {
     set arrivals {}
     foreach pin [dict get $clock_pins $clock] {
         set time [clock_arrival $pin $clock]
-        if {$time ne ""} { lappend arrivals [list $pin $time] }
+        if {$time ne ""} { lappend arrivals [list [sta::sta_to_db_pin $pin] $time] }
     }
     set latest [lindex [lsort -real -index 1 $arrivals] end 1]
+    set early {}
     foreach item $arrivals {
-        lassign $item pin time
-        if {$latest - $time <= $clock_skew_target} continue
-        set iterm [sta::sta_to_db_pin $pin]
-        set net [$iterm getNet]
+        lassign $item sink time
+        if {$latest - $time > $clock_skew_target} { dict set early $sink $time }
+    }
+    # the nets are all taken before the first pad, which starts a net of its own
+    set nets {}
+    dict for {sink time} $early {
+        set net [$sink getNet]
+        if {[dict exists $nets $net] || [$net getFirstOutput] eq "NULL"} continue
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            if {![dict exists $early $iterm]} {
+                set loads {}
+                break
+            }
+            lappend loads [sta::find_pin [$iterm getName]]
+        }
+        if {[llength $loads]} { dict set nets $net [list $loads $time] }
+    }
+    dict for {net item} $nets {
+        lassign $item loads time
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || [llength [$net getITerms]] != 2} continue
+        set pad_cell [expr {[llength $loads] == 1 ? "sky130_fd_sc_hd__clkbuf_2" : "sky130_fd_sc_hd__clkbuf_8"}]
         incr padded
-        set name eco_clock_pad_$padded
-        lassign [centre_of [$iterm getInst]] x y
-        lassign [centre_of [$driver getInst]] driver_x driver_y
-        if {[[[$iterm getInst] getMaster] isBlock]} { lassign [list $driver_x $driver_y] x y }
-        insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins $pin \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name $name -net_name $name
-        # insert_buffer may number the names it is given, so the pad is found from the pin
-        set pad_net [$iterm getNet]
+        lassign [centre_of [$driver getInst]] x y
+        insert_buffer -buffer_cell $pad_cell -net [$net getName] -load_pins $loads \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+            -buffer_name eco_clock_pad_$padded -net_name eco_clock_pad_$padded
+        # insert_buffer may number the names it is given, so the pad is found from a load
+        set pad_net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
         set pad [[$pad_net getFirstOutput] getInst]
-        if {[[$pad getMaster] getName] ne $pad_cell} { error "no $pad_cell ahead of [get_full_name $pin]" }
+        if {[[$pad getMaster] getName] ne $pad_cell} { error "no $pad_cell ahead of the loads of [$net getName]" }
         $pad_net setSigType CLOCK
-        puts [format "%s: %s at %.3f ns, %.3f ns before the latest sink, padded by %s" $clock \
-            [get_full_name $pin] $time [expr {$latest - $time}] [$pad getName]]
+        puts [format "%s: %d sinks of %s from %.3f ns, %.3f ns before the latest, padded by %s" $clock \
+            [llength $loads] [$net getName] $time [expr {$latest - $time}] [$pad getName]]
     }
 }
-puts "early clock pins padded: $padded"
+puts "early clock nets padded: $padded"
 
 # the clock tree: nets marked as clock by the tree builder or carrying a non-default rule,
 # and the buffers and inverters that drive them. Clock gates and the controllers' muxes stay
