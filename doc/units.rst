@@ -304,7 +304,8 @@ Ordering rules:
   issues none, and the sequencer takes only a partial write's write
   (``op_merge``). The operations in progress and that write finish, and the
   rest wait for the mclk reset, which clears them. The AXI side answers them
-  with SLVERR.
+  with SLVERR. A held operation keeps ``seq_idle`` low, so such a drain ends
+  on its timer.
 * A fill allocates the least recently used way of its set among the ways that
   are neither filling nor named by a read in the hazard table; with none free
   the operation waits.

@@ -73,3 +73,11 @@ signoff-19-eco1,rtl a52a10c + eco/eco1,routed,0.000,0.000,0.000,0.066,0,0,847784
 rtl13-1,rtl 921ae58,route,0.000,0.000,0.000,,0,0,,,,,,,,,"make signoff THREADS=8 on a fresh clone of 921ae58 (release 1.2's error record in rtl/, none of release 1.3's mends), a trial of the flow on a new synthesis (59,927 cells): tree stage mclk latest sink 3.392 ns, global route overflow 0 with mclk +0.028 ns; detailed routing clean; stopped by hand in the ECO round once the mends were in"
 rtl13-2,rtl 40375df,eco,0.000,0.000,0.000,0.076,0,0,,,3.551,0.643,3.007,0.295,0.445,3.086,"make gds THREADS=8 on a fresh clone of 40375df (the issue's four mends, before their review; 60,706 cells): tree stage latest sink 3.429 ns, routed 3.551 / 0.643 ns (clock report on iecc.odb, ss, func), over the 3.5 and 0.6 ns targets; superseded once the review found R1 and R2, and stopped by hand while streaming the GDS"
 signoff-20,rtl 932ddcf,routed,0.000,0.000,0.000,0.047,0,0,849647,52.0,3.456,0.630,3.042,0.246,0.814,1.474,"release 1.3: make gds THREADS=8 on a fresh clone of 932ddcf (00:36 to 02:45), then make signoff THREADS=8 SIGNOFF_ARGS=--record on a fresh clone of 95052b4 on the same build (nothing rebuilt); SIGNOFF FAIL, 28 passed, rtl failed (2,849 registers of the request queue differ, not traced); own checks: clock report fails on mclk skew 0.630 ns (earliest sink u_clb1.u_sram/clk1), the other seven pass"
+rtl4,rtl 7cf7643,synth,,,,,,,,,,,,,,,"sign-off --only rtl -D stage=synth on the synth.v of 3019c1a (register arrays mapped word by word before synth, FSM recoding on; 61,763 cells): FAIL in 378 s, 19 of 15,864 registers of reset_control differ, state[2] and state[3] of the recoded link state without a partner"
+rtl5,rtl 7cf7643,synth,,,,,,,,,,,,,,,"the same on the synth.v of a75f1b2 (synth -nofsm; 61,772 cells): FAIL in 360 s, the nine locator bits of the Berlekamp-Massey unit differ through u_decoder.u_berlekamp_massey.first[47], a constant-1 flop without reset that synthesis removed"
+rtl6,rtl 7cf7643,synth,,,,,,,,,,,,,,,"the same synth.v with first[47] listed under [[retimed]]: PASS, 7 of 7 items in 502 s, 21 of 47,896 points resting on 64 random runs of 20,000 cycles"
+eco-10,rtl 932ddcf,eco,,,,,,,,,,,,,,,"ECO round of 3019c1a on signoff-20's routed database, 4 threads: step 3 padded u_clb0.u_sram/clk1, u_clb1.u_sram/clk1 and one write-buffer flop ahead of the incremental route, whose nets had no guides; the open-net check stopped the stage on the two SRAM pads' nets"
+eco-11,rtl 932ddcf,eco,0.000,0.000,0.000,,,,,,3.456,0.569,3.042,0.247,0.815,1.474,"the same with the pads inside the incremental route: open nets 0, clock report on eco.odb (ss, func) mclk 3.456 / 0.569 ns, the earliest sink now u_clb1.read_pending behind a shared leaf gate (2.887 ns)"
+eco-12,rtl 932ddcf,eco,,,,,,,,,,,,,,,"pads on every clock net whose loads are all early: a net with two early sinks was padded twice, since the first pad made a new net; stopped by hand"
+eco-13,rtl 932ddcf,eco,0.000,0.000,0.000,,,,,,3.456,0.481,3.041,0.246,0.815,1.474,"80343dc's ECO round on signoff-20's routed database: four nets padded (two SRAM read clocks, a two-flop leaf and one flop), open nets 0, 0 slew and load misses; clock report ss func mclk 3.456 / 0.481 ns, clock-pin slew at tt 0.145 ns"
+rel14-1,rtl 7cf7643,grt,-0.152,0.000,-1.526,,13,,,,,,,,,,"make gds THREADS=8 on a fresh clone of a75f1b2: tree stage latest mclk sink 3.407 ns, global route kept 13 overflows at two read-data pins of u_rrb1 after 50 extra iterations, and repair_design, rerouting through the overflow after each move, ran 45 minutes without ending; stopped. On the same hold database, adjustments of 0.30 on met2 and 0.05 on met3 and met4 routed with no overflow after 23 iterations"
