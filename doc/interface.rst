@@ -514,8 +514,11 @@ largest timing values (``T_RAS`` 31, ``T_RC`` 31, ``T_RP``, ``T_RCD`` and
 ``T_RAS`` before it is precharged, the read and its return through the decoder
 about 26, and the partial write's write up to 37 with its slot row opened
 again. With the synchroniser and the sequencer's request cycles this is about
-140 cycles, so a count of 256 leaves room, and the minimum length adds the
-synchroniser and the clock controller's start.
+140 cycles, so a count of 256 leaves room. The minimum length adds the
+synchroniser and a margin to the count, and the first reset after power-up the
+clock controller's start. In the testbench's 96 resets of
+this kind in run signoff-21, the last command came at most 94 cycles after
+``mrst_n`` fell.
 
 At power-up the clock controllers start from an unknown state and pass a clean
 clock only from about the ninth edge of their input clock. The first reset
@@ -592,9 +595,9 @@ check-line burst of 4 beats per group. Refresh costs about 12 cycles every
 Sequential full-word writes are slower. The figure
 ``write_cycles_per_8_words`` is measured in the same way from the first write
 data beat of each group at the DFI (``dfi_wrdata_en``), over write bursts of
-eight aligned words with every strobe set. It is 88.12, or 11.0 cycles per
+eight aligned words with every strobe set. It is 88.50, or 11.1 cycles per
 word, in run ``test=workload`` of the top-level testbench in sign-off run
-signoff-20 (88.50 for the two streams of ``test=order``). A word needs only 5 write commands (4 data beats
+signoff-21 (88.12 for the two streams of ``test=order``). A word needs only 5 write commands (4 data beats
 and its slot), but the write buffer stages one word at a time. It reads the
 word's 4 beats from the WDB, encodes the word and holds it until the request
 queue takes it, and only then starts on the next word. Refresh stays inside

@@ -39,8 +39,8 @@ Scan chains
 -----------
 
 The chains are stitched on the placed database and kept through routing. The
-table is taken from the chain file (``scan_chains.tsv``) of run signoff-20, the
-build of release 1.3 from a clean checkout. Position 0 of a chain is next to its scan input,
+table is taken from the chain file (``scan_chains.tsv``) of run signoff-21, the
+build of release 1.4 from a clean checkout. Position 0 of a chain is next to its scan input,
 so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
 ``test_so[i]``.
 
@@ -69,7 +69,7 @@ so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
      - mclk
      - ``test_si[2]``
      - ``test_so[2]``
-     - 1,069
+     - 1,080
      -
    * - 3
      - aclk
@@ -87,71 +87,71 @@ so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
      - mclk
      - ``test_si[5]``
      - ``test_so[5]``
-     - 1,069
+     - 1,081
      -
    * - 6
      - mclk
      - ``test_si[6]``
      - ``test_so[6]``
-     - 1,070
+     - 1,080
      -
    * - 7
      - mclk
      - ``test_si[7]``
      - ``test_so[7]``
-     - 1,069
+     - 1,081
      -
    * - 8
      - mclk
      - ``test_si[8]``
      - ``test_so[8]``
-     - 1,070
+     - 1,081
      -
    * - 9
      - mclk
      - ``test_si[9]``
      - ``test_so[9]``
-     - 1,083
+     - 1,095
      - ``scan_lockup_mclk``, after position 13
    * - 10
      - mclk
      - ``test_si[10]``
      - ``test_so[10]``
-     - 1,070
+     - 1,080
      -
    * - 11
-     - rclk
+     - mclk
      - ``test_si[11]``
      - ``test_so[11]``
-     - 292
+     - 1,081
      -
    * - 12
-     - mclk
+     - rclk
      - ``test_si[12]``
      - ``test_so[12]``
-     - 1,069
+     - 292
      -
    * - 13
      - mclk
      - ``test_si[13]``
      - ``test_so[13]``
-     - 1,070
+     - 1,080
      -
    * - 14
      - mclk
      - ``test_si[14]``
      - ``test_so[14]``
-     - 1,069
+     - 1,081
      -
    * - 15
      - mclk
      - ``test_si[15]``
      - ``test_so[15]``
-     - 1,070
+     - 1,081
      -
 
-The chains hold 15,562 flip-flops: 11,778 on mclk, 3,492 on aclk and 292 on
-rclk. A full load or unload takes 1,083 sclk cycles, the length of chain 9.
+The chains hold 15,685 flip-flops: 11,901 on mclk, 3,492 on aclk and 292 on
+rclk. A full load or unload takes 1,095 sclk cycles, the length of chain 9.
 
 Positions 0 to 13 of chain 9 are the flip-flops of ``u_mclk_occ``, and those
 of chain 0 are the flip-flops of ``u_aclk_occ``. They are clocked by the

@@ -81,3 +81,4 @@ eco-11,rtl 932ddcf,eco,0.000,0.000,0.000,,,,,,3.456,0.569,3.042,0.247,0.815,1.47
 eco-12,rtl 932ddcf,eco,,,,,,,,,,,,,,,"pads on every clock net whose loads are all early: a net with two early sinks was padded twice, since the first pad made a new net; stopped by hand"
 eco-13,rtl 932ddcf,eco,0.000,0.000,0.000,,,,,,3.456,0.481,3.041,0.246,0.815,1.474,"80343dc's ECO round on signoff-20's routed database: four nets padded (two SRAM read clocks, a two-flop leaf and one flop), open nets 0, 0 slew and load misses; clock report ss func mclk 3.456 / 0.481 ns, clock-pin slew at tt 0.145 ns"
 rel14-1,rtl 7cf7643,grt,-0.152,0.000,-1.526,,13,,,,,,,,,,"make gds THREADS=8 on a fresh clone of a75f1b2: tree stage latest mclk sink 3.407 ns, global route kept 13 overflows at two read-data pins of u_rrb1 after 50 extra iterations, and repair_design, rerouting through the overflow after each move, ran 45 minutes without ending; stopped. On the same hold database, adjustments of 0.30 on met2 and 0.05 on met3 and met4 routed with no overflow after 23 iterations"
+signoff-21,rtl 80343dc,routed,0.000,0.000,0.000,0.046,0,0,853391,52.0,3.459,0.482,2.997,0.330,0.120,3.449,"release 1.4: make gds THREADS=8 on a fresh clone of a75f1b2 brought forward to 80343dc before the stages those commits change (06:05 to 09:12; make started again at 07:15 from the hold stage after rel14-1), then make signoff THREADS=8 SIGNOFF_ARGS=--record on a fresh clone of 5d5fa39 on the same build (nothing rebuilt); SIGNOFF PASS, 29 passed, rtl proves all but 24 of 47,910 points; ECO padded four clock-gate nets of u_rrb0; own checks 8 of 8 pass (clock report mclk 3.459 / 0.482 ns)"

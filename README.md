@@ -10,97 +10,94 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of release 1.3 (run signoff-20), cells coloured by unit](runs/layout.png)
+![routed layout of release 1.4 (run signoff-21), cells coloured by unit](runs/layout.png)
 
-Release 1.3 is laid out from its own RTL, which carries the error record of
-release 1.2 and these mends, each with its test (interface chapter;
-integration, Changes from release 1.2):
+Release 1.4 is laid out from its own RTL. Besides release 1.3's mends, which
+it carries (integration, Changes from release 1.3), it changes three things,
+each with its test or check:
 
-- A due refresh waits for the operations that have issued their ACTIVE, and
-  the first waiting operation may start after each refresh, so every request is
-  answered at any `T_REFI` (`test=order`).
-- Refresh and a running memory clear go on while `arst_n` is low, requests
-  dropped by an aclk reset are never carried out later, and the AXI ports
-  reopen only once the mclk side is idle (`test=reset_a`).
-- A memory clear keeps the range of its command (`test=ring`).
-- The snapshot registers that cross to rclk have no reset, so `mrst_n` during a
-  ring write's transfer leaves the node with the snapshot that the mclk side
-  took (the ring unit bench).
-- An initialisation is not held off by the drain of an aclk reset, and the
-  drain timer counts from `mrst_n` (`test=reset_all`; design review, Sequencer
-  and reset mends of release 1.3).
+- An mclk reset finishes the operations in progress at the DFI and a partial
+  write's write whose read has been issued, and starts no operation that has
+  issued no command. It forces the reset after 256 cycles of `mrst_n` low, and
+  `mrst_n` must now be low for at least 270 mclk cycles, 290 after power-up
+  (interface, Resets). `test=reset_m` resets the block 48 times against
+  operations held by a refresh at the largest timing values and reads every
+  word back; on release 1.3's RTL it finds 5 and 9 damaged words at its two
+  seeds (runs/release-1.4.rst).
+- Synthesis maps register arrays to flip-flops word by word and keeps the state
+  coding of the RTL, and sign-off names one constant flop of the
+  Berlekamp-Massey unit as retimed, so that sign-off's comparison of the
+  final netlist with the RTL pairs every register (runs/rtl-array-names.rst).
+- The ECO round pads clock nets whose sinks all arrive more than 0.5 ns before
+  their domain's latest sink. On release 1.3 an early SRAM read clock took the
+  mclk skew over its target.
 
-Release 1.3 is run **signoff-20**. Its stages were built by `make gds THREADS=8`
-on a fresh clone of 932ddcf in a folder whose parent holds the lock, with
-build/ empty at the start (00:36 to 02:45), and `make signoff THREADS=8
-SIGNOFF_ARGS=--record` then ran on a fresh clone of 95052b4 with build/ linked to the
-same folder (02:52 to 04:04). The commits between the two change only the testbench,
-documents and the pending list, so every stage's inputs were the same and no
-stage was built again (runs/signoff-20.rst, runs/release-1.3.rst).
+Release 1.4 is run **signoff-21**. Its stages were built by `make gds
+THREADS=8` from 06:05 to 09:12 on a fresh clone of a75f1b2 with build/ linked
+to an empty folder. The clone was brought forward to 80343dc by fast-forward
+while it ran, each time before the stage that the new commits change: the
+global route's adjustments at 07:15, when make started again and rebuilt the
+hold and global-route stages, and the ECO round's pads before the ECO stage.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran on a fresh clone of
+5d5fa39 with build/ linked to the same folder (09:13 to 10:38). Its stamps were
+made again first and none changed, so every stage had been built from the
+inputs of that commit and make built nothing (runs/signoff-21.rst,
+runs/release-1.4.rst).
 
-The sign-off command gives **SIGNOFF FAIL**: 28 checks pass and one fails,
-`rtl`, the comparison of the final netlist with the RTL. It finds 2,849 of
-15,619 registers whose next states differ, all of them in the request queue,
-its partial-write unit and its check-line buffer, where the aclk reset's flush
-of release 1.3 acts, and 446 registers that it could not pair. Equivalence of
-the final netlist with the synthesised one passes, and the bench passes on both
-netlists from four starting states (gatesim, 24 of 24), so the difference lies
-between the RTL as sign-off reads it and its synthesis, or in the pairing. It
-has not been traced, and the release is not signed off (signoff/pending).
+The sign-off command gives **SIGNOFF PASS**: 29 checks pass, and frozen,
+rebuilt, levels, faults and record have nothing to judge. Its comparison of
+the final netlist with the RTL (`rtl`) proves all but 24 of 47,910 points,
+which rest on its random runs: 12 in the Berlekamp-Massey unit, 10 bits of the
+error record's address snapshot and 2 of the encoder's output.
 
-The project's own checks, run on the same layout (build/iecc/own_checks.txt):
-the unit benches (eight, with the listed misses below), the scan shift
-simulation of the routed netlist (15,578 checks), the four-state reset
-simulation, the floorplan rules, the controller bench on the routed netlist
-with SDF (5,060 checks) and the setup report pass. The clock report fails on
-mclk skew: 0.630 ns at the slow corner in func and capture against the
-specification's 0.6 ns (Clock tree). The earliest mclk sink is the read clock
-pin of a check-line SRAM (`u_clb1.u_sram/clk1`, 2.826 ns) and the latest a
-Chien flip-flop (3.456 ns, within the 3.5 ns insertion target). The tree
-balances latest sinks and holds back no early one, and a delay cell on that
-pin has not been tried (signoff/pending). The hand-off views were built from this layout and read back (120 passed, 0
-failed). `make signoff` exited 2.
+The project's own checks, run on the same layout (build/iecc/own_checks.txt),
+all pass: the unit benches (eight, with the listed misses below), the scan
+shift simulation of the routed netlist (15,701 checks), the four-state reset
+simulation, the clock report at every corner in every mode, the floorplan
+rules, the controller bench on the routed netlist with SDF (5,060 checks), the
+hand-off views (120 passed, 0 failed) and the setup report.
 
-| target | specification | signoff-20 (release 1.3) |
+| target | specification | signoff-21 (release 1.4) |
 |---|---|---|
 | setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; worst per clock below |
-| hold | no negative slack | worst +0.047 ns at ff in capture, +0.050 in func and shift; at ss func +0.308, shift +0.319, capture +0.310 |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.456 and 3.042 ns (project's clock report, extracted, late derate) |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | **0.630 ns on mclk**, a listed miss (below); 0.246 ns on aclk |
-| port skew (sign-off) | registers on port paths near the mean | 0.552 ns at most, pass |
-| clock-pin slew at typical | at most 150 ps | 142.2 ps (sign-off) |
+| hold | no negative slack | worst +0.046 ns at ff in capture, +0.054 in shift, +0.107 in func; at ss func +0.364, shift +0.259, capture +0.295 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.459 and 2.997 ns (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.482 ns on mclk, 0.330 ns on aclk |
+| port skew (sign-off) | registers on port paths near the mean | 0.163 ns on mclk, 0.104 on aclk; 0.671 ns at most, sclk in shift (limit 1.2) |
+| clock-pin slew at typical | at most 150 ps | 140.8 ps (sign-off) |
 | clock tree from every pin | a built tree, a buffer at each clock pin | pass |
 | slew, load and fanout | within Liberty and the SDC | no miss |
-| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.044% (0.79 mV) at 99.4 mW |
+| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 100.2 mW |
 | routing, antennas | clean | no router violation, no antenna net |
 | DRC, LVS | clean | clean (SRAMs as black boxes; density not checked) |
 | equivalence with synthesis, gate-level simulation, crossings | pass | pass |
-| final netlist against the RTL (sign-off `rtl`) | pass | **fails**, 2,849 registers differ (above) |
+| final netlist against the RTL (sign-off `rtl`) | pass | pass, 24 of 47,910 points on random runs |
+| `mrst_n` minimum length | covers every pipeline and handshake that the reset clears | 270 cycles, the reset forced after 256; about 140 cycles of drain at worst (interface, Resets), the last DFI command at most 94 cycles into `mrst_n` in signoff-21's `test=reset_m` |
 | read latency, last DFI data beat to the word in the read buffer | at most 11 mclk cycles (requirements, Known risks) | **15 cycles** at Chien width 69 and 72, a listed miss (tests/latency; specification, Read latency) |
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 |
-| sequential full-word writes | stated (interface, Throughput) | 88.12 mclk cycles per 8 words |
+| sequential full-word writes | stated (interface, Throughput) | 88.50 mclk cycles per 8 words |
 | coverage | at least 90% of lines and branches | 99.0% of lines, 98.0% of branches |
 | mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, as before (runs/mutants.rst) |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 60,602 at synthesis, 77,278 placed |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 61,765 at synthesis, 77,854 placed |
 | die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 52.0% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
 | scan | 16 chains, each in one domain | 16 chains (doc/test.rst); the shift simulation of the routed netlist passes |
 
 Setup slack of each clock, the worst path to a register or macro with the
 controllers' latch ends set apart (`make setup-report`; sign-off's own figure
-stops at 0.000 on those latches), in ns, from signoff-20:
+stops at 0.000 on those latches), in ns, from signoff-21:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.814 | +1.474 | +17.373 | - |
-| func | tt_025C_1v80 | +2.451 | +4.491 | +19.084 | - |
-| func | ff_n40C_1v95 | +2.953 | +5.395 | +19.714 | - |
-| capture | ss_100C_1v60 | +0.814 | +1.474 | - | +17.195 |
-| capture | tt_025C_1v80 | +2.451 | +4.491 | - | +18.989 |
-| capture | ff_n40C_1v95 | +2.953 | +5.395 | - | +19.652 |
-| shift | ss_100C_1v60 | +3.450 | +3.947 | - | +13.895 |
-| shift | tt_025C_1v80 | +4.617 | +5.172 | - | +15.947 |
-| shift | ff_n40C_1v95 | +5.016 | +5.604 | - | +16.826 |
+| func | ss_100C_1v60 | +0.120 | +3.449 | +17.347 | - |
+| func | tt_025C_1v80 | +2.578 | +4.914 | +19.058 | - |
+| func | ff_n40C_1v95 | +3.022 | +5.475 | +19.694 | - |
+| capture | ss_100C_1v60 | +0.120 | +3.449 | - | +17.167 |
+| capture | tt_025C_1v80 | +2.578 | +4.914 | - | +18.962 |
+| capture | ff_n40C_1v95 | +3.022 | +5.475 | - | +19.631 |
+| shift | ss_100C_1v60 | +3.443 | +3.502 | - | +14.255 |
+| shift | tt_025C_1v80 | +4.613 | +4.986 | - | +16.141 |
+| shift | ff_n40C_1v95 | +5.013 | +5.498 | - | +16.936 |
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
 low from the moment arst_n falls" fails under Verilator 5.046, which skips an
@@ -111,12 +108,14 @@ reports that test as MISS while the fault stands. The read-latency bench
 and reports MISS. Review finding E3 (interface, a clear cut by `rrst_n`) has no
 bench case. The DFI unit bench's `test=drain` fails on 7 of 30 further seeds
 (101 to 130) with the sequencers of release 1.2 and 1.3 alike, on "idle with 0
-beats and 1 writes owed" in its first drain; the cause is not traced.
+beats and 1 writes owed" in its first drain; the cause is not traced. The DFI
+unit bench holds `m_drain_hold` low, so the hold of an mclk reset's drain is
+tested only in the top-level testbench.
 
 **RTL freeze** was declared at commit a52a10c and the outline, 2883.3 x 1822.4
-um, fixed with it. Release 1.3 changes rtl/ for the reasons named in its
-commits (the faults of the sequencer and the resets, and two found in their
-review), and keeps the outline.
+um, fixed with it. Releases 1.3 and 1.4 change rtl/ for the reasons named in
+their commits (the faults of the sequencer and the resets), and keep the
+outline.
 
 ## Releases
 
@@ -126,9 +125,12 @@ review), and keeps the outline.
 | 1.1 | 37431a4 | signoff-18 | SIGNOFF PASS, 29 passed | 3.456 / 0.509 ns, within the target |
 | 1.2 | e25f6e3 | signoff-19 | SIGNOFF PASS, 29 and 30 (ECO 1) passed; clock report miss | 3.463 / 0.514 ns, within the target |
 | 1.3 | 932ddcf | signoff-20 | SIGNOFF FAIL, 28 passed, `rtl` failed; clock report miss | 3.456 / 0.630 ns, skew over the 0.6 ns target |
+| 1.4 | 80343dc | signoff-21 | SIGNOFF PASS, 29 passed | 3.459 / 0.482 ns, within the targets |
 
-Release 1.3 is a new layout of the RTL, with release 1.2's error record in
-rtl/ and tb/ and the mends above (runs/release-1.3.rst). Release 1.2 was
+Release 1.4 is a new layout of the RTL with the mends above
+(runs/release-1.4.rst). Release 1.3 was a new layout of the RTL with release
+1.2's error record in rtl/ and tb/ and its own mends, whose layout sign-off's
+comparison with the RTL did not accept (runs/release-1.3.rst). Release 1.2 was
 release 1.1's layout with ECO 1, made and signed off on the released database;
 its scripts and patches stay in the tree and run at commit f0964b5 (Use,
 below). Release 1.1's figures are in runs/release-1.1.rst and
@@ -182,16 +184,22 @@ Open in the flow:
 - The router of an ECO takes the clock trunks up and routes leaf nets beside
   the change again, so a frozen clock tree still moves by a few picoseconds
   (ECO 1: mclk 3.456 to 3.463 ns, one leaf gate to 0.154 ns of slew).
-- The tree balances latest sinks but does not hold back the earliest: on
-  release 1.3 the read clock pin of a check-line SRAM (`u_clb1.u_sram/clk1`)
-  arrives at 2.826 ns, 0.630 ns before the latest mclk sink, and the ECO
-  round's skew step, which grows the drivers of late sinks, made the skew
-  worse and was undone (runs/signoff-20.rst). Release 1.3's routing also
-  added 0.09 ns to the tree stage's latest sink (3.366 to 3.456 ns), and the
-  unreleased build of 40375df 0.12 ns (3.429 to 3.551 ns, run rtl13-2).
+- The tree is balanced on placement estimates, and some trunk and branch
+  nets route lighter than estimated, so their sinks arrive early once
+  extracted (0.35 ns early for a check-line SRAM's read clock on release 1.3).
+  The ECO round pads such clock nets, but only where every load of the net is
+  early; an early flop that shares its leaf gate with a later one stays early.
+  Routing also adds to the tree stage's latest sink: 0.09 ns on release 1.3
+  (3.366 to 3.456 ns), 0.12 ns on the unreleased build of 40375df (run
+  rtl13-2) and 0.05 ns (3.407 to 3.459 ns) on release 1.4.
+- The global route's overflow depends on the placement: release 1.4's first
+  placement kept 13 overflows at two SRAM pins at the adjustments that had
+  routed every earlier release, and the repair after it did not end (run
+  rel14-1). The flow has no step that clears an overflow at a macro pin other
+  than the adjustments.
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-20):
+routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-21):
 
 | view | files |
 |---|---|
@@ -277,8 +285,10 @@ release 1.3, so its patches no longer apply.
 
 The ECO round (`make eco`, flow/eco.tcl) repairs slew, load, setup and hold on
 the routed database's extracted wires, grows clock drivers whose pins slew over
-the limit or whose sinks arrive late, legalises only the changed cells, routes
-their nets and the clock trunks again, and fails on any open net (runs/eco-3.rst).
+the limit or whose sinks arrive late, pads clock nets whose sinks all arrive
+more than 0.5 ns before their domain's latest, legalises only the changed cells,
+routes their nets and the clock trunks again, and fails on any open net
+(runs/eco-3.rst, runs/release-1.4.rst).
 
 Other targets: `make place`, `make cts`, `make grt` and `make route` build the
 stages up to one (databases under build/iecc/), `make clock-report` measures
