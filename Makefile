@@ -196,7 +196,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).odb
 model:
 	$(MAKE) -C model model
 
-ci: function $(if $(ECOS),eco-function) units ci-flow early
+ci: function $(if $(ECOS),eco-function) units antenna-test ci-flow early
 
 # sign-off: every stage to GDS from this checkout, the sign-off command in all modes, then
 # the project's own checks of the routed layout. Every check runs; the target fails at the
@@ -230,7 +230,7 @@ CHECKSUMS = synth.v cones.tcl eco_routed.odb floorplan.odb global.odb placed.odb
 checksums:
 	cd $(BUILD) && for file in $(CHECKSUMS); do if [ -f $$file ]; then sha256sum $$file; fi; done | tee checksums.txt
 
-OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate views-check setup-report
+OWN_CHECKS = units scan-final fourstate clock-final rules-final occ-gate views-check setup-report antenna-gds
 OWN_JOBS ?= 4
 own-checks: $(BUILD)/iecc.gds
 	@rm -f $(BUILD)/own_checks.txt $(BUILD)/own_*.result
@@ -247,7 +247,22 @@ own-checks: $(BUILD)/iecc.gds
 own-%:
 	@if $(MAKE) --no-print-directory $* > $(BUILD)/own_$*.log 2>&1; then echo PASS; else echo FAIL; fi > $(BUILD)/own_$*.result
 
-.PHONY: scan-final fourstate clock-final rules-final setup-report
+.PHONY: scan-final fourstate clock-final rules-final setup-report antenna-gds antenna-test
+# the antenna rule on the streamed GDS, with the cells' and SRAMs' own metal and gates
+# (scripts/gds_antenna.py); the findings go to BUILD/reports/gds_antenna.json
+antenna-gds: $(BUILD)/iecc.gds
+	mkdir -p $(BUILD)/reports
+	klayout -b -r scripts/gds_antenna.py -rd gds=$(BUILD)/iecc.gds -rd def_file=$(BUILD)/iecc.def \
+	    -rd tech_lef=$$PDK_ROOT/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef \
+	    -rd lefs="$$(echo $(PLATFORM)/sky130_fd_sc_hd.lef $(PLATFORM)/sky130_sram_*.lef)" \
+	    -rd report=$(BUILD)/reports/gds_antenna.json -rd threads=$(THREADS) > $(BUILD)/gds_antenna.log 2>&1 || true
+	tail -n 15 $(BUILD)/gds_antenna.log
+	grep -q "^PASS" $(BUILD)/gds_antenna.log
+
+# the GDS antenna check on small layouts that it must fail and pass (tests/antenna)
+antenna-test:
+	bash tests/antenna/run.sh $(BUILD)/antenna_test
+
 # worst setup slack of each clock, mode and corner from sign-off's path reports, latch ends apart
 setup-report:
 	python3 scripts/setup_slack.py $(SIGNOFF_OUT) --csv $(BUILD)/setup_slack.csv

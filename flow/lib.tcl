@@ -6,10 +6,11 @@ set platform $::env(PLATFORM)
 set_thread_count $::env(THREADS)
 file mkdir $build/reports
 
+# the cells' LEF is the run-time copy of flow/platform.tcl, with the antenna diode's true pin
 proc read_views {} {
     global tech_lef cell_lef platform srams
     read_lef $tech_lef
-    read_lef $cell_lef
+    read_lef $platform/[file tail $cell_lef]
     foreach macro $srams { read_lef $platform/$macro.lef }
 }
 

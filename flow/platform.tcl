@@ -1,6 +1,7 @@
 # tclsh flow/platform.tcl OUTDIR
 
 set out [lindex $argv 0]
+set cell_lef $env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
 set sram_dir $env(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 set macros {
     sky130_sram_2kbyte_1rw1r_32x512_8
@@ -40,3 +41,48 @@ foreach macro $macros {
     spill $out/${macro}_TT_1p8V_25C.lib $lib
     puts "${macro}_TT_1p8V_25C.lib: $count pin slew limits removed"
 }
+
+# The cells' LEF gives the antenna diode's pin a gate area as large as its diffusion. A diode
+# has no gate, so check_antennas and repair_antennas added that area to every gate that a
+# diode protects: each diode seemed to divide a net's side-area ratio, where on the wafer it
+# only raises the net's limit, by 400 per diode on the metals. The copy drops the gate area
+# of every antenna cell's pin, and gives any other signal input without one the 0.06 of the
+# SRAMs' pins.
+set lines {}
+set dropped 0
+set added 0
+set antenna_cell 0
+set pin ""
+foreach line [split [slurp $cell_lef] "\n"] {
+    if {[regexp {^MACRO \S+} $line]} {
+        set antenna_cell 0
+    } elseif {[regexp {^\s*CLASS CORE ANTENNACELL} $line]} {
+        set antenna_cell 1
+    } elseif {[regexp {^\s*PIN (\S+)} $line -> pin]} {
+        set pin_at [llength $lines]
+        set input 0
+        set supply 0
+        set gate 0
+    } elseif {$pin ne ""} {
+        if {[regexp {^\s*DIRECTION INPUT} $line]} { set input 1 }
+        if {[regexp {^\s*USE (POWER|GROUND)} $line]} { set supply 1 }
+        if {[regexp {^\s*ANTENNAGATEAREA} $line]} {
+            if {$antenna_cell} {
+                incr dropped
+                continue
+            }
+            set gate 1
+        }
+        if {[regexp "^\\s*END [string map {[ \\[ ] \\]} $pin]\$" $line]} {
+            if {!$antenna_cell && $input && !$supply && !$gate} {
+                set lines [linsert $lines [expr {$pin_at + 1}] "    ANTENNAGATEAREA 0.06 ;"]
+                incr added
+            }
+            set pin ""
+        }
+    }
+    lappend lines $line
+}
+if {$dropped < 1} { error "$cell_lef: no antenna cell pin with a gate area found" }
+spill $out/sky130_fd_sc_hd.lef [join $lines "\n"]
+puts "sky130_fd_sc_hd.lef: gate area dropped from $dropped antenna cell pins, 0.06 given to $added input pins"

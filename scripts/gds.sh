@@ -1,12 +1,13 @@
 #!/bin/bash
 # scripts/gds.sh BUILD: stream BUILD/iecc.def to BUILD/iecc.gds with the kit's cell and
-# SRAM layouts merged in, through the flow's klayout technology and merge script.
+# SRAM layouts merged in, through the flow's klayout technology and merge script, with the
+# LEFs that the flow read (flow/platform.tcl).
 # The technology file names its LEFs relative to the DEF's folder, so it is written there.
 set -euo pipefail
 build=$(realpath "$1")
 lib=$PDK_ROOT/sky130A/libs.ref
 srams="sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_8x1024_8 sky130_sram_1kbyte_1rw1r_32x256_8"
-lefs="$lib/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $lib/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef"
+lefs="$lib/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef $build/platform/sky130_fd_sc_hd.lef"
 gds="$lib/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds"
 for macro in $srams; do
     lefs="$lefs $build/platform/$macro.lef"
