@@ -288,6 +288,10 @@ def main():
         sd = diff - poly
         l2n.register(gate, "gate")
         l2n.register(sd, "sd")
+        if level == levels[0]:
+            print(f"gate area {gate.area() * dbu * dbu:.1f} um2, poly-free diffusion {sd.area() * dbu * dbu:.1f} um2")
+            if gate.is_empty():
+                fail("no gate (poly over diffusion) in the layout")
         conductors = [gate, poly, sd, layer("licon")]
         joins = [(gate, poly), (poly, conductors[3]), (sd, conductors[3])]
         below = conductors[3]

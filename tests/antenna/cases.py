@@ -88,11 +88,17 @@ def write_case(name, route):
                      "END DESIGN\n")
 
 
-def split(box, stack, gate_at, driver_at):
+def gate_piece(box, stack, gate_at, driver_at):
+    """180 um of met3 from the gate's pin, with contacts up to it; the gate's and the
+    driver's pin centres"""
     gx, gy = gate_at[0] + 0.5, gate_at[1] + 1.6
-    dx, dy = driver_at[0] + 1.5, driver_at[1] + 0.5
     stack(gx, gy, 3)
     box(70, 20, gx - 0.2, gy - 0.2, gx + 180.0, gy + 0.2)
+    return gx, gy, driver_at[0] + 1.5, driver_at[1] + 0.5
+
+
+def split(box, stack, gate_at, driver_at):
+    gx, gy, dx, dy = gate_piece(box, stack, gate_at, driver_at)
     # the two met3 pieces meet through met2 at x + 185
     jx = gx + 182.5
     box(69, 44, gx + 179.7, gy - 0.1, gx + 179.9, gy + 0.1)
@@ -104,10 +110,7 @@ def split(box, stack, gate_at, driver_at):
 
 
 def high_driver(box, stack, gate_at, driver_at):
-    gx, gy = gate_at[0] + 0.5, gate_at[1] + 1.6
-    dx, dy = driver_at[0] + 1.5, driver_at[1] + 0.5
-    stack(gx, gy, 3)
-    box(70, 20, gx - 0.2, gy - 0.2, gx + 180.0, gy + 0.2)
+    gx, gy, dx, dy = gate_piece(box, stack, gate_at, driver_at)
     # met4 from the piece's end to the driver
     box(70, 44, gx + 179.7, gy - 0.1, gx + 179.9, gy + 0.1)
     box(71, 20, gx + 179.5, gy - 0.3, dx + 0.3, gy + 0.3)
@@ -117,10 +120,7 @@ def high_driver(box, stack, gate_at, driver_at):
 
 
 def low_driver(box, stack, gate_at, driver_at):
-    gx, gy = gate_at[0] + 0.5, gate_at[1] + 1.6
-    dx, dy = driver_at[0] + 1.5, driver_at[1] + 0.5
-    stack(gx, gy, 3)
-    box(70, 20, gx - 0.2, gy - 0.2, gx + 180.0, gy + 0.2)
+    gx, gy, dx, dy = gate_piece(box, stack, gate_at, driver_at)
     # met2 from the piece's end to the driver
     box(69, 44, gx + 179.7, gy - 0.1, gx + 179.9, gy + 0.1)
     box(69, 20, gx + 179.6, gy - 0.2, dx + 0.2, gy + 0.2)
