@@ -263,7 +263,11 @@ def main():
         intercept = ya - slope * xa
         no_diode = points[0][1]
 
-        l2n = pya.LayoutToNetlist(pya.RecursiveShapeIterator(layout, top, []))
+        flat = globals().get("flat", "0") == "1"
+        if flat:
+            l2n = pya.LayoutToNetlist(top.name, dbu)
+        else:
+            l2n = pya.LayoutToNetlist(pya.RecursiveShapeIterator(layout, top, []))
         l2n.threads = threads
 
         def layer(key):
@@ -271,14 +275,21 @@ def main():
             for l, d in GDS[key]:
                 index = layout.find_layer(l, d)
                 if index is not None:
-                    parts.append(l2n.make_layer(index, f"{key}_{l}_{d}"))
+                    if flat:
+                        region = pya.Region(top.begin_shapes_rec(index))
+                        l2n.register(region, f"{key}_{l}_{d}")
+                        parts.append(region)
+                    else:
+                        parts.append(l2n.make_layer(index, f"{key}_{l}_{d}"))
             if not parts:
                 return l2n.make_layer(key)
             if len(parts) == 1:
                 return parts[0]
+            # joined, not merged: the check merges each piece's shapes itself, and merging the
+            # whole layer would flatten the rows' abutting rails into the top cell
             region = parts[0]
             for part in parts[1:]:
-                region = region | part
+                region = region + part
             l2n.register(region, key)
             return region
 
@@ -309,7 +320,9 @@ def main():
             l2n.connect(region)
         for a, b in joins:
             l2n.connect(a, b)
+        t1 = time.time()
         l2n.extract_netlist()
+        t2 = time.time()
 
         results = []
         for ratio, diodes in ((no_diode, [sd]), (intercept, [[sd, slope]])):
@@ -327,6 +340,7 @@ def main():
             if polygons and not results:
                 fail(f"{level}: {len(polygons)} markers without value texts")
 
+        t3 = time.time()
         seen = set()
         for polygon, text in results:
             values = parse_values(text.string)
@@ -366,7 +380,8 @@ def main():
                 "pins": ["/".join(p) for p in pins], "nets": sorted(nets),
             })
         print(f"{level}: {sum(1 for f in findings if f['layer'] == level)} violations, "
-              f"{len(results)} markers, {time.time() - t0:.0f} s")
+              f"{len(results)} pieces over the line, {time.time() - t0:.0f} s "
+              f"(extraction {t2 - t1:.0f} s, check {t3 - t2:.0f} s)")
         sys.stdout.flush()
         l2n._destroy()
 
