@@ -14,10 +14,11 @@ with the metal of its mask. Vias and contacts are not checked.
 The pieces are found by KLayout's antenna check twice per layer: once at the ratio without
 diffusion, for pieces that reach none, and once on the PWL's rising line (ratio plus slope
 times diffusion area), for pieces that reach some. Each finding is then judged on the PWL
-itself; a piece whose diffusion area lies below the PWL's second point would be judged on
-the line only (the report counts such pieces). Each finding names the pins of the gates
-in the piece, by the DEF's instances and the LEF's pin shapes, and the DEF nets of those
-pins. The last line is 'PASS: ...' or 'FAIL: ...'; a layer that cannot be read fails.
+itself. A piece whose diffusion area is above zero but below the start of the PWL's last
+segment is found on the line only, which is more lenient there than the PWL's ramp;
+findings with such a diffusion are counted in a note. Each finding names the pins of the
+gates in the piece, by the DEF's instances and the LEF's pin shapes, and the DEF nets of
+those pins. The last line is 'PASS: ...' or 'FAIL: ...'; a layer that cannot be read fails.
 """
 import json
 import re
@@ -263,11 +264,7 @@ def main():
         intercept = ya - slope * xa
         no_diode = points[0][1]
 
-        flat = globals().get("flat", "0") == "1"
-        if flat:
-            l2n = pya.LayoutToNetlist(top.name, dbu)
-        else:
-            l2n = pya.LayoutToNetlist(pya.RecursiveShapeIterator(layout, top, []))
+        l2n = pya.LayoutToNetlist(pya.RecursiveShapeIterator(layout, top, []))
         l2n.threads = threads
 
         def layer(key):
@@ -275,12 +272,7 @@ def main():
             for l, d in GDS[key]:
                 index = layout.find_layer(l, d)
                 if index is not None:
-                    if flat:
-                        region = pya.Region(top.begin_shapes_rec(index))
-                        l2n.register(region, f"{key}_{l}_{d}")
-                        parts.append(region)
-                    else:
-                        parts.append(l2n.make_layer(index, f"{key}_{l}_{d}"))
+                    parts.append(l2n.make_layer(index, f"{key}_{l}_{d}"))
             if not parts:
                 return l2n.make_layer(key)
             if len(parts) == 1:
@@ -367,7 +359,7 @@ def main():
                 gates = l2n.shapes_of_net(net, gate, True)
                 for gate_polygon in gates.each():
                     c = gate_polygon.bbox().center()
-                    pins.append(gate_pin(instances, l2n, net, c.x * dbu, c.y * dbu, dbu, depth, layout))
+                    pins.append(gate_pin(instances, l2n, net, c.x * dbu, c.y * dbu, dbu, depth))
                 for pin in pins:
                     if pin in pin_net:
                         nets.add(pin_net[pin])
@@ -392,7 +384,7 @@ def main():
               f"gate {f['gate_area']} um2) at {f['at']}: net {','.join(f['nets']) or '?'} "
               f"pins {' '.join(f['pins'][:4])}{' ...' if len(f['pins']) > 4 else ''}")
     if line_only:
-        print(f"note: {line_only} findings with diffusion under the PWL's second point")
+        print(f"note: {line_only} findings with diffusion under the start of the PWL's last segment")
     print(f"{time.time() - started:.0f} s")
     if findings:
         print(f"FAIL: {len(findings)} antenna violations on {','.join(levels)}")
@@ -400,10 +392,7 @@ def main():
         print(f"PASS: no antenna violation on {','.join(levels)}")
 
 
-_pin_layers = {}
-
-
-def gate_pin(instances, l2n, net, x, y, dbu, depth, layout):
+def gate_pin(instances, l2n, net, x, y, dbu, depth):
     """(instance, pin) of the gate at (x, y): the pin whose LEF shapes meet the net."""
     names = instances.at(x, y)
     if not names:
