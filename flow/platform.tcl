@@ -45,9 +45,10 @@ foreach macro $macros {
 # The cells' LEF gives the antenna diode's pin a gate area as large as its diffusion. A diode
 # has no gate, so check_antennas and repair_antennas added that area to every gate that a
 # diode protects: each diode seemed to divide a net's side-area ratio, where on the wafer it
-# only raises the net's limit, by 400 per diode on the metals. The copy drops the gate area
-# of every antenna cell's pin, and gives any other signal input without one the 0.06 of the
-# SRAMs' pins.
+# only raises the net's limit (on the metals from 400 to 2774 with the first diode of a
+# piece without other diffusion, and by 174 with each further one). The copy drops the
+# gate area of every antenna cell's pin, and gives any other signal input without one the
+# 0.06 of the SRAMs' pins.
 set lines {}
 set dropped 0
 set added 0

@@ -82,3 +82,5 @@ eco-12,rtl 932ddcf,eco,,,,,,,,,,,,,,,"pads on every clock net whose loads are al
 eco-13,rtl 932ddcf,eco,0.000,0.000,0.000,,,,,,3.456,0.481,3.041,0.246,0.815,1.474,"80343dc's ECO round on signoff-20's routed database: four nets padded (two SRAM read clocks, a two-flop leaf and one flop), open nets 0, 0 slew and load misses; clock report ss func mclk 3.456 / 0.481 ns, clock-pin slew at tt 0.145 ns"
 rel14-1,rtl 7cf7643,grt,-0.152,0.000,-1.526,,13,,,,,,,,,,"make gds THREADS=8 on a fresh clone of a75f1b2: tree stage latest mclk sink 3.407 ns, global route kept 13 overflows at two read-data pins of u_rrb1 after 50 extra iterations, and repair_design, rerouting through the overflow after each move, ran 45 minutes without ending; stopped. On the same hold database, adjustments of 0.30 on met2 and 0.05 on met3 and met4 routed with no overflow after 23 iterations"
 signoff-21,rtl 80343dc,routed,0.000,0.000,0.000,0.046,0,0,853391,52.0,3.459,0.482,2.997,0.330,0.120,3.449,"release 1.4: make gds THREADS=8 on a fresh clone of a75f1b2 brought forward to 80343dc before the stages those commits change (06:05 to 09:12; make started again at 07:15 from the hold stage after rel14-1), then make signoff THREADS=8 SIGNOFF_ARGS=--record on a fresh clone of 5d5fa39 on the same build (nothing rebuilt); SIGNOFF PASS, 29 passed, rtl proves all but 24 of 47,910 points; ECO padded four clock-gate nets of u_rrb0; own checks 8 of 8 pass (clock report mclk 3.459 / 0.482 ns)"
+antenna-base,rtl e236b76,routed,,,,,0,,,,,,,,,,"make gds THREADS=8 on a fresh clone of e236b76 (release 1.4's records), 16:58 to 18:44: iecc.gds 5a25821d..., release 1.4's checksum. GDS antenna check (scripts/gds_antenna.py): 20 nets, 19 on met3 and 1 on met4, worst net10377 at u_dfi_port.dfi_wrdata[60] D 9412.3 against 4512.7. check_antennas on a database read from its DEF with the diode's true pin: 41 nets, and sign-off --only antenna on that database fails on the same 41 (the 20, and 21 SRAM input nets at the LEF's nominal 0.06 um2 of gate)"
+signoff-22,rtl 7b669dc,routed,0.000,0.000,0.000,0.045,0,0,856700,52.1,3.510,0.544,3.004,0.329,0.130,3.439,"release 1.5: make gds THREADS=8 on a fresh clone of 7b669dc (17:18 to 19:09), then make signoff THREADS=8 SIGNOFF_ARGS=--record on the same clone brought forward to 229e9cd (nothing rebuilt); SIGNOFF PASS, 29 passed, rtl proves all but 24 of 47,910 points; 5,223 antenna diodes against 3,902; GDS antenna check clean on li1 and met1 to met5; own checks 8 of 9 pass, the clock report fails on mclk insertion 3.510 ns over 3.5 at ss in func and capture"

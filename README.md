@@ -10,39 +10,43 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of release 1.4 (run signoff-21), cells coloured by unit](runs/layout.png)
+![routed layout of release 1.5 (run signoff-22), cells coloured by unit](runs/layout.png)
 
-Release 1.4 is laid out from its own RTL. Besides release 1.3's mends, which
-it carries (integration, Changes from release 1.3), it changes three things,
-each with its test or check:
+Release 1.5 is release 1.4's RTL laid out again, and its synthesis gives
+release 1.4's netlist. It changes the flow's antenna repair and adds a check
+of the rule on the GDS:
 
-- An mclk reset finishes the operations in progress at the DFI and a partial
-  write's write whose read has been issued, and starts no operation that has
-  issued no command. It forces the reset after 256 cycles of `mrst_n` low, and
-  `mrst_n` must now be low for at least 270 mclk cycles, 290 after power-up
-  (interface, Resets). `test=reset_m` resets the block 48 times against
-  operations held by a refresh at the largest timing values and reads every
-  word back; on release 1.3's RTL it finds 5 and 9 damaged words at its two
-  seeds (runs/release-1.4.rst).
-- Synthesis maps register arrays to flip-flops word by word and keeps the state
-  coding of the RTL, and sign-off names one constant flop of the
-  Berlekamp-Massey unit as retimed, so that sign-off's comparison of the
-  final netlist with the RTL pairs every register (runs/rtl-array-names.rst).
-- The ECO round pads clock nets whose sinks all arrive more than 0.5 ns before
-  their domain's latest sink. On release 1.3 an early SRAM read clock took the
-  mclk skew over its target.
+- The kit's cell LEF gives the antenna diode's pin a gate area as large as its
+  diffusion, so check_antennas and repair_antennas took each diode for a gate
+  as well and judged the nets it protects too leniently. Measured on the GDS
+  with the cells' and SRAMs' own layout, release 1.4 broke the antenna rule on
+  20 nets, 19 on met3 and one on met4, while check_antennas found none. The
+  flow now reads a copy of the cells' LEF without that gate area, and its
+  repair put 5,223 diodes where release 1.4 had 3,902 (runs/release-1.5.rst).
+- `make antenna-gds` checks the antenna rule on the streamed GDS in KLayout,
+  layer by layer with the conductors up to that layer, so that a driver or a
+  diode counts only from the metal that joins it, and with the cells' and
+  SRAMs' own gates, diffusion and metal. It finds the 20 nets on release 1.4's
+  layout and none on release 1.5's. `make antenna-test` (in CI) gives it
+  small layouts that it must fail and pass.
 
-Release 1.4 is run **signoff-21**. Its stages were built by `make gds
-THREADS=8` from 06:05 to 09:12 on a fresh clone of a75f1b2 with build/ linked
-to an empty folder. The clone was brought forward to 80343dc by fast-forward
-while it ran, each time before the stage that the new commits change: the
-global route's adjustments at 07:15, when make started again and rebuilt the
-hold and global-route stages, and the ECO round's pads before the ECO stage.
-`make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran on a fresh clone of
-5d5fa39 with build/ linked to the same folder (09:13 to 10:38). Its stamps were
-made again first and none changed, so every stage had been built from the
-inputs of that commit and make built nothing (runs/signoff-21.rst,
-runs/release-1.4.rst).
+Release 1.5 carries release 1.4's changes: an mclk reset finishes the
+operations in progress at the DFI and starts no new one, with `mrst_n` low for
+at least 270 mclk cycles, 290 after power-up (interface, Resets); synthesis
+maps register arrays word by word and keeps the RTL's state coding, so that
+sign-off's comparison with the RTL pairs every register
+(runs/rtl-array-names.rst); and the ECO round pads clock nets whose sinks all
+arrive more than 0.5 ns early (runs/release-1.4.rst).
+
+Release 1.5 is run **signoff-22**. Its stages were built by `make gds
+THREADS=8` from 17:18 to 19:09 on a fresh clone of 7b669dc with build/ linked
+to an empty folder. `make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran on
+the same clone brought forward to 229e9cd, whose later commits change only the
+GDS check and its test (19:59 to 21:20). Its stamps were made again first and
+none changed, so make built nothing (runs/signoff-22.rst). A later commit
+corrects a comment of flow/platform.tcl: the views that it writes are byte for
+byte those of the release's build, but make, which reruns a stage on new
+content of its inputs, builds every stage again from a checkout of it.
 
 The sign-off command gives **SIGNOFF PASS**: 29 checks pass, and frozen,
 rebuilt, levels, faults and record have nothing to judge. Its comparison of
@@ -50,54 +54,57 @@ the final netlist with the RTL (`rtl`) proves all but 24 of 47,910 points,
 which rest on its random runs: 12 in the Berlekamp-Massey unit, 10 bits of the
 error record's address snapshot and 2 of the encoder's output.
 
-The project's own checks, run on the same layout (build/iecc/own_checks.txt),
-all pass: the unit benches (eight, with the listed misses below), the scan
-shift simulation of the routed netlist (15,701 checks), the four-state reset
-simulation, the clock report at every corner in every mode, the floorplan
-rules, the controller bench on the routed netlist with SDF (5,060 checks), the
-hand-off views (120 passed, 0 failed) and the setup report.
+Of the project's nine own checks, run on the same layout
+(build/iecc/own_checks.txt), eight pass: the unit benches (eight, with the
+listed misses below), the scan shift simulation of the routed netlist (15,701
+checks), the four-state reset simulation, the floorplan rules, the controller
+bench on the routed netlist with SDF (5,060 checks), the hand-off views (120
+passed, 0 failed), the setup report and the GDS antenna check (no violation on
+li1 or met1 to met5). The clock report fails at the slow corner in func and
+capture mode: mclk's latest sink arrives at 3.510 ns against the
+specification's 3.5 ns, a listed miss (below).
 
-| target | specification | signoff-21 (release 1.4) |
+| target | specification | signoff-22 (release 1.5) |
 |---|---|---|
 | setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; worst per clock below |
-| hold | no negative slack | worst +0.046 ns at ff in capture, +0.054 in shift, +0.107 in func; at ss func +0.364, shift +0.259, capture +0.295 |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.459 and 2.997 ns (project's clock report, extracted, late derate) |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.482 ns on mclk, 0.330 ns on aclk |
-| port skew (sign-off) | registers on port paths near the mean | 0.163 ns on mclk, 0.104 on aclk; 0.671 ns at most, sclk in shift (limit 1.2) |
-| clock-pin slew at typical | at most 150 ps | 140.8 ps (sign-off) |
+| hold | no negative slack | worst +0.045 ns at ff in capture, +0.062 in shift, +0.097 in func; at ss func +0.356, shift +0.277, capture +0.293 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | **3.510 ns on mclk**, a listed miss, and 3.004 ns on aclk (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.544 ns on mclk, 0.329 ns on aclk |
+| port skew (sign-off) | registers on port paths near the mean | 0.161 ns on mclk, 0.101 on aclk; 0.632 ns at most, sclk in shift (limit 1.2) |
+| clock-pin slew at typical | at most 150 ps | 140.3 ps (sign-off) |
 | clock tree from every pin | a built tree, a buffer at each clock pin | pass |
 | slew, load and fanout | within Liberty and the SDC | no miss |
-| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 100.2 mW |
-| routing, antennas | clean | no router violation, no antenna net |
+| static IR drop | at most 3% per rail with 4 mW per SRAM | 0.040% (0.72 mV) at 100.3 mW |
+| routing, antennas | clean | no router violation; no antenna net in sign-off's check, whose database now gives the diode no gate, nor in the GDS check with the cells' and SRAMs' own layout on li1 and met1 to met5 (cut layers not checked) |
 | DRC, LVS | clean | clean (SRAMs as black boxes; density not checked) |
 | equivalence with synthesis, gate-level simulation, crossings | pass | pass |
 | final netlist against the RTL (sign-off `rtl`) | pass | pass, 24 of 47,910 points on random runs |
-| `mrst_n` minimum length | covers every pipeline and handshake that the reset clears | 270 cycles, the reset forced after 256; about 140 cycles of drain at worst (interface, Resets), the last DFI command at most 94 cycles into `mrst_n` in signoff-21's `test=reset_m` |
+| `mrst_n` minimum length | covers every pipeline and handshake that the reset clears | 270 cycles, the reset forced after 256; about 140 cycles of drain at worst (interface, Resets), the last DFI command at most 94 cycles into `mrst_n` in `test=reset_m` (signoff-21, the same RTL) |
 | read latency, last DFI data beat to the word in the read buffer | at most 11 mclk cycles (requirements, Known risks) | **15 cycles** at Chien width 69 and 72, a listed miss (tests/latency; specification, Read latency) |
 | sequential reads | at most 36 mclk cycles per 8 words | 36.00 |
 | sequential full-word writes | stated (interface, Throughput) | 88.50 mclk cycles per 8 words |
 | coverage | at least 90% of lines and branches | 99.0% of lines, 98.0% of branches |
 | mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, as before (runs/mutants.rst) |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 61,765 at synthesis, 77,854 placed |
-| die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 52.0% utilization |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 61,765 at synthesis, 79,175 placed |
+| die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 52.1% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
 | scan | 16 chains, each in one domain | 16 chains (doc/test.rst); the shift simulation of the routed netlist passes |
 
 Setup slack of each clock, the worst path to a register or macro with the
 controllers' latch ends set apart (`make setup-report`; sign-off's own figure
-stops at 0.000 on those latches), in ns, from signoff-21:
+stops at 0.000 on those latches), in ns, from signoff-22:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.120 | +3.449 | +17.347 | - |
-| func | tt_025C_1v80 | +2.578 | +4.914 | +19.058 | - |
-| func | ff_n40C_1v95 | +3.022 | +5.475 | +19.694 | - |
-| capture | ss_100C_1v60 | +0.120 | +3.449 | - | +17.167 |
-| capture | tt_025C_1v80 | +2.578 | +4.914 | - | +18.962 |
-| capture | ff_n40C_1v95 | +3.022 | +5.475 | - | +19.631 |
-| shift | ss_100C_1v60 | +3.443 | +3.502 | - | +14.255 |
-| shift | tt_025C_1v80 | +4.613 | +4.986 | - | +16.141 |
-| shift | ff_n40C_1v95 | +5.013 | +5.498 | - | +16.936 |
+| func | ss_100C_1v60 | +0.130 | +3.439 | +17.322 | - |
+| func | tt_025C_1v80 | +2.584 | +4.916 | +19.047 | - |
+| func | ff_n40C_1v95 | +3.026 | +5.477 | +19.688 | - |
+| capture | ss_100C_1v60 | +0.130 | +3.439 | - | +17.145 |
+| capture | tt_025C_1v80 | +2.584 | +4.916 | - | +18.952 |
+| capture | ff_n40C_1v95 | +3.026 | +5.477 | - | +19.626 |
+| shift | ss_100C_1v60 | +3.448 | +3.500 | - | +14.203 |
+| shift | tt_025C_1v80 | +4.617 | +4.986 | - | +16.109 |
+| shift | ff_n40C_1v95 | +5.016 | +5.498 | - | +16.919 |
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
 low from the moment arst_n falls" fails under Verilator 5.046, which skips an
@@ -111,6 +118,13 @@ bench case. The DFI unit bench's `test=drain` fails on 7 of 30 further seeds
 beats and 1 writes owed" in its first drain; the cause is not traced. The DFI
 unit bench holds `m_drain_hold` low, so the hold of an mclk reset's drain is
 tested only in the top-level testbench.
+
+mclk's insertion at the slow corner is 3.510 ns on release 1.5 against the
+specification's 3.5 ns, at `u_decoder.u_chien.flip[43]` in func and capture
+mode, and the project's clock report fails on it (release 1.4: 3.459 ns). The
+ECO round grew that sink's leaf gate from sdlclkp_2 to
+sdlclkp_4, which the clkbuf_2 pad ahead of it drives 0.05 ns slower; a larger
+pad is slower still (integration, Known misses).
 
 **RTL freeze** was declared at commit a52a10c and the outline, 2883.3 x 1822.4
 um, fixed with it. Releases 1.3 and 1.4 change rtl/ for the reasons named in
@@ -126,9 +140,12 @@ outline.
 | 1.2 | e25f6e3 | signoff-19 | SIGNOFF PASS, 29 and 30 (ECO 1) passed; clock report miss | 3.463 / 0.514 ns, within the target |
 | 1.3 | 932ddcf | signoff-20 | SIGNOFF FAIL, 28 passed, `rtl` failed; clock report miss | 3.456 / 0.630 ns, skew over the 0.6 ns target |
 | 1.4 | 80343dc | signoff-21 | SIGNOFF PASS, 29 passed | 3.459 / 0.482 ns, within the targets |
+| 1.5 | 7b669dc | signoff-22 | SIGNOFF PASS, 29 passed | 3.510 / 0.544 ns, insertion over the 3.5 ns target |
 
-Release 1.4 is a new layout of the RTL with the mends above
-(runs/release-1.4.rst). Release 1.3 was a new layout of the RTL with release
+Release 1.5 is a new layout of release 1.4's RTL with the antenna mend above
+(runs/release-1.5.rst). Release 1.4 was a new layout of the RTL with the
+mends of its own (runs/release-1.4.rst), whose GDS breaks the antenna rule on
+20 nets. Release 1.3 was a new layout of the RTL with release
 1.2's error record in rtl/ and tb/ and its own mends, whose layout sign-off's
 comparison with the RTL did not accept (runs/release-1.3.rst). Release 1.2 was
 release 1.1's layout with ECO 1, made and signed off on the released database;
@@ -191,7 +208,11 @@ Open in the flow:
   early; an early flop that shares its leaf gate with a later one stays early.
   Routing also adds to the tree stage's latest sink: 0.09 ns on release 1.3
   (3.366 to 3.456 ns), 0.12 ns on the unreleased build of 40375df (run
-  rtl13-2) and 0.05 ns (3.407 to 3.459 ns) on release 1.4.
+  rtl13-2), 0.05 ns (3.407 to 3.459 ns) on release 1.4 and 0.10 ns (3.407 to
+  3.510 ns) on release 1.5. On release 1.5 the ECO round grew a leaf gate
+  behind a clkbuf_2 pad, which made that gate's own sinks later; the round
+  undoes its growths only when the domain's latest sink or skew gets worse,
+  not driver by driver.
 - The global route's overflow depends on the placement: release 1.4's first
   placement kept 13 overflows at two SRAM pins at the adjustments that had
   routed every earlier release, and the repair after it did not end (run
@@ -220,11 +241,11 @@ The integration chapter (doc/integration.rst) and the test chapter
 |---|---|
 | rtl/ | SystemVerilog, one module per file; top `iecc` in rtl/iecc.sv |
 | tb/ | the top-level testbench, SDRAM and PHY model, AXI checker, quiet SRAM models |
-| tests/ | unit benches of the codec, AXI side, sequencer, request path, clock controller, ring, reset control and the read latency; BCH vectors in tests/cases/; tests/simulator, a check of the simulator's asynchronous clear; tests/occ_gate, the controller bench on the routed netlist with SDF |
+| tests/ | unit benches of the codec, AXI side, sequencer, request path, clock controller, ring, reset control and the read latency; BCH vectors in tests/cases/; tests/simulator, a check of the simulator's asynchronous clear; tests/occ_gate, the controller bench on the routed netlist with SDF; tests/antenna, the GDS antenna check's own test |
 | model/ | the BCH reference model (bch.py) and the two Murphi models |
 | flow/ | the flow's Tcl library and stage scripts; constraints by mode in flow/constraints/; flow/eco_function.tcl, eco_procs.tcl and eco_fill.tcl, the functional ECO on a release's routed database |
 | eco/ | functional ECOs: ECO 1's RTL, testbench and unit-bench patches and make file (eco/eco1.mk), which run at commit f0964b5 only |
-| scripts/ | the project's own checks (clock-tree report, floorplan rules, scan shift, hand-off view check, setup report), the generators of the size and pin tables, and the ECO's netlist comparison (eco_cones.py) and patched copy (eco_source.sh) |
+| scripts/ | the project's own checks (clock-tree report, floorplan rules, scan shift, hand-off view check, setup report, GDS antenna check), the generators of the size and pin tables, and the ECO's netlist comparison (eco_cones.py) and patched copy (eco_source.sh) |
 | signoff/ | the release's sign-off configuration (iecc.toml), the block's shared entries (iecc_block.toml), ECO 1's configuration (iecc_eco1.toml, used at f0964b5), the pending list and the specification's locked limits |
 | doc/ | the specification, interface, integration and test chapters, unit contracts, design review and models |
 | runs/ | the table of runs and a record of each run that decided something |
@@ -245,7 +266,7 @@ The test command is:
 
 It runs, in order: `signoff run signoff/iecc.toml --only lock,design,bench,mutants,coverage`
 (the testbench on the RTL, its mutants and its line and branch coverage), the
-unit benches, the flow through global placement with the flow checks
+unit benches, the GDS antenna check's own test (`make antenna-test`), the flow through global placement with the flow checks
 (unconstrained endpoints, constraints that match nothing, illegal macros,
 unconnected supplies) and the floorplan rules, and `signoff run --early` on the
 placed database.
@@ -269,6 +290,7 @@ runs/signoff.csv:
 | clock controllers | `make occ-gate` | the controller bench on the routed netlist with SDF at the slow and fast corners |
 | hand-off views | `make views-check` | builds the views of the build's layout and reads each back against the DEF, the netlist and the block's own timing |
 | setup report | `make setup-report` | worst setup slack of each clock, mode and corner from sign-off's path reports |
+| GDS antenna | `make antenna-gds` | the antenna rule on the streamed GDS with the cells' and SRAMs' own layout, each metal with the conductors up to it (scripts/gds_antenna.py); the findings in build/iecc/reports/gds_antenna.json |
 
 A functional ECO is made as the specification's ECO rule says: `make ECO=NAME`
 applies the patches of eco/NAME/ to a copy of the RTL, testbench and unit
