@@ -120,11 +120,12 @@ What it leaves out: the cut layers' area ratios (contacts and vias). A piece
 whose diffusion is above zero but under 0.0225 um2 is judged on the PWL's
 rising line, which is more lenient there than the PWL's ramp; the smallest
 output diffusion in the cells' LEF is 0.2756 um2 and a diode's is 0.4347, so
-only a piece inside an SRAM could be that small. It takes about 15 minutes on one thread for the whole block
-(903 s on signoff-22). Merging a mask's drawing, pin and fill shapes into one
-layer first took over 50 minutes on li1 alone, since the merge flattens the
-rows' abutting rails into the top cell; the check now joins them unmerged and
-merges each piece's shapes in the ratio.
+only a piece inside an SRAM could be that small. It takes about 15 minutes on
+one thread for the whole block (855 s in signoff-22's own checks). Merging a
+mask's drawing, pin and fill shapes into one layer first took over 50 minutes
+on li1 alone, since the merge flattens the rows' abutting rails into the top
+cell; the check now joins them unmerged and merges each piece's shapes in the
+ratio.
 
 ``make antenna-test`` (tests/antenna, in CI) writes three small layouts: two
 met3 pieces joined through met2 whose sum is over the limit and each piece

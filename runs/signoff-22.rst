@@ -9,7 +9,8 @@ by fast-forward to 229e9cd, whose later commits change only
 scripts/gds_antenna.py. Its stamps were made again first and none changed, so
 every stage had been built from the inputs of that commit, and make went on to
 the checksums, the sign-off command and the own checks. The sign-off verdict
-came at 20:44 and the own checks ended at OWN_END.
+came at 20:44 and the own checks ended at 21:11. make signoff exits with an error, since one own
+check fails.
 
 Run antenna-base built commit e236b76 the same way beside it (from 16:58, in
 /work/rel5), for release 1.4's layout (runs/release-1.5.rst).
@@ -80,11 +81,29 @@ Own checks
 
 build/iecc/own_checks.txt::
 
-OWN_CHECKS
+    PASS units (log build/iecc/own_units.log)
+    PASS scan-final (log build/iecc/own_scan-final.log)
+    PASS fourstate (log build/iecc/own_fourstate.log)
+    FAIL clock-final (log build/iecc/own_clock-final.log)
+    PASS rules-final (log build/iecc/own_rules-final.log)
+    PASS occ-gate (log build/iecc/own_occ-gate.log)
+    PASS views-check (log build/iecc/own_views-check.log)
+    PASS setup-report (log build/iecc/own_setup-report.log)
+    PASS antenna-gds (log build/iecc/own_antenna-gds.log)
+    own checks: 1 failed
 
 The GDS antenna check (build/iecc/gds_antenna.log)::
 
-GDS_ANTENNA
+    read build/iecc/iecc.gds: top iecc, 351614 instances, 267063 pin connections
+    gate area 1124328.2 um2, poly-free diffusion 504040.5 um2
+    li1: 0 violations, 0 pieces over the line, 116 s (extraction 20 s, check 80 s)
+    met1: 0 violations, 0 pieces over the line, 96 s (extraction 43 s, check 43 s)
+    met2: 0 violations, 0 pieces over the line, 121 s (extraction 73 s, check 36 s)
+    met3: 0 violations, 0 pieces over the line, 126 s (extraction 87 s, check 25 s)
+    met4: 0 violations, 0 pieces over the line, 156 s (extraction 113 s, check 28 s)
+    met5: 0 violations, 0 pieces over the line, 210 s (extraction 157 s, check 35 s)
+    855 s
+    PASS: no antenna violation on li1,met1,met2,met3,met4,met5
 
 The clock report at the slow corner in func mode
 (build/iecc/clock_final_func_slow.log)::
@@ -97,15 +116,15 @@ The clock report at the slow corner in func mode
 
 Arrivals on that sink's path at the slow corner, on extracted wires:
 
-=====================================  ===================  ===================
-pin                                    antenna-base         signoff-22
+=====================================  =====================  =====================
+pin                                    antenna-base           signoff-22
                                        (release 1.4)
-=====================================  ===================  ===================
-``clock_mclk_tap_131/X``               2.794 ns             2.809 ns
-pad ``g4523_1_pad_1`` (clkbuf_2), X    3.056 ns             3.121 ns
-leaf gate ``g4523_1``, GCLK            3.426 ns (sdlclkp_2) 3.509 ns (sdlclkp_4)
-``flip[43]/CLK``                       3.426 ns             3.510 ns
-=====================================  ===================  ===================
+=====================================  =====================  =====================
+``clock_mclk_tap_131/X``               2.794 ns               2.809 ns
+pad ``g4523_1_pad_1`` (clkbuf_2), X    3.056 ns               3.121 ns
+leaf gate ``g4523_1``, GCLK            3.426 ns (sdlclkp_2)   3.509 ns (sdlclkp_4)
+``flip[43]/CLK``                       3.426 ns               3.510 ns
+=====================================  =====================  =====================
 
 With the pad taken to clkbuf_4 on signoff-22's database, on the same wires,
 the sink arrives at 3.523 ns.

@@ -42,7 +42,8 @@ Release 1.5 is run **signoff-22**. Its stages were built by `make gds
 THREADS=8` from 17:18 to 19:09 on a fresh clone of 7b669dc with build/ linked
 to an empty folder. `make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran on
 the same clone brought forward to 229e9cd, whose later commits change only the
-GDS check and its test (19:59 to 21:20). Its stamps were made again first and
+GDS check and its test (19:58 to 21:11; it exits with an error, since the
+clock report fails). Its stamps were made again first and
 none changed, so make built nothing (runs/signoff-22.rst). A later commit
 corrects a comment of flow/platform.tcl: the views that it writes are byte for
 byte those of the release's build, but make, which reruns a stage on new
@@ -220,7 +221,7 @@ Open in the flow:
   than the adjustments.
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-21):
+routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-22):
 
 | view | files |
 |---|---|
