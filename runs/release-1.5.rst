@@ -69,6 +69,30 @@ pin                                                 layer  ratio    limit   diff
 ``place11720/A``                                    met3   3425.3   2773.9  0.43
 ==================================================  =====  =======  ======  =========
 
+All 20, from build/iecc/gds_antenna.log of run antenna-base (the pins named
+are the gates of each piece)::
+
+    met3 ratio 4758.7 against 3817.2 (diffusion 3.0429 um2, gate 0.159 um2) at [2070.102, 667.42]: net net14283 pins u_encoder.data[178]$_DFF_P_/D
+    met3 ratio 9412.3 against 4512.7 (diffusion 4.7817 um2, gate 0.144 um2) at [2421.44, 678.3]: net net10377 pins u_dfi_port.dfi_wrdata[60]$_DFF_PN0_/D
+    met3 ratio 4411.1 against 2773.9 (diffusion 0.4347 um2, gate 0.144 um2) at [2623.712, 713.66]: net net10110 pins u_dfi_port.dfi_wrdata[34]$_DFF_PN0_/D
+    met3 ratio 4677.1 against 4177.9 (diffusion 3.9447 um2, gate 0.159 um2) at [1860.01, 766.02]: net net14217 pins u_encoder.data[28]$_DFF_P_/D
+    met3 ratio 6751.1 against 5581.9 (diffusion 7.4547 um2, gate 0.159 um2) at [715.365, 795.095]: net net14046 pins u_wdb0.rd_data[19]$_DFF_P_/D
+    met3 ratio 4148.8 against 3130.3 (diffusion 1.3257 um2, gate 0.159 um2) at [150.485, 825.015]: net net10819 pins u_axi_slave.ar_fifo_data[37]$_DFF_P_/D
+    met3 ratio 4870.6 against 4869.1 (diffusion 5.6727 um2, gate 0.144 um2) at [2841.025, 822.295]: net net10417 pins u_dfi_port.dfi_wrdata[5]$_DFF_PN0_/D
+    met3 ratio 2846.3 against 2773.9 (diffusion 0.4347 um2, gate 0.159 um2) at [2090.765, 871.935]: net u_decoder.u_chien.found[47] pins place13758/A
+    met3 ratio 4638.1 against 4512.7 (diffusion 4.7817 um2, gate 0.159 um2) at [1101.55, 876.03]: net net14032 pins u_wdb0.rd_data[31]$_DFF_P_/D
+    met3 ratio 3425.3 against 2773.9 (diffusion 0.4347 um2, gate 0.2475 um2) at [1836.63, 882.83]: net net11721 pins place11720/A
+    met3 ratio 6340.8 against 5938.3 (diffusion 8.3457 um2, gate 0.159 um2) at [1125.47, 961.03]: net net16939 pins u_aw_fifo.entries[5][20]$_DFF_P_/SCD
+    met3 ratio 4388.1 against 2773.9 (diffusion 0.4347 um2, gate 0.144 um2) at [2682.49, 966.62]: net net9902 pins u_dfi_port.dfi_bank[1]$_DFF_PN0_/D
+    met3 ratio 4741.5 against 4699.5 (diffusion 5.2488 um2, gate 0.159 um2) at [2207.39, 1051.47]: net net11178 pins u_request_queue.op_slot_row[2]$_DFF_P_/D
+    met3 ratio 4603.1 against 3130.3 (diffusion 1.3257 um2, gate 0.159 um2) at [1852.945, 1059.615]: net net11180 pins u_request_queue.op_slot_row[0]$_DFF_P_/D
+    met3 ratio 3476.0 against 3304.2 (diffusion 1.7604 um2, gate 0.159 um2) at [2232.905, 1059.615]: net net10703 pins u_request_queue.op_slot_col[7]$_DFF_P_/D
+    met3 ratio 3459.8 against 3295.5 (diffusion 1.7388 um2, gate 0.2475 um2) at [1668.19, 1105.34]: net net11766 pins place11765/A
+    met3 ratio 5568.8 against 4512.7 (diffusion 4.7817 um2, gate 0.159 um2) at [1202.67, 1254.94]: net net16163 pins place13100/A
+    met3 ratio 4670.7 against 4512.7 (diffusion 4.7817 um2, gate 0.159 um2) at [1256.387, 1257.66]: net net13103 pins place13102/A
+    met3 ratio 3213.2 against 3121.6 (diffusion 1.3041 um2, gate 0.2475 um2) at [1413.39, 1263.62]: net net11815 pins place11814/A
+    met4 ratio 3613.6 against 3308.5 (diffusion 1.7712 um2, gate 0.2475 um2) at [2277.46, 792.88]: net net11796 pins place11795/A
+
 The mend
 --------
 

@@ -257,7 +257,10 @@ The project needs the installed EDA tools (Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Rumur for `make model`), the
 sky130A kit with sky130_fd_sc_hd and its SRAM macros under `$PDK_ROOT`, and the
 machine's `signoff` command, which is the project's sign-off. Only its verdict
-SIGNOFF PASS counts as signed off.
+SIGNOFF PASS counts as signed off. Its antenna check judges the routed wires by the
+database's LEF values, and sees an SRAM only through its LEF; `make
+antenna-gds`, the project's own check, reads the SRAMs' and cells' own layout
+in the GDS beside it.
 
 ## Use
 
