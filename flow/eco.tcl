@@ -69,6 +69,9 @@ foreach inst [$block getInsts] {
 #    terms (3.45 ns in the project's clock report), and a trial that grew, above each of
 #    them, the driver with the slowest output grew 511 drivers and moved the latest sink
 #    from 3.657 to 3.547 ns only, against 3.508 ns with the skew rounds alone (run eco-4).
+#    A driver that a round has undone (grow_each, below) is passed over in later rounds for
+#    the next one up.
+# Either step judges each growth on its own (grow_each).
 # The 10 ps under the slew limit leave room for the route of the resized cells.
 set clock_pin_slew 0.140
 set clock_skew_target 0.5
@@ -111,28 +114,7 @@ proc grow {inst} {
     return 1
 }
 
-# step 1: every clock pin of a flop, latch or SRAM, in every domain
-set grown 0
-for {set round 0} {$round < 2} {incr round} {
-    set drivers {}
-    set over 0
-    foreach pin [get_pins [all_registers -clock_pins]] {
-        if {[get_property $pin slew_max] * 1e9 <= $clock_pin_slew} continue
-        if {[corner_slew $pin $typical_corner] <= $clock_pin_slew} continue
-        incr over
-        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-        if {$driver ne "NULL"} { dict set drivers [[$driver getInst] getName] [$driver getInst] }
-    }
-    set count 0
-    foreach inst [dict values $drivers] { incr count [grow $inst] }
-    puts [format "slew round %d: %d clock pins over %.3f ns at the typical corner, %d drivers, %d grown" \
-        $round $over $clock_pin_slew [dict size $drivers] $count]
-    incr grown $count
-    if {!$count} break
-}
-puts "clock drivers grown for slew: $grown"
-
-# step 2: flop and SRAM clock pins of each domain, the controllers' own flops and latches apart
+# flop and SRAM clock pins of each domain, the controllers' own flops and latches apart
 set clock_pins {}
 foreach clock {mclk aclk rclk} {
     dict set clock_pins $clock [lmap pin [get_pins -quiet [all_registers -clock [get_clocks $clock] -clock_pins]] {
@@ -142,6 +124,148 @@ foreach clock {mclk aclk rclk} {
         set pin
     }]
 }
+
+# the sinks below each clock driver
+set below {}
+dict for {clock pins} $clock_pins {
+    foreach pin $pins {
+        foreach inst [clock_drivers [sta::sta_to_db_pin $pin]] { dict lappend below [$inst getName] [list $pin $clock] }
+    }
+}
+
+# the latest arrival of each domain's sinks, in ns
+proc domain_latest {} {
+    global clock_pins
+    set latest {}
+    dict for {clock pins} $clock_pins {
+        set times [lmap pin $pins {
+            set time [clock_arrival $pin $clock]
+            if {$time eq ""} continue
+            set time
+        }]
+        dict set latest $clock [tcl::mathfunc::max 0 {*}$times]
+    }
+    return $latest
+}
+
+# the latest of a driver's own sinks as arrival and domain, or {} for a driver without one
+proc latest_below {inst} {
+    global below
+    set latest {}
+    if {![dict exists $below [$inst getName]]} { return {} }
+    foreach item [dict get $below [$inst getName]] {
+        set time [clock_arrival {*}$item]
+        if {$time ne "" && (![llength $latest] || $time > [lindex $latest 0])} { set latest [list $time [lindex $item 1]] }
+    }
+    return $latest
+}
+
+# The cells of each row other than fill and decap, as left and right edge and name. A
+# grown cell stays where it is only if its row has room for it between its neighbours,
+# since the legalisation below moves only new and resized cells.
+set fill_masters {}
+foreach master $filler_cells { dict set fill_masters $master 1 }
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_cells {}
+foreach inst [$block getInsts] {
+    if {[dict exists $fill_masters [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $row_height} {
+        dict lappend row_cells $y [list [$box xMin] [$box xMax] [$inst getName]]
+    }
+}
+
+# whether a cell, at its present size, fits between its neighbours in its row as placed
+proc fits_in_row {inst} {
+    global row_cells
+    set box [$inst getBBox]
+    set items [dict get $row_cells [$box yMin]]
+    set own [lsearch -inline -index 2 -exact $items [$inst getName]]
+    lassign $own start end
+    set left -1
+    set right ""
+    foreach item $items {
+        lassign $item x0 x1 name
+        if {$name eq [$inst getName]} continue
+        if {$x1 <= $start && $x1 > $left} { set left $x1 }
+        if {$x0 >= $end && ($right eq "" || $x0 < $right)} { set right $x0 }
+    }
+    if {$left < 0 || $right eq ""} { return 0 }
+    return [expr {$right - $left >= [$box xMax] - [$box xMin]}]
+}
+
+# Each driver is grown on its own and judged on the extracted wires at once. A growth is
+# undone where the latest of the driver's own sinks comes no earlier (with gain set), or
+# where the larger cell does not fit between its neighbours and its sinks arrive within
+# clock_move_margin of their domain's latest: the legalisation then moves it, and the
+# estimate, made on the wires as routed, does not see its new wires. On signoff-22's layout
+# the skew round grew leaf gate g4523_1 from sdlclkp_2 to sdlclkp_4 behind a clkbuf_2 pad.
+# The estimate put its sinks 0.020 ns earlier, but the row had no room, legalisation moved
+# the gate 9.2 um across and one row up, its input wire went from 1.5 to 8.0 fF and its
+# output from 13.2 to 16.2 fF, and its sink arrived at 3.510 ns routed, over the
+# insertion limit, while the round judged only the domain's latest sink and skew. The move
+# cost that sink 0.08 ns against the estimate; the margin is about twice that. On the same
+# database the round undid that growth and five whose sinks came later, and mclk's latest
+# sink routed to 3.459 ns in the project's clock report (run eco-14).
+# Returns the growths kept as instance and former master; the growths undone go into the
+# dictionary named by refused.
+set clock_move_margin 0.15
+proc grow_each {insts label gain refused} {
+    global clock_move_margin
+    upvar $refused undone
+    set latest [domain_latest]
+    set kept {}
+    foreach inst $insts {
+        set master [[$inst getMaster] getName]
+        set before [latest_below $inst]
+        if {![grow $inst]} continue
+        set after [latest_below $inst]
+        set fits [fits_in_row $inst]
+        set reason ""
+        if {[llength $after]} {
+            lassign $after time clock
+            if {$gain && [lindex $before 0] <= $time} {
+                set reason [format "its latest sink %.3f ns against %.3f before" $time [lindex $before 0]]
+            } elseif {!$fits && $time > [dict get $latest $clock] - $clock_move_margin} {
+                set reason [format "no room in its row, its latest sink %.3f ns against %s's %.3f" \
+                    $time $clock [dict get $latest $clock]]
+            }
+        }
+        if {$reason eq ""} {
+            lappend kept $inst $master
+            continue
+        }
+        set grown_master [[$inst getMaster] getName]
+        replace_cell [get_cells [$inst getName]] $master
+        dict set undone [$inst getName] 1
+        puts [format "%s: %s to %s undone, %s" $label [$inst getName] [string range $grown_master 16 end] $reason]
+    }
+    return $kept
+}
+
+# step 1: every clock pin of a flop, latch or SRAM, in every domain
+set grown 0
+set refused {}
+for {set round 0} {$round < 2} {incr round} {
+    set drivers {}
+    set over 0
+    foreach pin [get_pins [all_registers -clock_pins]] {
+        if {[get_property $pin slew_max] * 1e9 <= $clock_pin_slew} continue
+        if {[corner_slew $pin $typical_corner] <= $clock_pin_slew} continue
+        incr over
+        set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
+        if {$driver eq "NULL" || [dict exists $refused [[$driver getInst] getName]]} continue
+        dict set drivers [[$driver getInst] getName] [$driver getInst]
+    }
+    set count [expr {[llength [grow_each [dict values $drivers] slew 0 refused]] / 2}]
+    puts [format "slew round %d: %d clock pins over %.3f ns at the typical corner, %d drivers, %d grown" \
+        $round $over $clock_pin_slew [dict size $drivers] $count]
+    incr grown $count
+    if {!$count} break
+}
+puts "clock drivers grown for slew: $grown"
+
+# step 2: flop and SRAM clock pins of mclk and aclk
 foreach clock {mclk aclk} {
     set previous {}
     set restore {}
@@ -176,17 +300,14 @@ foreach clock {mclk aclk} {
             lassign $item pin time
             if {$time <= $limit} continue
             foreach inst [clock_drivers [sta::sta_to_db_pin $pin]] {
+                if {[dict exists $refused [$inst getName]]} continue
                 if {[dict exists $larger [[$inst getMaster] getName]]} {
                     dict set drivers [$inst getName] $inst
                     break
                 }
             }
         }
-        set restore {}
-        foreach inst [dict values $drivers] {
-            set master [[$inst getMaster] getName]
-            if {[grow $inst]} { lappend restore $inst $master }
-        }
+        set restore [grow_each [dict values $drivers] "$clock round $round" 1 refused]
         set count [expr {[llength $restore] / 2}]
         puts [format "%s round %d: earliest %.3f ns, latest %.3f ns, %d drivers grown" $clock $round \
             $earliest $latest $count]
