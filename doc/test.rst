@@ -39,9 +39,9 @@ Scan chains
 -----------
 
 The chains are stitched on the placed database and kept through routing. The
-table is taken from the chain file (``scan_chains.tsv``) of run signoff-22, the
-build of release 1.5 from a clean checkout; release 1.4's build wrote the same
-file. Position 0 of a chain is next to its scan input,
+table is taken from the chain file (``scan_chains.tsv``) of run signoff-23, the
+build of release 1.6 from a clean checkout; the builds of releases 1.4 and 1.5
+wrote the same file. Position 0 of a chain is next to its scan input,
 so it holds the last bit shifted in. Chain ``i`` runs from ``test_si[i]`` to
 ``test_so[i]``.
 

@@ -85,3 +85,4 @@ signoff-21,rtl 80343dc,routed,0.000,0.000,0.000,0.046,0,0,853391,52.0,3.459,0.48
 antenna-base,rtl e236b76,routed,,,,,0,,,,,,,,,,"make gds THREADS=8 on a fresh clone of e236b76 (release 1.4's records), 16:58 to 18:44: iecc.gds 5a25821d..., release 1.4's checksum. GDS antenna check (scripts/gds_antenna.py): 20 nets, 19 on met3 and 1 on met4, worst net10377 at u_dfi_port.dfi_wrdata[60] D 9412.3 against 4512.7. check_antennas on a database read from its DEF with the diode's true pin: 41 nets, and sign-off --only antenna on that database fails on the same 41 (the 20, and 21 SRAM input nets at the LEF's nominal 0.06 um2 of gate)"
 signoff-22,rtl 7b669dc,routed,0.000,0.000,0.000,0.045,0,0,856700,52.1,3.510,0.544,3.004,0.329,0.130,3.439,"release 1.5: make gds THREADS=8 on a fresh clone of 7b669dc (17:18 to 19:09), then make signoff THREADS=8 SIGNOFF_ARGS=--record on the same clone brought forward to 229e9cd (nothing rebuilt); SIGNOFF PASS, 29 passed, rtl proves all but 24 of 47,910 points; 5,223 antenna diodes against 3,902; GDS antenna check clean on li1 and met1 to met5; own checks 8 of 9 pass, the clock report fails on mclk insertion 3.510 ns over 3.5 at ss in func and capture"
 eco-14,rtl 7b669dc,eco,0.000,0.000,0.000,0.097,,,,,3.459,0.494,3.004,0.329,0.148,3.412,"167503d's ECO round (same code, shorter comments) on signoff-22's routed database, 8 threads: each clock growth judged on its own; 6 skew-round growths and 5 pad growths undone, g4523_1 among them for want of room in its row; 3 nets padded; open nets 0, 0 slew and load misses; clock report ss func and capture mclk 3.459 / 0.494 ns (release 1.5: 3.510 / 0.544), clock-pin slew at tt 0.142 ns"
+signoff-23,rtl 422c2ee,routed,0.000,0.000,0.000,0.045,0,0,856665,52.1,3.459,0.494,3.004,0.329,0.148,3.439,"release 1.6: make route THREADS=8 on a fresh clone of 4741cd7 (22:19 to 00:26; final.odb release 1.5's), then make signoff THREADS=8 SIGNOFF_ARGS=--record on the same clone brought forward to 422c2ee (00:27 to 02:20; the ECO round and later stages rebuilt, eco.odb run eco-14's); SIGNOFF PASS, 29 passed, rtl proves all but 24 of 47,910 points; ECO round grew 87 clock drivers and padded 3 nets; GDS antenna check clean on li1 and met1 to met5; own checks 9 of 9 pass (clock report mclk 3.459 / 0.494 ns)"

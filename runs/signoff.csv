@@ -1,19 +1,19 @@
 name,figure,value
 iecc,bench_read_cycles_per_8_words,36
 iecc,bench_write_cycles_per_8_words,88.5
-iecc,cell_area_um2,856698
+iecc,cell_area_um2,856665
 iecc,core_area_um2,5.057e+06
 iecc,die_area_um2,5.25449e+06
 iecc,excepted_endpoints,10102
 iecc,exceptions,33
-iecc,hold_slack_ns,0.044811
+iecc,hold_slack_ns,0.04481
 iecc,max_delays_ns,12
 iecc,period_ns,12
-iecc,power_mw,100.266
+iecc,power_mw,100.268
 iecc,setup_slack_ns,0
 iecc,synth_cells,61765
 iecc,timed_endpoints,111794
-iecc,wire_length_um,4.00952e+06
+iecc,wire_length_um,4.00943e+06
 iecc_eco1,bench_read_cycles_per_8_words,36
 iecc_eco1,bench_write_cycles_per_8_words,88.88
 iecc_eco1,cell_area_um2,847784

@@ -10,68 +10,73 @@ BCH encoder and decoder, an SDRAM sequencer, a register-ring node, two on-chip
 clock controllers and seven SRAM macros. It is one flat level in
 sky130_fd_sc_hd, closed in functional, scan shift and at-speed capture modes.
 
-![routed layout of release 1.5 (run signoff-22), cells coloured by unit](runs/layout.png)
+![routed layout of release 1.6 (run signoff-23), cells coloured by unit](runs/layout.png)
 
-Release 1.5 is release 1.4's RTL laid out again, and its synthesis gives
-release 1.4's netlist. It changes the flow's antenna repair and adds a check
-of the rule on the GDS:
+## Sign-off status
 
-- The kit's cell LEF gives the antenna diode's pin a gate area as large as its
-  diffusion, so check_antennas and repair_antennas took each diode for a gate
-  as well and judged the nets it protects too leniently. Measured on the GDS
-  with the cells' and SRAMs' own layout, release 1.4 broke the antenna rule on
-  20 nets, 19 on met3 and one on met4, while check_antennas found none. The
-  flow now reads a copy of the cells' LEF without that gate area, and its
-  repair put 5,223 diodes where release 1.4 had 3,902 (runs/release-1.5.rst).
-- `make antenna-gds` checks the antenna rule on the streamed GDS in KLayout,
-  layer by layer with the conductors up to that layer, so that a driver or a
-  diode counts only from the metal that joins it, and with the cells' and
-  SRAMs' own gates, diffusion and metal. It finds the 20 nets on release 1.4's
-  layout and none on release 1.5's. `make antenna-test` (in CI) gives it
-  small layouts that it must fail and pass.
+**The design is not signed off.** A release is signed off when one run of the
+sign-off command on its layout gives SIGNOFF PASS, every one of the project's
+own checks passes on the same layout, and signoff/pending is empty
+(requirements, Verification and sign-off). Release 1.6 (run signoff-23) gives
+SIGNOFF PASS and passes all nine own checks, but signoff/pending holds one miss:
 
-Release 1.5 carries release 1.4's changes: an mclk reset finishes the
-operations in progress at the DFI and starts no new one, with `mrst_n` low for
-at least 270 mclk cycles, 290 after power-up (interface, Resets); synthesis
-maps register arrays word by word and keeps the RTL's state coding, so that
-sign-off's comparison with the RTL pairs every register
-(runs/rtl-array-names.rst); and the ECO round pads clock nets whose sinks all
-arrive more than 0.5 ns early (runs/release-1.4.rst).
+- `read-latency`: 15 mclk cycles from the last DFI data beat to the word in the
+  read buffer, against the requirements' bound of 11 (tests/latency;
+  specification, Read latency).
 
-Release 1.5 is run **signoff-22**. Its stages were built by `make gds
-THREADS=8` from 17:18 to 19:09 on a fresh clone of 7b669dc with build/ linked
-to an empty folder. `make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran on
-the same clone brought forward to 229e9cd, whose later commits change only the
-GDS check and its test (19:58 to 21:11; it exits with an error, since the
-clock report fails). Its stamps were made again first and
-none changed, so make built nothing (runs/signoff-22.rst). A later commit
-corrects a comment of flow/platform.tcl: the views that it writes are byte for
-byte those of the release's build, but make, which reruns a stage on new
-content of its inputs, builds every stage again from a checkout of it.
+## Release 1.6
+
+Release 1.6 is release 1.5's RTL and flow laid out again with one change to
+the ECO round on the routed database, and its synthesis gives release 1.5's
+netlist. The round judges each clock growth on its own and undoes it where the
+driver's own sinks come no earlier, or where the larger cell has no room in
+its row and its sinks arrive within 0.15 ns of their domain's latest, since
+legalisation then moves it onto wires that the round's estimate does not see
+(runs/release-1.6.rst, runs/eco-14.rst). mclk's insertion at the slow corner
+is 3.459 ns, within the specification's 3.5 ns.
+
+Release 1.6 carries release 1.5's changes: the flow reads a copy of the cells'
+LEF in which the antenna diode has no gate area, so that the repair judges the
+nets that diodes protect by their true ratio, and `make antenna-gds` checks
+the antenna rule on the streamed GDS with the cells' and SRAMs' own layout,
+layer by layer with the conductors up to each layer (runs/release-1.5.rst).
+`make antenna-test` (in CI) gives it small layouts that it must fail and pass.
+Before that, release 1.4 made an mclk reset finish the operations in progress
+at the DFI and start no new one, with `mrst_n` low for at least 270 mclk
+cycles, 290 after power-up (interface, Resets); synthesis maps register arrays
+word by word and keeps the RTL's state coding, so that sign-off's comparison
+with the RTL pairs every register (runs/rtl-array-names.rst); and the ECO
+round pads clock nets whose sinks all arrive more than 0.5 ns early
+(runs/release-1.4.rst).
+
+Release 1.6 is run **signoff-23**. `make route THREADS=8` built the stages up
+to the detailed route on a fresh clone of 4741cd7 with build/ linked to an
+empty folder (22:19 to 00:26); its routed database has release 1.5's checksum.
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` then ran on the same clone
+brought forward to 422c2ee, which changes flow/eco.tcl and records only, from
+the ECO round on (00:27 to 02:20; runs/signoff-23.rst).
 
 The sign-off command gives **SIGNOFF PASS**: 29 checks pass, and frozen,
 rebuilt, levels, faults and record have nothing to judge. Its comparison of
 the final netlist with the RTL (`rtl`) proves all but 24 of 47,910 points,
 which rest on its random runs: 12 in the Berlekamp-Massey unit, 10 bits of the
-error record's address snapshot and 2 of the encoder's output.
+error record's address snapshot and 2 of the encoder's output, as on release
+1.5.
 
-Of the project's nine own checks, run on the same layout
-(build/iecc/own_checks.txt), eight pass: the unit benches (eight, with the
-listed misses below), the scan shift simulation of the routed netlist (15,701
-checks), the four-state reset simulation, the floorplan rules, the controller
-bench on the routed netlist with SDF (5,060 checks), the hand-off views (120
-passed, 0 failed), the setup report and the GDS antenna check (no violation on
-li1 or met1 to met5). The clock report fails at the slow corner in func and
-capture mode: mclk's latest sink arrives at 3.510 ns against the
-specification's 3.5 ns, a listed miss (below).
+All nine of the project's own checks pass on the same layout
+(build/iecc/own_checks.txt): the unit benches (eight, with the listed misses
+below), the scan shift simulation of the routed netlist, the four-state reset
+simulation, the clock report, the floorplan rules, the controller bench on
+the routed netlist with SDF, the hand-off views (120 passed, 0 failed), the
+setup report and the GDS antenna check (no violation on li1 or met1 to met5).
 
-| target | specification | signoff-22 (release 1.5) |
+| target | specification | signoff-23 (release 1.6) |
 |---|---|---|
 | setup, mclk 83.3 MHz and aclk 75 MHz | no negative slack at ss, 1.60 V, 100 C with 5% OCV, extracted | met in every mode and corner; worst per clock below |
-| hold | no negative slack | worst +0.045 ns at ff in capture, +0.062 in shift, +0.097 in func; at ss func +0.356, shift +0.277, capture +0.293 |
-| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | **3.510 ns on mclk**, a listed miss, and 3.004 ns on aclk (project's clock report, extracted, late derate) |
-| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.544 ns on mclk, 0.329 ns on aclk |
-| port skew (sign-off) | registers on port paths near the mean | 0.161 ns on mclk, 0.101 on aclk; 0.632 ns at most, sclk in shift (limit 1.2) |
+| hold | no negative slack | worst +0.045 ns at ff in capture, +0.053 in shift, +0.097 in func; at ss func +0.356, shift +0.255, capture +0.293 |
+| clock insertion, mclk and aclk | at most 3.5 ns at the slow corner, controller included | 3.459 ns on mclk and 3.004 ns on aclk (project's clock report, extracted, late derate) |
+| skew within mclk and within aclk | at most 0.6 ns, port registers included | 0.494 ns on mclk, 0.329 ns on aclk |
+| port skew (sign-off) | registers on port paths near the mean | 0.161 ns on mclk, 0.102 on aclk; 0.632 ns at most, sclk in shift (limit 1.2) |
 | clock-pin slew at typical | at most 150 ps | 140.3 ps (sign-off) |
 | clock tree from every pin | a built tree, a buffer at each clock pin | pass |
 | slew, load and fanout | within Liberty and the SDC | no miss |
@@ -86,25 +91,25 @@ specification's 3.5 ns, a listed miss (below).
 | sequential full-word writes | stated (interface, Throughput) | 88.50 mclk cycles per 8 words |
 | coverage | at least 90% of lines and branches | 99.0% of lines, 98.0% of branches |
 | mutants | sign-off's bars | 90% of all, 95% of control; survivors 11, 18, 21 and 102, as before (runs/mutants.rst) |
-| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 61,765 at synthesis, 79,175 placed |
+| cells | 60,883 at synthesis, Chien width 69 (specification, Size) | 61,765 at synthesis, 79,170 placed |
 | die | 2883.3 x 1822.4 um, fixed at RTL freeze (at most 5,255,000 um2) | 2883.3 x 1822.4 um (5.254 mm2), 52.1% utilization |
 | macro area | at least 1,722,800 um2 | 1,722,852 um2 |
 | scan | 16 chains, each in one domain | 16 chains (doc/test.rst); the shift simulation of the routed netlist passes |
 
 Setup slack of each clock, the worst path to a register or macro with the
 controllers' latch ends set apart (`make setup-report`; sign-off's own figure
-stops at 0.000 on those latches), in ns, from signoff-22:
+stops at 0.000 on those latches), in ns, from signoff-23:
 
 | mode | corner | mclk | aclk | rclk | sclk |
 |---|---|---|---|---|---|
-| func | ss_100C_1v60 | +0.130 | +3.439 | +17.322 | - |
+| func | ss_100C_1v60 | +0.148 | +3.439 | +17.322 | - |
 | func | tt_025C_1v80 | +2.584 | +4.916 | +19.047 | - |
 | func | ff_n40C_1v95 | +3.026 | +5.477 | +19.688 | - |
-| capture | ss_100C_1v60 | +0.130 | +3.439 | - | +17.145 |
+| capture | ss_100C_1v60 | +0.148 | +3.439 | - | +17.145 |
 | capture | tt_025C_1v80 | +2.584 | +4.916 | - | +18.952 |
 | capture | ff_n40C_1v95 | +3.026 | +5.477 | - | +19.626 |
-| shift | ss_100C_1v60 | +3.448 | +3.500 | - | +14.203 |
-| shift | tt_025C_1v80 | +4.617 | +4.986 | - | +16.109 |
+| shift | ss_100C_1v60 | +3.448 | +3.500 | - | +14.204 |
+| shift | tt_025C_1v80 | +4.617 | +4.986 | - | +16.110 |
 | shift | ff_n40C_1v95 | +5.016 | +5.498 | - | +16.919 |
 
 Listed misses of the project's own tests: the AXI unit bench's test "readies
@@ -120,13 +125,6 @@ beats and 1 writes owed" in its first drain; the cause is not traced. The DFI
 unit bench holds `m_drain_hold` low, so the hold of an mclk reset's drain is
 tested only in the top-level testbench.
 
-mclk's insertion at the slow corner is 3.510 ns on release 1.5 against the
-specification's 3.5 ns, at `u_decoder.u_chien.flip[43]` in func and capture
-mode, and the project's clock report fails on it (release 1.4: 3.459 ns). The
-ECO round grew that sink's leaf gate from sdlclkp_2 to
-sdlclkp_4, which the clkbuf_2 pad ahead of it drives 0.05 ns slower; a larger
-pad is slower still (integration, Known misses).
-
 **RTL freeze** was declared at commit a52a10c and the outline, 2883.3 x 1822.4
 um, fixed with it. Releases 1.3 and 1.4 change rtl/ for the reasons named in
 their commits (the faults of the sequencer and the resets), and keep the
@@ -134,7 +132,7 @@ outline.
 
 ## Releases
 
-| release | flow commit | run | sign-off | mclk insertion / skew (clock report, ss, late derate) |
+| release | flow commit | run | sign-off command's verdict | mclk insertion / skew (clock report, ss, late derate) |
 |---|---|---|---|---|
 | 1.0 | d6b9ba8 | signoff-9 | SIGNOFF PASS, 29 passed | 3.560 / 0.448 ns, over the 3.5 ns target |
 | 1.1 | 37431a4 | signoff-18 | SIGNOFF PASS, 29 passed | 3.456 / 0.509 ns, within the target |
@@ -142,17 +140,24 @@ outline.
 | 1.3 | 932ddcf | signoff-20 | SIGNOFF FAIL, 28 passed, `rtl` failed; clock report miss | 3.456 / 0.630 ns, skew over the 0.6 ns target |
 | 1.4 | 80343dc | signoff-21 | SIGNOFF PASS, 29 passed | 3.459 / 0.482 ns, within the targets |
 | 1.5 | 7b669dc | signoff-22 | SIGNOFF PASS, 29 passed | 3.510 / 0.544 ns, insertion over the 3.5 ns target |
+| 1.6 | 422c2ee | signoff-23 | SIGNOFF PASS, 29 passed | 3.459 / 0.494 ns, within the targets |
 
-Release 1.5 is a new layout of release 1.4's RTL with the antenna mend above
-(runs/release-1.5.rst). Release 1.4 was a new layout of the RTL with the
-mends of its own (runs/release-1.4.rst), whose GDS breaks the antenna rule on
-20 nets. Release 1.3 was a new layout of the RTL with release
-1.2's error record in rtl/ and tb/ and its own mends, whose layout sign-off's
+The verdict column gives the sign-off command's verdict alone; whether the
+current release is signed off is stated under Sign-off status above.
+
+Release 1.6 is release 1.5 laid out again with the ECO round's clock sizing
+mended (above; runs/release-1.6.rst). Release 1.5 was a new layout of release
+1.4's RTL with the antenna mend (runs/release-1.5.rst), whose mclk insertion
+missed the specification's 3.5 ns. Release 1.4 was a new layout of the RTL
+with mends of its own (runs/release-1.4.rst), whose GDS breaks the antenna
+rule on 20 nets. Release 1.3 was a new layout of the RTL with release 1.2's
+error record in rtl/ and tb/ and its own mends, whose layout sign-off's
 comparison with the RTL did not accept (runs/release-1.3.rst). Release 1.2 was
-release 1.1's layout with ECO 1, made and signed off on the released database;
-its scripts and patches stay in the tree and run at commit f0964b5 (Use,
-below). Release 1.1's figures are in runs/release-1.1.rst and
-runs/signoff-18.rst, and release 1.2's in runs/release-1.2.rst.
+release 1.1's layout with ECO 1, made on the released database, with SIGNOFF
+PASS and a clock report miss; its scripts and patches stay in the tree and run
+at commit f0964b5 (Use, below). Release 1.1's figures are in
+runs/release-1.1.rst and runs/signoff-18.rst, and release 1.2's in
+runs/release-1.2.rst.
 
 Release 1.0 met sign-off's locked limits but missed the specification's mclk
 insertion by 0.06 ns, and its figures held for one build only: the same commit,
@@ -209,11 +214,16 @@ Open in the flow:
   early; an early flop that shares its leaf gate with a later one stays early.
   Routing also adds to the tree stage's latest sink: 0.09 ns on release 1.3
   (3.366 to 3.456 ns), 0.12 ns on the unreleased build of 40375df (run
-  rtl13-2), 0.05 ns (3.407 to 3.459 ns) on release 1.4 and 0.10 ns (3.407 to
-  3.510 ns) on release 1.5. On release 1.5 the ECO round grew a leaf gate
-  behind a clkbuf_2 pad, which made that gate's own sinks later; the round
-  undoes its growths only when the domain's latest sink or skew gets worse,
-  not driver by driver.
+  rtl13-2), 0.05 ns (3.407 to 3.459 ns) on release 1.4, 0.10 ns (3.407 to
+  3.510 ns) on release 1.5 and 0.05 ns (3.407 to 3.459 ns) on release 1.6.
+- The ECO round judges a clock growth on the wires as routed before it. A
+  larger cell with room in its row moves by at most its growth, but one
+  without room is moved by legalisation and routed again, which the estimate
+  does not see; such a growth is kept only where its sinks arrive 0.15 ns or
+  more before the domain's latest, a margin of about twice the 0.08 ns that
+  one such move cost on release 1.5 (runs/eco-14.rst). A slew growth that the
+  rule undoes leaves its pin over the round's 0.140 ns aim; none was undone
+  on release 1.6.
 - The global route's overflow depends on the placement: release 1.4's first
   placement kept 13 overflows at two SRAM pins at the adjustments that had
   routed every earlier release, and the repair after it did not end (run
@@ -221,7 +231,7 @@ Open in the flow:
   than the adjustments.
 
 Hand-off views, built by `make handoff` under build/iecc/handoff/ from the
-routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-22):
+routed database, and read back by `make handoff-check` (120 passed, 0 failed on signoff-23):
 
 | view | files |
 |---|---|
@@ -256,8 +266,9 @@ The integration chapter (doc/integration.rst) and the test chapter
 The project needs the installed EDA tools (Yosys with read_slang, OpenROAD and
 OpenSTA, Verilator, Icarus Verilog, KLayout, Rumur for `make model`), the
 sky130A kit with sky130_fd_sc_hd and its SRAM macros under `$PDK_ROOT`, and the
-machine's `signoff` command, which is the project's sign-off. Only its verdict
-SIGNOFF PASS counts as signed off. Its antenna check judges the routed wires by the
+machine's `signoff` command, which is the project's sign-off; what a release
+needs beside its verdict to be signed off is stated once, under Sign-off status
+above. Its antenna check judges the routed wires by the
 database's LEF values, and sees an SRAM only through its LEF; `make
 antenna-gds`, the project's own check, reads the SRAMs' and cells' own layout
 in the GDS beside it.
@@ -311,10 +322,13 @@ release 1.3, so its patches no longer apply.
 
 The ECO round (`make eco`, flow/eco.tcl) repairs slew, load, setup and hold on
 the routed database's extracted wires, grows clock drivers whose pins slew over
-the limit or whose sinks arrive late, pads clock nets whose sinks all arrive
+the limit or whose sinks arrive late, judges each such growth on its own and
+undoes it where the driver's own sinks come no earlier (for the late sinks) or
+where the larger cell has no room in its row and its sinks arrive within 0.15 ns
+of their domain's latest, pads clock nets whose sinks all arrive
 more than 0.5 ns before their domain's latest, legalises only the changed cells,
 routes their nets and the clock trunks again, and fails on any open net
-(runs/eco-3.rst, runs/release-1.4.rst).
+(runs/eco-3.rst, runs/release-1.4.rst, runs/eco-14.rst).
 
 Other targets: `make place`, `make cts`, `make grt` and `make route` build the
 stages up to one (databases under build/iecc/), `make clock-report` measures
